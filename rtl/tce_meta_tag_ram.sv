@@ -1,0 +1,20 @@
+module tce_meta_tag_ram (
+  input  logic        clk,
+  input  logic        hold,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [33:0] wdata,
+  output logic [33:0] rdata
+);
+
+  fakeram7_256x34 u_macro (
+    .clk     (clk),
+    .ce_in   (ce & ~hold),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
