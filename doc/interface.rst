@@ -1,0 +1,320 @@
+Kaituna-TCE interface
+=====================
+
+Kaituna-TCE copies a box of 32-bit pixels from a source surface to a destination surface in memory, keeping either surface lossless-compressed. Software writes a descriptor into the configuration registers over AHB-Lite and rings the doorbell. The engine reads the source tiles and their metadata over its AXI4 manager port, decodes, merges partly covered destination tiles, encodes, and writes the destination tiles and metadata back. A completion with a status is queued for every descriptor, and the interrupt reports it.
+
+Surfaces
+--------
+
+A tile is 8x8 pixels of 32 bits, stored as eight rows of 32 bytes (256 bytes). Pixel ``p`` of a row occupies row bytes ``4p`` to ``4p+3``, and channel ``c`` of that pixel is byte ``4p+c``. Tiles are stored in raster order, so tile ``(tx, ty)`` of a surface lies at byte address ``base + 256 * (ty * pitch + tx)``, where the pitch is given in tiles. Every tile keeps its own 256-byte slot whether it is compressed or not. Sector ``k`` of a tile (0 to 7) is the 32 bytes at tile address ``+ 32k``.
+
+A compressed surface has a metadata surface with a 4-bit code per tile, also in raster order. With the linear tile index ``L = ty * pitch + tx``, the code of tile ``L`` is the low nibble of byte ``meta + L/2`` for even ``L`` and the high nibble for odd ``L``. A 64-bit metadata line holds the codes of 16 consecutive tiles, and a 32-byte metadata sector those of 64.
+
+.. list-table:: Tile codes
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+     - Sectors stored
+   * - 0
+     - cleared tile, every pixel is zero
+     - none
+   * - 1 to 7
+     - compressed tile
+     - that many
+   * - 8
+     - raw tile, rows as stored
+     - 8
+   * - 9 to 15
+     - reserved, decoded as an error
+     - none
+
+An uncompressed surface has no metadata. Every tile of it is raw and its metadata base register is ignored.
+
+Row format
+~~~~~~~~~~
+
+A compressed row starts with a header byte that gives one width code per channel: bits 1:0 for channel 0, 3:2 for channel 1, 5:4 for channel 2 and 7:6 for channel 3. Width codes 0, 1, 2 and 3 stand for differences of 0, 2, 4 and 8 bits. The four bytes of pixel 0 follow, channel 0 first, as the base. Then, for each channel in turn, the seven differences ``(pixel[i].c - pixel[0].c) mod 256`` of pixels 1 to 7 follow as two's complement numbers of the channel's width. They are packed from the least significant bit of the first payload byte upwards, channel after channel without gaps, and the payload is padded with zero bits to a whole byte. A row is therefore ``5 + ceil(7 * (w0 + w1 + w2 + w3) / 8)`` bytes long, from 5 to 33.
+
+The encoder gives each channel of each row the smallest width that holds all seven differences: 0 bits when they are all zero, 2 bits when they all lie in -2 to 1, 4 bits in -8 to 7, and 8 bits otherwise. Eight bits hold any difference modulo 256, so every row can be coded and decoding is exact.
+
+A compressed tile is its eight rows back to back from byte 0 of sector 0, padded with zero bytes to a whole sector. Its code is the number of sectors. A destination tile whose 64 pixels are all zero is written as a cleared tile (code 0, no sectors). A tile that would need more than 7 sectors is written raw (code 8). A compressed tile whose rows run past the end of its sectors is a decode error.
+
+Ports
+-----
+
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. Port budgets count from the mean clock arrival at the port registers. Every AXI and AHB output, and ``irq``, is driven straight from a register.
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``mclk``
+     - in
+     - memory-side clock, 1,066.7 MHz (0.9375 ns)
+   * - ``mresetn``
+     - in
+     - memory-side reset, active low, asynchronous assertion
+   * - ``hclk``
+     - in
+     - configuration clock, 250 MHz, asynchronous to ``mclk``
+   * - ``hresetn``
+     - in
+     - configuration reset, active low, asynchronous assertion
+   * - ``scan_clk``
+     - in
+     - scan shift clock, 100 MHz, used only when ``test_mode`` is high
+   * - ``test_mode``
+     - in
+     - selects ``scan_clk`` for both clock trees, makes every clock gate transparent and passes the reset ports straight to the logic
+   * - ``scan_en``
+     - in
+     - scan shift enable; also holds every SRAM chip enable low
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - the 16 scan chains
+
+.. list-table:: AXI4 manager (``mclk``, 375 ps input and output delay)
+   :header-rows: 1
+
+   * - Channel
+     - Ports
+     - Use
+   * - read address
+     - ``m_axi_arvalid``, ``arready``, ``arid[3:0]``, ``araddr[39:0]``, ``arlen[7:0]``, ``arsize[2:0]``, ``arburst[1:0]``, ``arcache[3:0]``, ``arprot[2:0]``
+     - tile reads (ID = pipe number) and metadata fills (ID 8)
+   * - read data
+     - ``m_axi_rvalid``, ``rready``, ``rid[3:0]``, ``rdata[255:0]``, ``rresp[1:0]``, ``rlast``
+     - 32-byte beats
+   * - write address
+     - ``m_axi_awvalid``, ``awready``, ``awid[3:0]``, ``awaddr[39:0]``, ``awlen[7:0]``, ``awsize[2:0]``, ``awburst[1:0]``, ``awcache[3:0]``, ``awprot[2:0]``
+     - tile sectors (ID 0) and metadata write-back (ID 1)
+   * - write data
+     - ``m_axi_wvalid``, ``wready``, ``wdata[255:0]``, ``wstrb[31:0]``, ``wlast``
+     - one beat per burst
+   * - write response
+     - ``m_axi_bvalid``, ``bready``, ``bid[3:0]``, ``bresp[1:0]``
+     -
+
+A tile read is one INCR burst of one 32-byte beat per sector (``arsize`` 5, ``arlen`` = sectors - 1). An edge tile reads its old destination first and then its source. A cleared tile is not read. A metadata fill reads the aligned 32-byte sector in one beat. Every data sector is written as its own one-beat burst with every strobe set, and a metadata write-back is one beat with the strobes of the dirty 8-byte lines. ``arcache`` and ``awcache`` are 0011 and ``arprot`` and ``awprot`` are 000. Read beats of different IDs may arrive interleaved and in any order. Beats of one ID must arrive in order.
+
+.. list-table:: AHB-Lite target (``hclk``, 2.0 ns input and output delay)
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - address and data phase
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     - response
+   * - ``irq``
+     - out
+     - level interrupt, active high
+
+Registers
+---------
+
+Registers are 32 bits wide and take word accesses only. A transfer with ``hsize`` other than 2 gets an ERROR response. Addresses not listed read as zero and ignore writes. Writes to read-only registers are ignored.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x54434501
+     - block identity and version
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``DONE_IE``, [1] ``ERROR_IE``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     -
+     - [0] ``BUSY``, [1] ``ENGINE_RESET``, [2] ``DRAINING``, [5:3] ``QUEUE_LEVEL``, [6] ``QUEUE_FULL``, [7] ``CPL_VALID``
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] ``DONE``, [1] ``ERROR``, [2] ``REFUSED``
+   * - 0x010
+     - ``SRC_BASE``
+     - RW
+     - 0
+     - source tile address bits 39:8
+   * - 0x014
+     - ``SRC_META``
+     - RW
+     - 0
+     - source metadata address bits 39:8
+   * - 0x018
+     - ``SRC_PITCH``
+     - RW
+     - 0
+     - [15:0] source pitch in tiles
+   * - 0x01C
+     - ``SRC_ORIGIN``
+     - RW
+     - 0
+     - [15:0] x, [31:16] y of the box on the source, in pixels
+   * - 0x020
+     - ``DST_BASE``
+     - RW
+     - 0
+     - destination tile address bits 39:8
+   * - 0x024
+     - ``DST_META``
+     - RW
+     - 0
+     - destination metadata address bits 39:8
+   * - 0x028
+     - ``DST_PITCH``
+     - RW
+     - 0
+     - [15:0] destination pitch in tiles
+   * - 0x02C
+     - ``DST_ORIGIN``
+     - RW
+     - 0
+     - [15:0] x, [31:16] y of the box on the destination, in pixels
+   * - 0x030
+     - ``EXTENT``
+     - RW
+     - 0
+     - [15:0] width, [31:16] height of the box, in pixels
+   * - 0x034
+     - ``FORMAT``
+     - RW
+     - 0
+     - [0] ``SRC_COMPRESSED``, [1] ``DST_COMPRESSED``, [15:8] ``TAG``
+   * - 0x038
+     - ``DOORBELL``
+     - WO
+     -
+     - a write of any value queues the descriptor
+   * - 0x03C
+     - ``COMPLETION``
+     - RO
+     - 0
+     - [7:0] tag, [8] ``TILE_ERROR``, [9] ``META_ERROR``, [10] ``WRITE_ERROR``, [11] ``ABORTED``, [31] ``VALID``
+
+``BUSY`` is set while a descriptor is queued or running. ``QUEUE_LEVEL`` counts the descriptors waiting (0 to 4). Reading ``COMPLETION`` while ``VALID`` is set removes that completion from the completion queue. ``irq`` is ``(DONE and DONE_IE) or (ERROR and ERROR_IE)``.
+
+Descriptors
+-----------
+
+A write to ``DOORBELL`` takes a copy of registers 0x010 to 0x034 as one descriptor. The registers may be rewritten as soon as the doorbell write completes. Exactly one of these outcomes applies, in this order:
+
+.. list-table:: Doorbell outcome
+   :header-rows: 1
+
+   * - Condition
+     - Response
+     - Effect
+   * - ``ENGINE_RESET`` or ``DRAINING`` is set
+     - ERROR
+     - ``REFUSED`` and ``ERROR`` set, nothing queued
+   * - the descriptor is invalid
+     - ERROR
+     - ``REFUSED`` and ``ERROR`` set, nothing queued
+   * - four descriptors are waiting
+     - wait states until one leaves the queue
+     - then queued
+   * - otherwise
+     - OKAY
+     - queued
+
+A descriptor is invalid when the width or the height is zero, when either pitch is zero, when the source and destination origins lie at different offsets inside their tiles (``src_x mod 8`` differs from ``dst_x mod 8``, or ``src_y mod 8`` from ``dst_y mod 8``), when the box crosses the right edge of either surface (``(x + width - 1) / 8`` is not below the pitch), or when ``x + width`` or ``y + height`` exceeds 65,536.
+
+The engine runs one descriptor at a time, in the order of the doorbells. A descriptor completes when every write response of its tiles has returned and every metadata line that it changed has been written back. The next descriptor issues no read before that. Each descriptor then queues a completion with its tag and status, and sets ``DONE``, and ``ERROR`` as well when the status is not zero. The completion queue holds four entries. When it is full, the engine waits before it completes the next descriptor.
+
+Tiles are processed in raster order of the destination box. A destination tile that the box covers completely is replaced. A tile that the box covers in part (an edge tile) is read, merged and written again, and its pixels outside the box keep their values. Tiles outside the box, and their codes, are never changed.
+
+Errors
+~~~~~~
+
+.. list-table:: Errors inside a descriptor
+   :header-rows: 1
+
+   * - Cause
+     - Effect on the tile
+     - Status bit
+   * - SLVERR or DECERR on a tile read, reserved code, decode error
+     - the tile is not written and keeps its code
+     - ``TILE_ERROR``
+   * - SLVERR or DECERR on a metadata fill
+     - nothing is installed, the lookup fails
+     - ``META_ERROR``
+   * - error response on a metadata write-back
+     -
+     - ``META_ERROR``
+   * - error response on a tile write
+     -
+     - ``WRITE_ERROR``
+
+After any error the engine issues no further tile. Every tile already issued is finished, dropped tiles aside, its code is written back, and the descriptor completes with its status. Memory then holds, for every tile of the box, either the old tile with its old code or the new tile with its new code.
+
+Concurrent access
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Requests that meet on one address or resource
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - source and destination boxes overlap on one surface
+     - pixels inside the overlap are undefined, all others are copied correctly
+   * - two descriptors of this engine share a tile or a metadata line
+     - fully ordered, the second sees the first's result
+   * - metadata changed in memory by software or another engine between two descriptors
+     - the second descriptor reads the new codes
+   * - descriptors on different engines at the same time write tiles whose codes share a 64-bit metadata line
+     - not allowed, since each engine writes back whole lines
+   * - a surface read by this engine while another engine writes it
+     - undefined
+   * - a doorbell while a descriptor runs
+     - queued behind it
+   * - ``COMPLETION`` read with an empty queue
+     - reads zero, nothing changes
+
+To divide one destination between engines that run at the same time, give each engine a region that starts and ends at a multiple of 16 tiles in linear tile order. Whole tile rows qualify when the pitch is a multiple of 16 tiles.
+
+Resets
+------
+
+``mresetn`` and ``hresetn`` are asserted asynchronously and released synchronously. Each is synchronized into both clock domains. Either reset must stay low for at least 16 ns, which is four ``hclk`` cycles. This covers the capture flop, the two synchronizer flops that follow it in the other domain, and one cycle of margin.
+
+.. list-table:: Reset outcomes
+   :header-rows: 1
+
+   * - Reset
+     - Configuration side
+     - Memory side
+   * - ``hresetn`` alone
+     - registers, interrupt, descriptor queue and completion queue cleared
+     - the running descriptor is aborted. No new tile is issued, every tile already issued is finished and its code written back, every AXI transaction completes, then the engine is idle. No completion is reported.
+   * - ``mresetn`` alone
+     - ``ENGINE_RESET`` reads 1 until the memory side is out of reset and the queues have restarted. Queued descriptors are lost. If ``BUSY`` was set, ``ERROR`` is set.
+     - reset with the memory-side fabric, AXI valid outputs low
+   * - both
+     - reset
+     - reset
+
+While ``hresetn`` is low, ``hreadyout`` is high and no transfer is accepted. An address phase in the first ``hclk`` cycle after ``hresetn`` rises is taken, and ``hreadyout`` holds its data phase until the configuration side is released. While the memory side is in reset, every AXI valid output and ``rready`` and ``bready`` are low. A doorbell while the memory side is in reset or draining gets ERROR.
+
+Throughput
+----------
+
+Each codec pipe decodes and encodes one row of 32 bytes per cycle. With two pipes, a tile takes four cycles, 68.3 GB/s of pixels at 1,066.7 MHz. A 2:1 compressed tile takes four beats on the read channel and four on the write channel, plus 1/64 of a beat of metadata each, which bounds a compressed-to-compressed copy at 68.0 GB/s. The throughput goal is 67.0 GB/s (``FIGURE copy_gbps`` of the workload run) for a box whose origin and width are multiples of 64 tiles, at least 64x16 tiles, with 2:1 data on both surfaces, 100 to 160 cycles of read latency and no back-pressure on W. A raw source takes eight beats a tile and runs at half that rate. An edge tile takes 24 cycles of its pipe instead of 8, because its old rows are written into the single-port merge buffer first and every merged row then takes a read and a write.
