@@ -1,0 +1,195 @@
+Kaituna-TCE design plan
+=======================
+
+Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator, which carries four of them. It copies a rectangular box of 32-bit pixels between two tiled surfaces and keeps either surface lossless-compressed in memory. The block, ``kaituna_tce``, is implemented flat in ASAP7 at 1,066.7 MHz, with about 50,000 standard cells and 20 SRAM macros. What is visible at its ports and registers is specified in the interface specification (``doc/interface.rst``). This document gives the microarchitecture, the memories, the clocking, the timing budgets and the floorplan.
+
+Data flow
+---------
+
+A descriptor is written over AHB-Lite on ``hclk`` and crosses into the ``mclk`` domain through a four-entry asynchronous queue. The tile walker splits the destination box into tiles in raster order and looks up the code of each source tile and, for edge tiles, the old code of the destination tile in the metadata cache. The read controller issues one INCR burst per tile with one beat per sector, and the beats land in the staging banks of the pipe that owns the tile. Tiles alternate between the codec pipes. A decode pipe reads 32 bytes a cycle from its staging banks, finds each row header at its byte pointer and unpacks one row per cycle. Decoded rows are written into a tile slot of a merge buffer, where edge tiles are merged with the old destination under the edge byte mask. The merge controller computes every row's widths as the rows are written, so the tile's code is known when its last row is in. The encode pipe reads the slot back, packs the rows into sectors, and the write controller sends each sector as a one-beat write burst and updates the destination code in the cache. Dirty metadata lines are written back when the walk has left their sector and every code of the sector has been stored.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``ahb_regs``
+     - ``hclk``
+     - AHB-Lite target, descriptor registers, doorbell, status, completion and interrupt
+   * - ``desc_queue``
+     - both
+     - four-entry asynchronous descriptor queue and four-entry completion queue, Gray-coded pointers
+   * - ``tile_walker``
+     - ``mclk``
+     - raster walk of the box, tile and metadata addresses, edge masks, metadata lookups and prefetch, descriptor sequencing
+   * - ``meta_cache``
+     - ``mclk``
+     - four-way metadata cache, fills, code updates, write-back, epochs
+   * - ``read_ctrl``
+     - ``mclk``
+     - staging space, AR issue, R return into the staging banks, metadata fills
+   * - ``decode_pipe``
+     - ``mclk``
+     - alignment window, pointer loop, row unpack, one row per cycle
+   * - ``merge_ctrl``
+     - ``mclk``
+     - merge buffer slots, edge merge, width analysis and tile code
+   * - ``encode_pipe``
+     - ``mclk``
+     - row packing into sectors, raw and cleared tiles
+   * - ``write_ctrl``
+     - ``mclk``
+     - AW, W and B, code updates, metadata write-back, retirement
+
+SRAMs, clock gates, clock multiplexers and synchronizers sit behind wrapper modules (``tce_*``). The top has one parameter, ``CODEC_PIPES``, which is 2. It sets the number of decode and encode pipes, and with them the staging banks (four per pipe) and the merge buffers (two per pipe).
+
+Metadata cache
+--------------
+
+The cache has four ways, each one ``fakeram_256x64`` data macro and one ``fakeram7_256x34`` tag macro, and 256 sets indexed by bits 7:0 of the 37-bit line address. A tag word holds the 29-bit tag, a valid bit, a dirty bit and a 3-bit epoch. A lookup hits only when the epoch matches the current descriptor's, so lines cached by an earlier descriptor miss and metadata changed between descriptors is read again. When the epoch counter wraps, the 256 sets are invalidated by a sweep of the tag macros before the next descriptor's first lookup, because an eighth descriptor later the old epoch would match again. The same sweep follows reset.
+
+A miss fetches the aligned 32-byte sector (four lines) in one AXI beat, and the fill installs only the lines that are not already cached. A fill is held while any line of its sector has a write-back in flight, because AXI does not order a read after a write. A fill with an error response installs nothing and fails the lookup. A destination line that the box covers completely is allocated without a fill. Its codes are marked unset, and any code still unset when the line is written back is first completed from memory.
+
+Every destination tile issued by the walker counts one outstanding code against its metadata sector. Lines of a sector with outstanding codes are pinned and never replaced. When the walk has left a sector and its count has returned to zero, the dirty lines of the sector are written back as one beat with byte strobes. Dirty lines therefore exist only in pinned sectors, and a replacement never has to write a line back. The walker stalls when the table of sectors is full or when every way of a set is pinned.
+
+The fill, write-back and epoch protocol was model-checked in Murphi before its RTL was written (``doc/model_check.rst``).
+
+Pipelines
+---------
+
+Decode
+~~~~~~
+
+A decode pipe reads one 32-byte staging word per cycle and keeps a window of two words. Its pointer loop selects the header byte at the current byte offset, looks up the row length (5 to 33 bytes) and adds it to the offset. The loop passes through one register, so scheduled skew cannot help it, and it is kept to exactly those three steps. A row of up to 33 bytes that starts anywhere in the first word always lies inside the window. The alignment shifter and the unpack of the seven differences of each channel follow in the next stages. A cleared tile gives eight rows of zeros without a read and a raw tile passes its rows through.
+
+Merge and encode
+~~~~~~~~~~~~~~~~
+
+Each pipe owns two ``fakeram7_64x256`` merge buffers and alternates them tile by tile, so that the encoder reads one while the merge writes the other. The macros are single-port without a write mask. An edge tile is therefore merged by read-modify-write: the old destination rows are written first, and each source row then reads the stored row, replaces the covered pixels and writes it back. An edge tile takes 24 cycles of its pipe against 8 for a full tile. The width analysis runs on the final rows as they are written, and the tile's code follows from the row lengths: 0 for a cleared tile of a compressed destination, the number of sectors up to 7, and 8 for a raw tile or an uncompressed destination. The encoder packs each row behind the previous one in a byte queue and sends a sector whenever 32 bytes are ready.
+
+Write
+~~~~~
+
+AXI4 has no write interleaving, and at 2:1 each pipe produces half a beat a cycle, so every sector is written as its own one-beat burst. The write controller takes sectors from the pipes in turn, which keeps W at one beat a cycle. A tile is retired when its result has passed, and its code goes to the cache.
+
+Throughput and latency
+----------------------
+
+Each pipe carries 32 bytes of pixels a cycle. Two pipes finish one 256-byte tile every 4 cycles, 64 bytes a cycle, or 68.3 GB/s at 1,066.7 MHz. A 2:1 tile is four sectors on R and four on W. Metadata adds one beat per 64 tiles on R for the source and one on W for the destination, since fully covered destination lines need no fill and a sector's dirty lines go out in one beat. A compressed-to-compressed copy needs 4 + 1/64 beats a tile on each channel, so its bound is 64 x 1.0667 / (1 + 1/256) = 68.0 GB/s. The goal of 67.0 GB/s leaves 1.5% for bubbles at line, sector and row changes.
+
+The staging banks hold 128 beats per pipe, 256 in all, allocated by the beat. At one tile per 4 cycles and 4 beats a tile, a read latency of 160 cycles keeps 160 beats in flight, which fits. A raw source needs 8 beats a tile and runs at half the rate. With three pipes the four merge buffers could not give every pipe two, and the rate would be capped at two rows a cycle, so ``CODEC_PIPES`` = 3 is not built. A metadata hit reaches ``m_axi_arvalid`` within 6 cycles without contention.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Drives
+   * - ``mclk``
+     - 937.5 ps
+     - 28 ps
+     - 8 ps
+     - the datapath, AXI and all 20 SRAMs
+   * - ``hclk``
+     - 4.0 ns, asynchronous to ``mclk``
+     - 120 ps
+     - 8 ps
+     - AHB-Lite target, registers, interrupt, queue write side
+   * - ``scan_clk``
+     - 10 ns
+     - 120 ps
+     - 8 ps
+     - both trees, in scan shift only
+
+The two modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are high, a multiplexer at the root of each tree gives both trees ``scan_clk``, every clock gate is transparent and the reset ports drive the logic directly. Crossings between ``mclk`` and ``hclk`` use two-flop synchronizers, Gray-coded queue pointers and held data, and are bounded by a maximum delay of one ``mclk`` period.
+
+Timing budgets
+--------------
+
+Timing is signed off at SS, 0.63 V and 100 C, with 5% on-chip variation on cells and nets, and hold is checked at FF as well. The SRAM views are typical only, so their delays are derated by 10%. The access time of every macro is 218 ps, or 240 ps at the slow corner with that derate, and their setup and hold are 50 ps (55 ps derated).
+
+Two single-cycle paths start at a macro: the staging read into the decode alignment shifter and the tag read into the hit compare. With 240 ps of access, 28 ps of uncertainty and about 30 ps of flop setup, 640 ps remain for logic at the slow corner before derates. Every AXI port has 375 ps of outside delay, leaving about 530 ps inside the block, so AXI inputs reach a register through little logic and AXI outputs leave straight from registers. AHB ports have 2.0 ns of the 4.0 ns ``hclk`` period outside.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+Every SRAM clock pin gets a planned early offset, which gives the read paths time and covers the macro input hold without hold buffers. There are 28 such pins, because each staging bank has a read and a write clock. A buffer delay at FF is about 0.55 of its SS value, so each offset is planned at both corners: it must cover the 55 ps macro hold at FF and give the read path its margin at SS.
+
+.. list-table:: Planned offsets (negative is early, relative to the nominal ``mclk`` latency)
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - SS
+     - FF
+     - Reason
+   * - staging ``rclk``
+     - 8
+     - -90 ps
+     - -50 ps
+     - staging read into the alignment window
+   * - staging ``wclk``
+     - 8
+     - -60 ps
+     - -33 ps
+     - input hold of the R data written from registers
+   * - tag ``clk``
+     - 4
+     - -90 ps
+     - -50 ps
+     - tag read into the hit compare
+   * - data ``clk``
+     - 4
+     - -90 ps
+     - -50 ps
+     - line read into the code select
+   * - merge ``clk``
+     - 4
+     - -90 ps
+     - -50 ps
+     - merge read into the packer and the edge merge
+
+Every offset stays within 120 ps of the nominal latency and must land within 15 ps of its plan after routing. An early offset costs the macro's input paths the same time at setup. Those paths start at registers and have a full cycle, so they can give it. The pointer loop is a loop through one register and gets no offset. No late offset on the compare or loop capture registers is planned for the trial, and one is added only where the placed timing shows a need and the next stage has room. The tree builder ignores ``set_clock_latency`` on pins, so the scheduled sinks are taken off the register tree before clock tree synthesis and hung on a tap of the planned depth afterwards. Unscheduled ``mclk`` sinks see at most 350 ps of insertion delay and at most 80 ps of skew.
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and released through its own reset synchronizer of two ``DFFASRHQNx1`` flops. Each reset is also synchronized into the other domain, so a pulse shorter than a cycle of the other clock is still seen. That output is asserted asynchronously and passes two plain flops before any logic that stays live uses it, so that every register of the receiving domain sees the change on the same edge. Scan flops in ASAP7 have no asynchronous reset, so every other register takes a synchronous reset from its domain's synchronizer. The minimum reset length of 16 ns is four ``hclk`` cycles: one for the capture, two for the plain flops in the slower domain, and one of margin.
+
+The descriptor and completion queues are cleared on both sides by either reset and restart only when both domains are out of reset, so their Gray pointers never disagree. ``hresetn`` alone aborts the running descriptor on the ``mclk`` side, which finishes every issued tile and drains every AXI transaction before it goes idle, because the memory-side fabric is not reset with it. ``mresetn`` resets the memory-side fabric too, so the ``mclk`` side simply resets.
+
+Floorplan
+---------
+
+The outline is a 4:3 rectangle with its top-right quarter notched out for the memory-side fabric router. Utilization is the standard-cell and macro area of the scan-inserted netlist over the L-shaped core, 54% at the start. With the plan's estimate of 6,000 um2 of cells and 12,781 um2 of macros, the core is 34,780 um2, three quarters of a 46,370 um2 rectangle, so the die is about 250 x 187 um and the notch about 125 x 94 um. The outline is fixed from the synthesized netlist in the trial run records (``runs/``).
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - bottom right, under the R and AR pins
+     - the eight staging banks in a row under the notch edge, and the decode pipes below them
+   * - around the inner corner
+     - the four merge buffers, two below and left of the corner and two above it, with ``merge_ctrl`` between
+   * - top left, along the W pins
+     - the encode pipes and ``write_ctrl``
+   * - bottom edge
+     - the metadata cache, each tag macro beside its data macro with their pins facing one channel, with ``read_ctrl`` and the walker above
+   * - left edge
+     - ``ahb_regs`` and ``desc_queue``
+
+The AXI read channels sit on the notch's horizontal inner edge and the write channels on its vertical inner edge, facing the router. AHB-Lite, the interrupt, ``hclk``, ``hresetn`` and the scan ports sit on the left edge. ``mclk`` sits on the notch's horizontal edge next to the inner corner, near the centroid of the L. Macro pins are all on one side edge on M4, so macros are placed N, FN, S or FS only and face the logic they serve.
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh whose straps are the block's supply pins. Each SRAM is taken as drawing 1.5 mW at full rate for IR analysis, on top of the power that the kit's Liberty already gives its clock pin, and the static drop must stay within 3% per rail.
+
+Scan and clock gating
+---------------------
+
+Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. Each chain holds registers of one clock tree only, and the chains are balanced within 10%. ASAP7's scan flop ``SDFHx*`` has only an inverted output and no reset, so flops are swapped by a script after the floorplan and stitched after global placement, and the chains invert. The reset synchronizers and the first stage of every data synchronizer are kept off the chains. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``tce_clock_gate``, with ``test_mode`` on the test enable. In ``shift`` the SRAM chip enables are held low by ``scan_en``.
