@@ -210,7 +210,7 @@ Registers are 32 bits wide and take word accesses only. A transfer with ``hsize`
      - 0
      - [7:0] tag, [8] ``TILE_ERROR``, [9] ``META_ERROR``, [10] ``WRITE_ERROR``, [11] ``ABORTED``, [31] ``VALID``
 
-``BUSY`` is set while a descriptor is queued or running. ``QUEUE_LEVEL`` counts the descriptors waiting (0 to 4). Reading ``COMPLETION`` while ``VALID`` is set removes that completion from the completion queue. ``irq`` is ``(DONE and DONE_IE) or (ERROR and ERROR_IE)``.
+``BUSY`` is set while a descriptor is queued or running, and stays set for two ``hclk`` cycles after both have ended. ``QUEUE_LEVEL`` counts the descriptors waiting (0 to 4). ``COMPLETION`` shows the completion at the head of the completion queue, and reading it while ``VALID`` is set removes that completion. ``DONE``, and ``ERROR`` for a nonzero status, are set when a completion reaches the head of the queue, so the status of a second completion is seen only after the first has been read. ``irq`` is ``(DONE and DONE_IE) or (ERROR and ERROR_IE)``.
 
 Descriptors
 -----------
@@ -312,7 +312,7 @@ Resets
      - reset
      - reset
 
-While ``hresetn`` is low, ``hreadyout`` is high and no transfer is accepted. An address phase in the first ``hclk`` cycle after ``hresetn`` rises is taken, and ``hreadyout`` holds its data phase until the configuration side is released. While the memory side is in reset, every AXI valid output and ``rready`` and ``bready`` are low. A doorbell while the memory side is in reset or draining gets ERROR.
+After either reset the queues restart only once both domains are out of reset, and ``ENGINE_RESET`` reads 1 until then, also for a few ``hclk`` cycles after ``hresetn`` alone. From the first ``hclk`` edge after ``hresetn`` falls, ``hreadyout`` is high and no transfer is accepted. An address phase in the first ``hclk`` cycle after ``hresetn`` rises is taken, and ``hreadyout`` holds its data phase until the configuration side is released. While the memory side is in reset, every AXI valid output and ``rready`` and ``bready`` are low. A doorbell while the memory side is in reset or draining gets ERROR.
 
 Throughput
 ----------
