@@ -37,26 +37,352 @@ module read_ctrl
   input  logic         job_ready   [PIPES],
   output decode_job_t  job         [PIPES]
 );
-  // stub
-  assign tile_ready = 1'b1;
-  assign m_axi_arvalid = 1'b0;
-  assign m_axi_arid = '0;
-  assign m_axi_araddr = '0;
-  assign m_axi_arlen = '0;
-  assign m_axi_arsize = '0;
-  assign m_axi_arburst = '0;
-  assign m_axi_arcache = '0;
-  assign m_axi_arprot = '0;
-  assign m_axi_rready = 1'b1;
-  assign mf_req_ready = 1'b1;
-  assign mf_rsp_valid = 1'b0;
-  assign mf_rsp_data = '0;
-  assign mf_rsp_error = 1'b0;
-  for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
-    assign stage_we[pipe] = m_axi_rvalid && m_axi_rid == pipe;
-    assign stage_waddr[pipe] = m_axi_rdata[6:0];
-    assign stage_wdata[pipe] = m_axi_rdata;
-    assign job_valid[pipe] = 1'b0;
-    assign job[pipe] = '0;
+
+  // 32 tiles a pipe cover 160 cycles of read latency at one tile per 4 cycles
+  localparam int QUEUE_BITS = 5;
+  localparam logic [7:0] RING_BEATS = 8'd128;
+
+  typedef struct packed {
+    tile_t      tile;
+    logic [3:0] old_beats;
+    logic [3:0] src_beats;
+    logic [4:0] beats;
+  } issue_t;
+
+  typedef struct packed {
+    tile_t      tile;
+    logic [4:0] beats;
+  } flight_t;
+
+  typedef struct packed {
+    logic [3:0]  id;
+    logic [39:0] addr;
+    logic [7:0]  len;
+  } request_t;
+
+  function automatic logic [3:0] code_beats(input logic [3:0] code);
+    if (code == CODE_RAW) begin
+      return 4'd8;
+    end
+    return code[3] ? 4'd0 : code;
+  endfunction
+
+  function automatic logic code_reserved(input logic [3:0] code);
+    return code > CODE_RAW;
+  endfunction
+
+  function automatic logic tile_error(input tile_t value);
+    return code_reserved(value.src_code) || (value.edge_tile && code_reserved(value.dst_code));
+  endfunction
+
+  function automatic logic [3:0] old_beats_of(input tile_t value);
+    return (value.edge_tile && !tile_error(value)) ? code_beats(value.dst_code) : 4'd0;
+  endfunction
+
+  function automatic logic [3:0] src_beats_of(input tile_t value);
+    return tile_error(value) ? 4'd0 : code_beats(value.src_code);
+  endfunction
+
+  // tile input
+  issue_t arriving;
+  issue_t issue;
+  logic   issue_valid;
+  logic   issue_done;
+
+  always_comb begin
+    arriving.tile = tile;
+    arriving.old_beats = old_beats_of(tile);
+    arriving.src_beats = src_beats_of(tile);
+    arriving.beats = {1'b0, arriving.old_beats} + {1'b0, arriving.src_beats};
   end
+
+  tce_skid #(
+    .WIDTH ($bits(issue_t))
+  ) u_tile_skid (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (tile_valid),
+    .in_ready  (tile_ready),
+    .in_data   (arriving),
+    .out_valid (issue_valid),
+    .out_ready (issue_done),
+    .out_data  (issue)
+  );
+
+  // fill requests
+  logic        fill_valid;
+  logic        fill_grant;
+  logic [34:0] fill_sector;
+
+  tce_skid #(
+    .WIDTH (35)
+  ) u_fill_skid (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (mf_req_valid),
+    .in_ready  (mf_req_ready),
+    .in_data   (mf_req_sector),
+    .out_valid (fill_valid),
+    .out_ready (fill_grant),
+    .out_data  (fill_sector)
+  );
+
+  // staging space of the current pipe
+  logic [1:0] pipe;
+  logic [7:0] room       [PIPES];
+  logic       queue_full [PIPES];
+  logic [7:0] pipe_room;
+  logic       pipe_full;
+
+  always_comb begin
+    pipe_room = room[0];
+    pipe_full = queue_full[0];
+    for (int index = 1; index < PIPES; index++) begin
+      if (pipe == 2'(index)) begin
+        pipe_room = room[index];
+        pipe_full = queue_full[index];
+      end
+    end
+  end
+
+  // reserve, then old burst, then source burst
+  logic reserved;
+  logic old_sent;
+  logic reserve;
+  logic held;
+  logic pick_old;
+  logic old_request;
+  logic src_request;
+  logic data_request;
+  logic data_grant;
+  logic old_left;
+  logic src_left;
+
+  assign reserve = issue_valid && !reserved && !pipe_full && pipe_room >= {3'b000, issue.beats};
+  assign held = reserved || reserve;
+  assign pick_old = issue.old_beats != 4'd0 && !old_sent;
+  assign old_request = issue_valid && held && pick_old;
+  assign src_request = issue_valid && held && !pick_old && issue.src_beats != 4'd0;
+  assign data_request = old_request || src_request;
+  assign old_left = pick_old && !(data_grant && old_request);
+  assign src_left = issue.src_beats != 4'd0 && !(data_grant && src_request);
+  assign issue_done = issue_valid && held && !old_left && !src_left;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pipe <= '0;
+      reserved <= 1'b0;
+      old_sent <= 1'b0;
+    end else if (issue_done) begin
+      pipe <= (pipe == 2'(PIPES - 1)) ? 2'd0 : pipe + 2'd1;
+      reserved <= 1'b0;
+      old_sent <= 1'b0;
+    end else begin
+      reserved <= held;
+      old_sent <= old_sent || (data_grant && old_request);
+    end
+  end
+
+  // address channel, fills and data bursts take turns
+  logic     ar_ready;
+  logic     last_fill;
+  request_t data_ar;
+  request_t fill_ar;
+  request_t ar_in;
+  request_t ar_out;
+
+  assign fill_grant = ar_ready && fill_valid && (!data_request || !last_fill);
+  assign data_grant = ar_ready && data_request && !fill_grant;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_fill <= 1'b0;
+    end else if (fill_grant) begin
+      last_fill <= 1'b1;
+    end else if (data_grant) begin
+      last_fill <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    data_ar.id = {2'b00, pipe};
+    data_ar.addr = {pick_old ? issue.tile.dst_tile : issue.tile.src_tile, 8'h00};
+    data_ar.len = {4'h0, (pick_old ? issue.old_beats : issue.src_beats) - 4'd1};
+    fill_ar.id = ARID_META;
+    fill_ar.addr = {fill_sector, 5'h00};
+    fill_ar.len = 8'h00;
+    ar_in = fill_grant ? fill_ar : data_ar;
+  end
+
+  tce_skid #(
+    .WIDTH ($bits(request_t)),
+    .CLEAR (1'b1)
+  ) u_ar_skid (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (fill_grant || data_grant),
+    .in_ready  (ar_ready),
+    .in_data   (ar_in),
+    .out_valid (m_axi_arvalid),
+    .out_ready (m_axi_arready),
+    .out_data  (ar_out)
+  );
+
+  assign m_axi_arid = ar_out.id;
+  assign m_axi_araddr = ar_out.addr;
+  assign m_axi_arlen = ar_out.len;
+  assign m_axi_arsize = 3'd5;
+  assign m_axi_arburst = 2'b01;
+  assign m_axi_arcache = 4'b0011;
+  assign m_axi_arprot = 3'b000;
+
+  // read data, registered at the port
+  logic         r_valid;
+  logic [3:0]   r_id;
+  logic [255:0] r_data;
+  logic         r_error;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      m_axi_rready <= 1'b0;
+      r_valid <= 1'b0;
+    end else begin
+      m_axi_rready <= 1'b1;
+      r_valid <= m_axi_rvalid && m_axi_rready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r_id <= m_axi_rid;
+    r_data <= m_axi_rdata;
+    r_error <= m_axi_rresp != 2'b00;
+  end
+
+  assign mf_rsp_valid = r_valid && r_id == ARID_META;
+  assign mf_rsp_data = r_data;
+  assign mf_rsp_error = r_error;
+
+  // per pipe ring and tiles in flight
+  for (genvar p = 0; p < PIPES; p++) begin : g_pipe
+    logic         current;
+    logic         land;
+    logic [7:0]   landed;
+    logic [127:0] beat_error;
+    logic [7:0]   free_seen;
+    logic [7:0]   free_prev;
+    logic [7:0]   room_base;
+    logic [7:0]   room_after;
+    flight_t      head;
+    logic         head_empty;
+    logic [7:0]   head_addr;
+    logic [7:0]   head_landed;
+    logic         complete;
+    logic         advance;
+    logic [2:0]   block;
+    logic [2:0]   next_block;
+    logic [31:0]  window;
+    logic [15:0]  beat_mask;
+    logic         rresp_error;
+    logic         valid_q;
+    decode_job_t  job_q;
+
+    assign current = pipe == 2'(p);
+
+    // beats of one ID land in reservation order
+    assign land = r_valid && r_id == 4'(p);
+    assign stage_we[p] = land;
+    assign stage_waddr[p] = landed[6:0];
+    assign stage_wdata[p] = r_data;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        landed <= '0;
+      end else if (land) begin
+        landed <= landed + 8'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (land) begin
+        beat_error[landed[6:0]] <= r_error;
+      end
+    end
+
+    // free space follows the consumed count with two cycles of delay
+    always_ff @(posedge clk) begin
+      free_seen <= stage_free[p];
+      free_prev <= free_seen;
+    end
+
+    assign room_base = room[p] + (free_seen - free_prev);
+    assign room_after = room_base - {3'b000, issue.beats};
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        room[p] <= RING_BEATS;
+      end else if (reserve && current) begin
+        room[p] <= room_after;
+      end else begin
+        room[p] <= room_base;
+      end
+    end
+
+    tce_fifo #(
+      .WIDTH     ($bits(flight_t)),
+      .ADDR_BITS (QUEUE_BITS)
+    ) u_flight (
+      .clk       (clk),
+      .reset     (reset),
+      .push      (reserve && current),
+      .push_data ({issue.tile, issue.beats}),
+      .full      (queue_full[p]),
+      .pop       (advance),
+      .pop_data  (head),
+      .empty     (head_empty)
+    );
+
+    // oldest tile is complete once all its beats have landed
+    assign head_landed = landed - head_addr;
+    assign complete = !head_empty && head_landed >= {3'b000, head.beats};
+    assign advance = complete && (!valid_q || job_ready[p]);
+
+    // response errors over the beats of the tile
+    assign block = head_addr[6:4];
+    assign next_block = block + 3'd1;
+    assign window = {beat_error[{next_block, 4'h0} +: 16], beat_error[{block, 4'h0} +: 16]} >> head_addr[3:0];
+
+    always_comb begin
+      for (int beat = 0; beat < 16; beat++) begin
+        beat_mask[beat] = 5'(beat) < head.beats;
+      end
+    end
+
+    assign rresp_error = |(window[15:0] & beat_mask);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid_q <= 1'b0;
+        head_addr <= '0;
+      end else if (advance) begin
+        valid_q <= 1'b1;
+        head_addr <= head_addr + {3'b000, head.beats};
+      end else if (job_ready[p]) begin
+        valid_q <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        job_q.tile <= head.tile;
+        job_q.old_beats <= old_beats_of(head.tile);
+        job_q.src_beats <= src_beats_of(head.tile);
+        job_q.stage_addr <= head_addr[6:0];
+        job_q.error <= tile_error(head.tile) || rresp_error;
+      end
+    end
+
+    assign job_valid[p] = valid_q;
+    assign job[p] = job_q;
+  end
+
 endmodule

@@ -48,36 +48,292 @@ module write_ctrl
   output logic         write_idle,
   output logic         write_error
 );
-  // stub
-  logic [255:0] data_q;
-  always_ff @(posedge clk) data_q <= sec_data[0] ^ sec_data[PIPES-1];
-  for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
-    assign sec_ready[pipe] = 1'b1;
-    assign res_ready[pipe] = 1'b1;
+
+  localparam int SOURCES = PIPES + 1;
+  localparam int RESULT_BITS = $bits(tile_result_t);
+  localparam logic [8:0] MAX_OUTSTANDING = 9'h1FF;
+
+  // a pipe item is a sector or, after the tile's last sector, its result
+  typedef struct packed {
+    logic         result;
+    logic [34:0]  addr;
+    logic [255:0] data;
+  } item_t;
+
+  typedef struct packed {
+    logic [3:0]  id;
+    logic [39:0] addr;
+  } address_t;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic [31:0]  strb;
+  } beat_t;
+
+  typedef struct packed {
+    logic [36:0] line;
+    logic [3:0]  slot;
+    logic [3:0]  code;
+    logic        write;
+  } update_t;
+
+  logic [SOURCES-1:0] sector_request;
+  logic [SOURCES-1:0] sector_grant;
+  logic [PIPES-1:0]   result_request;
+  logic [PIPES-1:0]   result_grant;
+  logic               aw_ready;
+  logic               w_ready;
+  logic               cu_full;
+  logic               cu_empty;
+  logic [8:0]         data_outstanding;
+  logic [8:0]         meta_outstanding;
+  logic               data_room;
+  logic               meta_room;
+
+  assign data_room = data_outstanding != MAX_OUTSTANDING;
+  assign meta_room = meta_outstanding != MAX_OUTSTANDING;
+
+  // pipe inputs
+  item_t              head       [PIPES];
+  logic [PIPES-1:0]   head_valid;
+
+  for (genvar p = 0; p < PIPES; p++) begin : g_pipe
+    item_t arriving;
+    logic  in_ready;
+
+    // a result waiting together with a sector is the older of the two
+    always_comb begin
+      arriving.result = res_valid[p];
+      arriving.addr = sec_addr[p];
+      arriving.data = sec_data[p];
+      if (res_valid[p]) begin
+        arriving.data[RESULT_BITS-1:0] = res[p];
+      end
+    end
+
+    assign res_ready[p] = in_ready;
+    assign sec_ready[p] = in_ready && !res_valid[p];
+
+    tce_skid #(
+      .WIDTH ($bits(item_t))
+    ) u_pipe_skid (
+      .clk       (clk),
+      .reset     (reset),
+      .in_valid  (sec_valid[p] || res_valid[p]),
+      .in_ready  (in_ready),
+      .in_data   (arriving),
+      .out_valid (head_valid[p]),
+      .out_ready (sector_grant[p] || result_grant[p]),
+      .out_data  (head[p])
+    );
+
+    assign sector_request[p] = head_valid[p] && !head[p].result && data_room;
+    assign result_request[p] = head_valid[p] && head[p].result;
   end
-  assign m_axi_awvalid = 1'b0;
-  assign m_axi_awid = '0;
-  assign m_axi_awaddr = '0;
-  assign m_axi_awlen = '0;
-  assign m_axi_awsize = '0;
-  assign m_axi_awburst = '0;
-  assign m_axi_awcache = '0;
-  assign m_axi_awprot = '0;
-  assign m_axi_wvalid = 1'b0;
-  assign m_axi_wdata = data_q;
-  assign m_axi_wstrb = '0;
-  assign m_axi_wlast = 1'b0;
-  assign m_axi_bready = 1'b1;
-  assign cu_valid = 1'b0;
-  assign cu_line = '0;
-  assign cu_slot = '0;
-  assign cu_code = '0;
-  assign cu_write = 1'b0;
-  assign wb_ready = 1'b1;
-  assign wb_done = 1'b0;
-  assign wb_error = 1'b0;
-  assign retire_valid = 1'b0;
-  assign retire_error = 1'b0;
-  assign write_idle = 1'b1;
-  assign write_error = 1'b0;
+
+  // metadata write-back input
+  logic         wb_held;
+  logic         wb_take;
+  logic         wb_grant;
+  logic [34:0]  wb_held_sector;
+  logic [255:0] wb_held_data;
+  logic [31:0]  wb_held_strb;
+
+  assign wb_take = wb_valid && wb_ready;
+  assign wb_grant = sector_grant[SOURCES-1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wb_held <= 1'b0;
+      wb_ready <= 1'b0;
+    end else begin
+      wb_held <= wb_take || (wb_held && !wb_grant);
+      wb_ready <= !(wb_take || (wb_held && !wb_grant));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_ready) begin
+      wb_held_sector <= wb_sector;
+      wb_held_data <= wb_data;
+      wb_held_strb <= wb_strb;
+    end
+  end
+
+  assign sector_request[SOURCES-1] = wb_held && meta_room;
+
+  // sectors and write-backs in turn, address and data together
+  tce_arbiter #(
+    .SOURCES (SOURCES)
+  ) u_sector_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .request (sector_request),
+    .enable  (aw_ready && w_ready),
+    .grant   (sector_grant)
+  );
+
+  address_t aw_in;
+  address_t aw_out;
+  beat_t    w_in;
+  beat_t    w_out;
+  logic     sector_issue;
+
+  assign sector_issue = |sector_grant;
+
+  always_comb begin
+    aw_in.id = wb_grant ? AWID_META : AWID_DATA;
+    aw_in.addr = {{35{wb_grant}} & wb_held_sector, 5'h00};
+    w_in.data = {256{wb_grant}} & wb_held_data;
+    w_in.strb = {32{wb_grant}} & wb_held_strb;
+    for (int index = 0; index < PIPES; index++) begin
+      aw_in.addr = aw_in.addr | {{35{sector_grant[index]}} & head[index].addr, 5'h00};
+      w_in.data = w_in.data | ({256{sector_grant[index]}} & head[index].data);
+      w_in.strb = w_in.strb | {32{sector_grant[index]}};
+    end
+  end
+
+  tce_skid #(
+    .WIDTH ($bits(address_t)),
+    .CLEAR (1'b1)
+  ) u_aw_skid (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (sector_issue),
+    .in_ready  (aw_ready),
+    .in_data   (aw_in),
+    .out_valid (m_axi_awvalid),
+    .out_ready (m_axi_awready),
+    .out_data  (aw_out)
+  );
+
+  tce_skid #(
+    .WIDTH ($bits(beat_t))
+  ) u_w_skid (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (sector_issue),
+    .in_ready  (w_ready),
+    .in_data   (w_in),
+    .out_valid (m_axi_wvalid),
+    .out_ready (m_axi_wready),
+    .out_data  (w_out)
+  );
+
+  assign m_axi_awid = aw_out.id;
+  assign m_axi_awaddr = aw_out.addr;
+  assign m_axi_awlen = 8'h00;
+  assign m_axi_awsize = 3'd5;
+  assign m_axi_awburst = 2'b01;
+  assign m_axi_awcache = 4'b0011;
+  assign m_axi_awprot = 3'b000;
+  assign m_axi_wdata = w_out.data;
+  assign m_axi_wstrb = w_out.strb;
+  assign m_axi_wlast = 1'b1;
+
+  // tile results
+  tile_result_t picked;
+  update_t      update;
+  update_t      update_out;
+
+  tce_arbiter #(
+    .SOURCES (PIPES)
+  ) u_result_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .request (result_request),
+    .enable  (!cu_full),
+    .grant   (result_grant)
+  );
+
+  always_comb begin
+    picked = '0;
+    for (int index = 0; index < PIPES; index++) begin
+      picked = picked | ({RESULT_BITS{result_grant[index]}} & head[index].data[RESULT_BITS-1:0]);
+    end
+    update.line = picked.dst_line;
+    update.slot = picked.dst_slot;
+    update.code = picked.code;
+    update.write = !picked.error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retire_valid <= 1'b0;
+    end else begin
+      retire_valid <= |result_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_error <= picked.error;
+  end
+
+  tce_fifo #(
+    .WIDTH     ($bits(update_t)),
+    .ADDR_BITS (2)
+  ) u_update_queue (
+    .clk       (clk),
+    .reset     (reset),
+    .push      (|result_grant && picked.dst_compressed),
+    .push_data (update),
+    .full      (cu_full),
+    .pop       (cu_ready),
+    .pop_data  (update_out),
+    .empty     (cu_empty)
+  );
+
+  assign cu_valid = !cu_empty;
+  assign cu_line = update_out.line;
+  assign cu_slot = update_out.slot;
+  assign cu_code = update_out.code;
+  assign cu_write = update_out.write;
+
+  // write responses, registered at the port
+  logic       b_valid;
+  logic [3:0] b_id;
+  logic       b_error;
+  logic       b_data;
+  logic       b_meta;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      m_axi_bready <= 1'b0;
+      b_valid <= 1'b0;
+    end else begin
+      m_axi_bready <= 1'b1;
+      b_valid <= m_axi_bvalid && m_axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_id <= m_axi_bid;
+    b_error <= m_axi_bresp != 2'b00;
+  end
+
+  assign b_data = b_valid && b_id == AWID_DATA;
+  assign b_meta = b_valid && b_id == AWID_META;
+  assign write_error = b_data && b_error;
+  assign wb_done = b_meta;
+  assign wb_error = b_meta && b_error;
+
+  // responses still owed, counted from the grant
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_outstanding <= '0;
+      meta_outstanding <= '0;
+    end else begin
+      data_outstanding <= data_outstanding + 9'((sector_issue && !wb_grant) ? 1 : 0) - 9'((b_data && data_outstanding != '0) ? 1 : 0);
+      meta_outstanding <= meta_outstanding + 9'(wb_grant ? 1 : 0) - 9'((b_meta && meta_outstanding != '0) ? 1 : 0);
+    end
+  end
+
+  always_comb begin
+    write_idle = !wb_held && !m_axi_awvalid && !m_axi_wvalid && cu_empty;
+    write_idle = write_idle && data_outstanding == '0 && meta_outstanding == '0;
+    for (int index = 0; index < PIPES; index++) begin
+      write_idle = write_idle && !head_valid[index];
+    end
+  end
+
 endmodule
