@@ -1,0 +1,231 @@
+Metadata cache model check
+==========================
+
+The fill, write-back and flush protocol of ``meta_cache`` is checked in Murphi
+before its RTL is written. The model is ``model/meta_cache.m``. ``make model``
+translates it with Rumur, compiles the checker with ``cc -O2 -mcx16`` and runs
+it with four threads, with all output under ``build/model/``. The target is not
+part of CI.
+
+What is modelled
+----------------
+
+The model holds one destination metadata sector at the smallest size at which
+requests collide. Every message between the cache, the walker, ``write_ctrl``
+and memory is a variable that is undefined while idle, and a rule that receives
+a message in a state that does not expect it stops the check with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - In the model
+     - In the design
+   * - Sector
+     - 2 lines of 2 codes, codes 0 or 1
+     - 4 lines of 16 codes, codes 0 to 15
+   * - Cache
+     - 2 ways, both lines in one set
+     - 4 ways, 256 sets
+   * - Epoch
+     - 1 bit, so every second descriptor wraps
+     - 3 bits
+   * - Fill (ARID 8)
+     - at most one AR and R in flight
+     - one beat per sector
+   * - Write-back (AWID 1)
+     - at most one AW with W, then B
+     - one beat, 8 strobe bytes per dirty line
+   * - Replacement
+     - any unpinned line may be replaced at any time
+     - replacement by another line of the set
+
+Both lines share one set in the model so that a fill that installs a line
+already present would make a second copy. Replacement by lines of other sectors
+is not modelled line by line. Instead a line that is not pinned can be dropped
+in any state, which covers every pattern of set pressure.
+
+Each descriptor picks a box at random. Each of the four tiles is in the
+destination box or not, and each line that the box does not cover completely
+may also hold source tiles, as in a copy between two boxes of one surface. The
+walker issues destination tiles in raster order. It looks up a destination
+line before its first tile, with no fill when the box covers the whole line. It
+may look up a source line or prefetch a line at any time during the walk, then
+it leaves the sector and flushes. Each issued tile comes back from
+``write_ctrl`` in any order, either with any code or dropped. Memory serves the
+fill and the write-back in either order, and any R or B may carry an error
+response. The walk can be aborted at any time, and between descriptors other
+engines write any code in memory.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Check
+   * - Ownership
+     - No line has two copies of the current epoch. A replaced line is never
+       dirty. A dirty line is always pinned. No line of an earlier epoch is
+       dirty, including at the tag sweep.
+   * - Data
+     - Every code returned by a lookup equals memory's code, or the code that
+       this descriptor wrote for that tile. When a descriptor ends, every code
+       it did not write equals its value at the start, and every code it wrote
+       is in memory unless META_ERROR is set.
+   * - Order
+     - A fill is never served by memory while a write-back that was issued
+       before it is still unapplied.
+   * - Messages
+     - A code update finds its line present and pinned, the count never
+       underflows, R and B arrive only for an issued AR and AW, and a lookup
+       never hits a line with unset codes.
+   * - Deadlock
+     - Rumur's stuttering deadlock check, and a liveness property that from
+       every reachable state a state between descriptors can be reached.
+
+The liveness property is Rumur's, which proves that completion stays
+reachable. It does not prove completion under a fairness assumption.
+
+Rules for the specification
+---------------------------
+
+The following rules were needed for the checks to pass, and the specification
+of ``meta_cache`` must state each of them.
+
+1. A destination line is pinned from its lookup or no-fill allocation until
+   its sector is written back, or until the walk has left the sector with a
+   count of zero when the line holds no written code. Pinning only while the
+   sector's count is nonzero is not enough.
+2. A fill never overwrites a code that is already set. A line that is absent
+   is installed whole, and a line that is present gets only its unset codes.
+   The completion of a no-fill line from memory is the same fill.
+3. Each sector has at most one fill and one write-back in flight. A fill is not
+   issued while a write-back of its sector is in flight (from AW until B), and
+   a write-back is not issued while a fill of its sector is in flight.
+4. A prefetch that finds its sector busy with a fill or a write-back is
+   dropped, not held, so it never blocks the lookup port.
+5. A sector is written back when the walk has left it, its count is zero and
+   every dirty line has all codes set. The lines become clean when AW is
+   issued and may then be replaced, because rule 3 holds any refill until B.
+6. After a fill with an error response, the cache issues no further fill in
+   that descriptor, and every lookup that misses fails. A dirty line that still
+   has unset codes is then invalidated without a write-back, because its
+   strobes would overwrite the unset codes in memory. Its written codes are
+   lost and the descriptor ends with META_ERROR.
+7. A destination line that is released with unset codes and no written code is
+   invalidated.
+8. After a write-back with an error response, memory keeps the old codes of
+   that sector. Lookups later in the same descriptor may return either the old
+   or the new code, and the descriptor ends with META_ERROR.
+9. When the epoch wraps, the tag sweep must run before the next descriptor's
+   first lookup. Without it, a clean line from the descriptor that last used the
+   same epoch value hits after another engine has changed the code.
+10. A descriptor ends only when the walk has flushed, the count is zero, no
+    lookup, fill or write-back is in flight, and no line is dirty or pinned.
+    An aborted descriptor drains by the same rules and reports no completion.
+
+Results
+-------
+
+Run with Rumur 2025.02.02 and four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``meta_cache``
+     - 9,097,872
+     - 30,498,576
+     - 235 s (about 56 s search, the rest liveness)
+     - No error found
+
+The checker's last lines::
+
+   Status:
+
+           No error found.
+
+   State Space Explored:
+
+           9097872 states, 30498576 rules fired in 235s.
+
+The whole target, with translation and compilation, took 3 min 59 s.
+
+An earlier version with three roles per tile reached 17,426,672 states in 452 s
+and was cut down to the present box choice, which gives each line a source flag
+instead of each tile. No property was dropped in that change.
+
+Counterexamples found on the way and the checks that caught them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Check that failed
+     - States
+   * - Write-back error, then a source lookup of the written line
+     - data (lookup code)
+     - 1,750,652
+   * - Lines pinned only while the sector count is nonzero
+     - messages (code update for an absent line)
+     - 30,858
+   * - No tag sweep when the epoch wraps
+     - data (lookup code)
+     - 1,643,185
+   * - Seeded bug, fill not held while a write-back is in flight
+     - order (fill overtakes an issued write-back)
+     - 321,512
+
+The first led to rule 8. The next two were run as copies of the model under
+``build/model/`` to confirm rules 1 and 9. The last was seeded on purpose in a
+copy under ``build/model/`` to see the checker fail once, and it failed at the
+order check as expected.
+
+What is left out
+----------------
+
+- More than one sector, so R order on ARID 8 across sectors, and fills or
+  write-backs of different sectors in flight together.
+- A set full of pinned lines. A lookup that waits for a way is not modelled,
+  and its freedom from deadlock rests on pinned lines draining without help
+  from the walker.
+- More than one lookup in flight, so response order is not checked.
+- The tag read pipeline, the duration of the 256-cycle sweep, data tiles,
+  TILE_ERROR and WRITE_ERROR from data, the completion FIFO and ``mresetn``.
+
+Bench cases
+-----------
+
+Each case is for the top-level testbench. Boxes on one surface use source and
+destination boxes that do not overlap.
+
+1. Fill held behind a write-back. Copy within one compressed surface, with the
+   destination box covering line 1 of a metadata sector and source tiles in
+   line 0 of the same sector. Keep line 0 out of the cache, by set pressure or
+   by a box that reaches line 0 only after the walk has left the sector. Hold
+   the B of the write-back (AWID 1) for 200 cycles. ARID 8 must stay idle for
+   that sector until the B handshake, and the copied tiles must use the codes
+   in memory.
+2. No-fill line under set pressure. A destination box covers one metadata line
+   completely, and source lines in the same set force replacements between the
+   no-fill allocation and the first code update. The final metadata must hold
+   the new codes, and every code outside the box must be unchanged.
+3. Stale line across an epoch wrap. Descriptor 1 reads a source line. Seven
+   descriptors follow that do not touch it, while the testbench changes that
+   line's codes in memory. Descriptor 9 has the same epoch value as
+   descriptor 1 and must read the new codes.
+4. Write-back error followed by a lookup. Copy within one surface, with a
+   BRESP SLVERR on the metadata write-back of a sector whose line is still
+   read as a source afterwards. The completion must carry META_ERROR, and the
+   engine must go idle without a hang.
+5. Fill error with a partly written no-fill line. A destination box covers a
+   line completely, and RRESP SLVERR is returned on a fill of that sector after
+   some of its tiles have been issued. The line must not be written back, its
+   codes in memory must keep their old values, and the completion must carry
+   META_ERROR.
