@@ -22,15 +22,28 @@ module merge_ctrl
   output logic [255:0] mb_rdata  [PIPES],
   input  logic         job_done  [PIPES]
 );
-  // stub: macros only
+
   for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
-    logic [255:0] rdata [2];
-    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
-      tce_merge_ram u_ram (.clk(clk), .hold(scan_en), .ce(row_valid[pipe] | mb_re[pipe]), .we(row_valid[pipe]), .addr({buffer[0], 2'b0, row_index[pipe]}), .wdata(row_data[pipe]), .rdata(rdata[buffer]));
-    end
-    assign mb_rdata[pipe] = rdata[0] ^ rdata[1];
-    assign row_ready[pipe] = 1'b1;
-    assign job_valid[pipe] = 1'b0;
-    assign job[pipe] = '0;
+    merge_pipe u_merge_pipe (
+      .clk       (clk),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .row_valid (row_valid[pipe]),
+      .row_ready (row_ready[pipe]),
+      .row_data  (row_data[pipe]),
+      .row_index (row_index[pipe]),
+      .row_old   (row_old[pipe]),
+      .row_last  (row_last[pipe]),
+      .row_error (row_error[pipe]),
+      .row_tile  (row_tile[pipe]),
+      .job_valid (job_valid[pipe]),
+      .job_ready (job_ready[pipe]),
+      .job       (job[pipe]),
+      .mb_re     (mb_re[pipe]),
+      .mb_row    (mb_row[pipe]),
+      .mb_rdata  (mb_rdata[pipe]),
+      .job_done  (job_done[pipe])
+    );
   end
+
 endmodule
