@@ -6,6 +6,10 @@
     "rtl/tce_clock_gate.sv",
     "rtl/tce_reset_sync.sv",
     "rtl/tce_bit_sync.sv",
+    "rtl/tce_gray_sync.sv",
+    "rtl/tce_fifo.sv",
+    "rtl/tce_skid.sv",
+    "rtl/tce_arbiter.sv",
     "rtl/tce_stage_bank.sv",
     "rtl/tce_meta_data_ram.sv",
     "rtl/tce_meta_tag_ram.sv",
@@ -15,32 +19,75 @@
     "rtl/tile_walker.sv",
     "rtl/meta_cache.sv",
     "rtl/read_ctrl.sv",
+    "rtl/decode_align.sv",
+    "rtl/decode_row.sv",
     "rtl/decode_pipe.sv",
+    "rtl/row_widths.sv",
+    "rtl/merge_pipe.sv",
     "rtl/merge_ctrl.sv",
+    "rtl/encode_pack.sv",
     "rtl/encode_pipe.sv",
     "rtl/write_ctrl.sv",
     "rtl/kaituna_tce.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "mclk", "period_ns": 0.9375, "target_ns": 0.9375},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "mclk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "mresetn", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "mresetn",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kaituna_tce_tb",
-    "files": ["tb/kaituna_tce_tb.sv"],
+    "files": [
+      "tb/kaituna_tce_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tce_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x34", "fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_copy_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_copy_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
