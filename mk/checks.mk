@@ -1,0 +1,48 @@
+CHECK_DESIGN_DIR ?= $(or $(BUILD_DIR),build/kaituna_tce)
+CHECK_DIR ?= build/own_checks
+CHECK_DB ?= $(CHECK_DESIGN_DIR)/final.odb
+SCAN_NETLIST ?= $(CHECK_DIR)/scan/netlist.v
+SLVT_MAX ?= 0.35
+BAD_SLVT_MAX ?= 0.01
+CHECK_OPENROAD = openroad -exit -no_init -threads 1
+
+.PHONY: check-scan check-reset-x check-cells check-bad-inputs check-bad-scan check-bad-reset check-bad-cells
+
+# netlist for the shift simulation
+$(CHECK_DIR)/scan/netlist.v: $(CHECK_DB)
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -n 20 $(@D)/write_netlist.log; rm -f $@; exit 1; }
+
+check-scan: $(SCAN_NETLIST)
+	python3 scripts/scan_shift_check $< --work $(CHECK_DIR)/scan
+
+check-reset-x:
+	python3 scripts/reset_xcheck design.json --work $(CHECK_DIR)/reset
+
+check-cells:
+	CELL_MIX_DB=$(CHECK_DB) SLVT_MAX=$(SLVT_MAX) $(CHECK_OPENROAD) scripts/cell_mix.tcl
+
+# bad inputs
+# each case must fail, and for its own reason, so that a check that cannot run is not taken for a catch
+check-bad-inputs: check-bad-scan check-bad-reset check-bad-cells
+
+check-bad-scan:
+	rm -rf $(CHECK_DIR)/bad_scan
+	mkdir -p $(CHECK_DIR)/bad_scan
+	python3 scripts/scan_shift_check tests/cases/scan_small.v --work $(CHECK_DIR)/bad_scan/good > $(CHECK_DIR)/bad_scan/good.log 2>&1 || { cat $(CHECK_DIR)/bad_scan/good.log; echo "check-bad-scan: the intact netlist fails"; exit 1; }
+	patch -s -o - tests/cases/scan_small.v tests/cases/scan_broken.patch > $(CHECK_DIR)/bad_scan/scan_broken.v
+	if python3 scripts/scan_shift_check $(CHECK_DIR)/bad_scan/scan_broken.v --work $(CHECK_DIR)/bad_scan/broken > $(CHECK_DIR)/bad_scan/broken.log 2>&1; then echo "check-bad-scan: the broken chain passes"; exit 1; fi
+	grep "chain 5 broken" $(CHECK_DIR)/bad_scan/broken.log || { tail -n 20 $(CHECK_DIR)/bad_scan/broken.log; echo "check-bad-scan: failed for another reason"; exit 1; }
+
+check-bad-reset:
+	rm -rf $(CHECK_DIR)/bad_reset
+	mkdir -p $(CHECK_DIR)/bad_reset
+	cp -r design.json rtl $(CHECK_DIR)/bad_reset/
+	cd $(CHECK_DIR)/bad_reset && patch -s -p1 < $(CURDIR)/tests/cases/reset_skid_valid.patch
+	if python3 scripts/reset_xcheck $(CHECK_DIR)/bad_reset/design.json --work $(CHECK_DIR)/bad_reset/work > $(CHECK_DIR)/bad_reset/check.log 2>&1; then echo "check-bad-reset: the missing reset passes"; exit 1; fi
+	grep "unknown after reset: .* m_axi_arvalid" $(CHECK_DIR)/bad_reset/check.log || { tail -n 20 $(CHECK_DIR)/bad_reset/check.log; echo "check-bad-reset: failed for another reason"; exit 1; }
+
+check-bad-cells:
+	mkdir -p $(CHECK_DIR)/bad_cells
+	if CELL_MIX_DB=$(CHECK_DB) SLVT_MAX=$(BAD_SLVT_MAX) $(CHECK_OPENROAD) scripts/cell_mix.tcl > $(CHECK_DIR)/bad_cells/check.log 2>&1; then echo "check-bad-cells: a $(BAD_SLVT_MAX) SLVT limit passes"; exit 1; fi
+	grep "SLVT share over the limit" $(CHECK_DIR)/bad_cells/check.log || { tail -n 20 $(CHECK_DIR)/bad_cells/check.log; echo "check-bad-cells: failed for another reason"; exit 1; }
