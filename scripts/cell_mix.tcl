@@ -1,4 +1,4 @@
-set database [expr {[info exists ::env(CELL_MIX_DB)] ? $::env(CELL_MIX_DB) : "build/kaituna_tce/3_place.odb"}]
+set database [expr {[info exists ::env(CELL_MIX_DB)] ? $::env(CELL_MIX_DB) : "build/kaituna_tce/final.odb"}]
 set slvt_max [expr {[info exists ::env(SLVT_MAX)] ? $::env(SLVT_MAX) : 0.35}]
 set utilization_target 0.54
 

@@ -32,7 +32,6 @@ def stdcell_dir():
 
 
 def write_models(target):
-    """Writes the kit's RVT models once for each threshold flavour into target."""
     folder = stdcell_dir()
     shared = []
     flavoured = []
@@ -59,7 +58,6 @@ def write_models(target):
 
 
 def output_pins(paths):
-    """Output pin names of every module in the given model files."""
     outputs = {}
     for path in paths:
         text = Path(path).read_text()
