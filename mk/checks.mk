@@ -4,7 +4,8 @@ CHECK_DB ?= $(CHECK_DESIGN_DIR)/final.odb
 SCAN_NETLIST ?= $(CHECK_DIR)/scan/netlist.v
 SLVT_MAX ?= 0.35
 BAD_SLVT_MAX ?= 0.01
-CHECK_OPENROAD = openroad -exit -no_init -threads 1
+CHECK_TIMEOUT ?= 1800
+CHECK_OPENROAD = timeout $(CHECK_TIMEOUT) openroad -exit -no_init -threads 1
 
 .PHONY: check-scan check-reset-x check-cells check-bad-inputs check-bad-scan check-bad-reset check-bad-cells
 
