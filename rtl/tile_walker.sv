@@ -655,7 +655,7 @@ module tile_walker
     end
   end
 
-  // lookups first, then the sectors ahead; a lookup needs room for its response
+  // lookups go before the sectors ahead, and a lookup needs room for its response
   assign request_counts = s3_src_request || s3_dst_request;
   assign issue_request = s3_valid && !stop && !s3_done && request_free && (credit || !request_counts);
 
