@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the requirements and the plan alone. Each finding below gives the failing case, its severity, the fix now in the design or the reason for none, and the bench run, model-check run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``). Whether each covering run passes on the current design is recorded in the run records (``runs/``) and in ``signoff/pending``, not here.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the channel minimum as base and seven deltas, one of eight pixels is implied, so the channel 9, 1, 1, 1, 1, 1, 1, 1 decodes pixel 0 as 1.
+     - high
+     - Pixel 0 is the base and the seven differences modulo 256 follow as two's complement numbers of 0, 2, 4 or 8 bits. Rows stay 5 to 33 bytes.
+     - ``test=model`` (round trip with the minimum and maximum at every pixel position and wrap-around differences), ``test=formats``
+   * - DR-2
+     - A source line miss at the start of each tile row waits a whole memory latency before the first data read, and a destination line touched first by the write side can deadlock behind full staging.
+     - high
+     - The walker looks up both codes for every tile, holds the current line of each surface, prefetches the next sector of both, and metadata fills return straight into the cache without staging space.
+     - ``test=workload`` at 100 to 160 cycles of latency, ``test=backpressure`` with W back-pressure and full staging
+   * - DR-3
+     - Per-tile write bursts let W carry one pipe at a time, 34 to 45 GB/s.
+     - high
+     - Every sector is a one-beat burst, taken from the pipes in turn.
+     - ``test=workload`` (``FIGURE copy_gbps``), the bench's AXI checker (one-beat bursts, no W beat waiting inside a burst)
+   * - DR-4
+     - Clean lines of a surface survive a copy, its codes change in memory, and the next copy hits the stale code. An edge tile written by one descriptor can be read by the next before its B response.
+     - high
+     - A new cache epoch for every descriptor, and no read of the next descriptor before the previous one completes.
+     - ``test=metadata``, the AXI checker's ordering assertion
+   * - DR-5
+     - With each queue side reset only by its own reset, ``mresetn`` alone re-runs finished descriptors and ``hresetn`` alone shows phantom entries. A short ``mresetn`` is never seen by ``hclk``.
+     - high
+     - Each reset is synchronized into both domains with asynchronous assertion. Both queue sides are cleared by either reset and restart together. ``hresetn`` alone aborts and drains the memory side. Doorbells get ERROR meanwhile.
+     - ``test=reset_h``, ``test=reset_m``, ``test=reset_both``
+   * - DR-6
+     - A write in the first cycle after ``hresetn`` rises completes OKAY without effect.
+     - high
+     - The address phase is captured from the first cycle and ``hreadyout`` holds the data phase until the domain is released.
+     - ``test=reset_h``, ``test=reset_m``
+   * - DR-7
+     - A fill for line 0 installs all four lines while line 1's write-back is in flight, so old line 1 comes back as clean. A fill can also duplicate a dirty line or install data after SLVERR.
+     - high
+     - Fills install only absent lines and never overwrite a set code, are held while the sector has a write-back in flight, and install nothing on an error response.
+     - ``make model`` (``doc/model_check.rst``), ``test=errors``
+   * - DR-8
+     - Single-line write-backs and fills of whole destination lines give 66.96 GB/s for a box at tile x = 8.
+     - high
+     - A sector's dirty lines are written back in one beat with strobes, fully covered destination lines are not filled, and the goal box is aligned to 64-tile sectors.
+     - ``test=workload``
+   * - DR-9
+     - The merge buffers have no write mask, so a masked write would overwrite uncovered destination pixels.
+     - medium
+     - Edge rows are merged by read-modify-write. An edge tile takes 24 cycles of its pipe.
+     - ``test=edges``
+   * - DR-10
+     - An early SRAM offset planned only at SS shrinks to about 55% at FF and leaves the 55 ps macro hold uncovered. There are 28 SRAM clock pins, not 20.
+     - medium
+     - Offsets are planned at both corners for all 28 pins.
+     - ``scripts/clock_report.tcl`` on the routed database at SS and FF
+   * - DR-11
+     - The locked size lets 150,000 synthesized cells pass, and the locked 1.5 mW per SRAM adds to the clock-pin power that the kit's Liberty already gives.
+     - medium
+     - None. The size is a ceiling, the pipe count is set from the counted cells, and the IR note states both SRAM loads.
+     - run records of the first synthesis and of the IR analysis
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The 3-bit epoch wraps after eight descriptors. A line cached by descriptor 0 and changed in memory afterwards hits again in descriptor 8 with its old code.
+     - high
+     - The 256 sets are invalidated by a tag sweep when the epoch wraps, before the next descriptor's first lookup.
+     - ``make model`` (the failing run without the sweep), ``test=metadata`` (nine descriptors)
+   * - R2-2
+     - The other domain's reset, asserted asynchronously, reaches live logic at any point of a cycle, so the AR issue and the drain count can disagree.
+     - high
+     - That reset passes two plain flops of the receiving clock before any live logic uses it.
+     - ``test=reset_h``, ``test=reset_m``, the sign-off crossing check
+   * - R2-3
+     - An abort by ``hresetn`` after an edge tile's sectors are written leaves its old code in memory, and an abort between two sector writes leaves a torn tile.
+     - high
+     - After an abort or an error every issued tile finishes, its code is written back, and lines allocated without a fill are completed from memory first.
+     - ``make model`` (abort), ``test=reset_h``
+   * - R2-4
+     - The walker leaves a destination sector about 40 tiles before their codes are known, so a write-back at that point stores old or undefined codes.
+     - high
+     - Each destination sector counts its outstanding codes, its lines stay pinned, and it is written back only when the walk has left it and the count is zero.
+     - ``make model``, ``test=workload`` (box 64 tiles or more wide, every code checked)
+   * - R2-5
+     - Two engines copying different tile rows of one surface share a metadata line, and the later whole-line write-back restores the other engine's old codes.
+     - medium
+     - The interface specification forbids concurrent descriptors that write tiles sharing a metadata line and gives the rule for dividing a surface.
+     - none, a rule for software
