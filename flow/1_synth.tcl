@@ -1,0 +1,74 @@
+yosys -import
+
+source flow/config.tcl
+
+set rtl_files $::env(RTL_FILES)
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/1_synth.v"}]
+set report_dir [file dirname $netlist]/reports
+file mkdir $report_dir
+
+# cells and macros as black boxes
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# elaborate
+read_slang -D SYNTHESIS --ignore-assertions --top $design -G CODEC_PIPES=$codec_pipes {*}$rtl_files
+setattr -unset init
+hierarchy -check -top $design
+
+# macros stay even where a unit does not read them yet, so that the floorplan holds all 20
+setattr -set keep 1 {*}[lmap macro $macros {string cat t: $macro}]
+
+# generic synthesis, flat
+synth -top $design -flatten -noabc
+opt_clean -purge
+
+# clock gates for register enables
+# flops whose synchronous reset overrides the enable are left ungated, since the gate would block the reset
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -min_net_size $clock_gate_min_flops
+set gates [tee -q -s result.string select -list t:$clock_gate_cell]
+yosys cd $design
+foreach gate [split [string trim $gates] "\n"] {
+  connect -port [lindex [split $gate /] end] SE test_mode
+}
+yosys cd ..
+
+# registers keep their RTL names, so that equivalence pairs them by name
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# flops
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+
+# logic, mapped for delay at the mclk period
+set constraint_file $build_dir/abc.constr
+set fp [open $constraint_file w]
+puts $fp "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $fp "set_load 3.9"
+close $fp
+
+set lib_args {}
+foreach lib $slow_libs {
+  lappend lib_args -liberty $lib
+}
+setundef -zero
+abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraint_file -D $clock_period_ps
+splitnets
+opt_clean -purge
+
+# constants and feedthroughs
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf {*}$min_buffer
+
+# reports
+tee -o $report_dir/synth_check.txt check
+tee -o $report_dir/synth_stat.txt stat {*}$lib_args {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $netlist

@@ -1,0 +1,252 @@
+source flow/config.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+read_verilog $build_dir/1_synth.v
+link_design $design
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+# area of the scan-inserted netlist
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} [$master getName] -> base flavour
+  if {[dict exists $scan_flop_map $base]} {
+    set scan_master [$db findMaster [dict get $scan_flop_map $base]_ASAP7_75t_$flavour]
+    set scan_area [expr {[ord::dbu_to_microns [$scan_master getWidth]] * [ord::dbu_to_microns [$scan_master getHeight]]}]
+    set scan_growth [expr {$scan_growth + $scan_area - $area}]
+  }
+}
+
+# outline
+# the die is a 4:3 rectangle with its top-right quarter removed, so the core of the L
+# is 0.5625 W^2 less the margin strips, solved here for the die width W
+set target_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
+set m $core_margin
+set a 0.5625
+set b [expr {-3.5 * $m}]
+set c [expr {4.0 * $m * $m - $target_area}]
+set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+if {$die_width < $min_die_width} {
+  puts "floorplan: netlist gives a die width of [format %.1f $die_width] um, below the macro arrangement's $min_die_width um"
+  set die_width $min_die_width
+}
+set half_width [expr {ceil($die_width / 2.0 / 0.432) * 0.432}]
+set half_height [expr {ceil($half_width * 0.75 / 0.54) * 0.54}]
+set die_width [expr {2.0 * $half_width}]
+set die_height [expr {2.0 * $half_height}]
+set notch_x $half_width
+set notch_y $half_height
+set core_notch_x [expr {$notch_x - $m}]
+set core_notch_y [expr {$notch_y - $m}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height] \
+  -core_area [list $m $m [expr {$die_width - $m}] $m [expr {$die_width - $m}] $core_notch_y \
+    $core_notch_x $core_notch_y $core_notch_x [expr {$die_height - $m}] $m [expr {$die_height - $m}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_area [expr {($die_width - 2 * $m) * ($die_height - 2 * $m) - $half_width * $half_height}]
+puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um" $die_width $die_height $half_width $half_height]
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, core of the L %.1f um2, utilization %.1f%%" \
+  $cell_area $scan_growth $macro_area $core_area [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / $core_area}]]
+
+# macros
+# every macro has its pins on its left edge in N, so N and FS face left and FN and S face right
+proc macros_like {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{x y} {string compare -nocase [$x getName] [$y getName]}}} $found]
+}
+
+proc put_macro {inst x y orient} {
+  set grid_x 0.054
+  set grid_y 0.27
+  set x [expr {round($x / $grid_x) * $grid_x}]
+  set y [expr {round($y / $grid_y) * $grid_y}]
+  $inst setOrient [dict get {N R0 FN MY S R180 FS MX} $orient]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# staging banks in a row under the horizontal notch edge, near the R pins
+# banks go in pairs whose pins face a shared channel, pipe 0 nearest the corner
+set banks [macros_like "g_stage*u_macro"]
+lassign [macro_size [lindex $banks 0]] bank_width bank_height
+set pair_width [expr {2 * $bank_width + $macro_channel}]
+set pairs [expr {[llength $banks] / 2}]
+set row_left [expr {$notch_x + $edge_margin}]
+set row_right [expr {$die_width - $m - $edge_margin}]
+set pair_pitch [expr {($row_right - $row_left) / $pairs}]
+set bank_y [expr {$core_notch_y - $edge_margin - $bank_height}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set x [expr {$row_left + $pair * $pair_pitch + ($pair_pitch - $pair_width) / 2.0}]
+  put_macro [lindex $banks [expr {2 * $pair}]] $x $bank_y FN
+  put_macro [lindex $banks [expr {2 * $pair + 1}]] [expr {$x + $bank_width + $macro_channel}] $bank_y N
+}
+
+# metadata ways along the bottom edge, data and tag of a way facing one channel
+set data_rams [macros_like "u_meta_cache*u_data*"]
+set tag_rams [macros_like "u_meta_cache*u_tag*"]
+lassign [macro_size [lindex $data_rams 0]] data_width meta_height
+lassign [macro_size [lindex $tag_rams 0]] tag_width
+set x [expr {$m + $edge_margin}]
+set meta_y [expr {$m + $edge_margin}]
+foreach data $data_rams tag $tag_rams {
+  put_macro $data $x $meta_y FN
+  put_macro $tag [expr {$x + $data_width + $macro_channel}] $meta_y N
+  set x [expr {$x + $data_width + $macro_channel + $tag_width + $edge_margin}]
+}
+set meta_top [expr {$meta_y + $meta_height}]
+
+# merge buffers around the inner corner, one pair for each pipe
+# pipe 0 sits just above the corner and pipe 1 just below it, with merge_ctrl in their channels
+set buffers [macros_like "u_merge_ctrl*u_macro"]
+lassign [macro_size [lindex $buffers 0]] buffer_width buffer_height
+set merge_pair_width [expr {2 * $buffer_width + 2 * $macro_channel}]
+set upper_y [expr {$notch_y + $edge_margin}]
+set lower_y [expr {max($core_notch_y - $edge_margin - $buffer_height, $meta_top + 2 * $macro_channel)}]
+set pair_right [expr {$core_notch_x - $edge_margin}]
+for {set pair 0} {$pair < [llength $buffers] / 2} {incr pair} {
+  set right [expr {$pair_right - ($pair / 2) * ($merge_pair_width + $edge_margin)}]
+  set y [expr {$pair % 2 == 0 ? $upper_y : $lower_y}]
+  set x [expr {$right - $merge_pair_width}]
+  put_macro [lindex $buffers [expr {2 * $pair}]] $x $y FN
+  put_macro [lindex $buffers [expr {2 * $pair + 1}]] [expr {$x + $buffer_width + 2 * $macro_channel}] $y N
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+    error "floorplan: macro [$inst getName] has no place in the arrangement"
+  }
+}
+
+# scan flops
+# every plain flop becomes a scan flop of the same size and flavour, except the first stage of a
+# synchronizer, which must stay off the chains
+set swapped 0
+set flops {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} $master_name -> base flavour]} {
+    continue
+  }
+  if {![dict exists $scan_flop_map $base]} {
+    continue
+  }
+  set name [$inst getName]
+  set excluded 0
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    continue
+  }
+  lappend flops $inst [dict get $scan_flop_map $base]_ASAP7_75t_$flavour
+}
+
+# the scan flop has two more pins, so odb cannot swap the master in place
+set scan_enable [$block findNet scan_en]
+foreach {inst scan_name} $flops {
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [$db findMaster $scan_name] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "floorplan: $swapped flops swapped for scan flops"
+
+# rows, taps and keep-outs
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# pins
+# each interface takes its own stretch of edge, in the order of its signals
+proc pins_like {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set group {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]] && [lsearch -exact $found $bterm] < 0} {
+        lappend group $bterm
+      }
+    }
+    lappend found {*}[lsort -dictionary -command {apply {{x y} {string compare [$x getName] [$y getName]}}} $group]
+  }
+  return $found
+}
+
+proc spread_pins {bterms layer edge inward from to} {
+  global pin_depth
+  set count [llength $bterms]
+  set step [expr {($to - $from) / $count}]
+  set index 0
+  foreach bterm $bterms {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    lassign $edge axis position
+    set depth [expr {$position + $inward * $pin_depth / 2.0}]
+    if {$axis eq "y"} {
+      place_pin -pin_name [$bterm getName] -layer $layer -location [list $along $depth] -pin_size [list 0.024 $pin_depth]
+    } else {
+      place_pin -pin_name [$bterm getName] -layer $layer -location [list $depth $along] -pin_size [list $pin_depth 0.024]
+    }
+    incr index
+  }
+}
+
+set clock_pins [pins_like {mclk mresetn}]
+set read_pins [pins_like {m_axi_ar* m_axi_r*}]
+set write_pins [pins_like {m_axi_aw* m_axi_w* m_axi_b*}]
+set left_pins [pins_like {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hrdata* hresp irq scan_clk scan_en test_mode scan_in* scan_out*}]
+
+set corner_gap 3.0
+spread_pins $clock_pins $pin_hor_layer [list y $notch_y] -1 [expr {$notch_x + $corner_gap}] [expr {$notch_x + $corner_gap + 2.0}]
+spread_pins $read_pins $pin_hor_layer [list y $notch_y] -1 [expr {$notch_x + $corner_gap + 4.0}] [expr {$die_width - $corner_gap}]
+spread_pins $write_pins $pin_ver_layer [list x $notch_x] -1 [expr {$notch_y + $corner_gap}] [expr {$die_height - $corner_gap}]
+spread_pins $left_pins $pin_ver_layer [list x 0] 1 $corner_gap [expr {$die_height - $corner_gap}]
+
+set placed_pins [expr {[llength $clock_pins] + [llength $read_pins] + [llength $write_pins] + [llength $left_pins]}]
+if {$placed_pins != [llength [$block getBTerms]]} {
+  error "floorplan: $placed_pins of [llength [$block getBTerms]] pins have a place"
+}
+
+write_db $build_dir/2_floorplan.odb

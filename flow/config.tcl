@@ -1,0 +1,82 @@
+set design kaituna_tce
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/kaituna_tce"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# libraries
+# flops and clock buffers come from the first threshold flavour
+set vts {LVT RVT SLVT}
+set vt_suffix {LVT L RVT R SLVT SL}
+set lib_dir $build_dir/lib
+set slow_libs {}
+foreach vt $vts {
+  foreach group {AO_%s_SS_nldm_211120 INVBUF_%s_SS_nldm_220122 OA_%s_SS_nldm_211120 SIMPLE_%s_SS_nldm_211120 SEQ_%s_SS_nldm_220123} {
+    lappend slow_libs $lib_dir/asap7sc7p5t_[format $group $vt].lib
+  }
+}
+set macros {fakeram_256x64 fakeram7_256x34 fakeregfile_128x64 fakeram7_64x256}
+set macro_libs {}
+set macro_lefs {}
+foreach macro $macros {
+  lappend macro_libs $platform_dir/lib/NLDM/$macro.lib
+  lappend macro_lefs $platform_dir/lef/$macro.lef
+}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vts {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef
+}
+
+# synthesis
+set clock_period_ps 937.5
+set codec_pipes [expr {[info exists ::env(CODEC_PIPES)] ? $::env(CODEC_PIPES) : 2}]
+set flop_lib [lindex $slow_libs 4]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+set abc_script {+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set min_buffer {BUFx2_ASAP7_75t_L A Y}
+set slvt_share_max 0.35
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_min_flops 4
+
+# floorplan
+# utilization counts cells, scan growth and macros over the core of the L
+set target_utilization 0.54
+set aspect_ratio [expr {4.0 / 3.0}]
+set min_die_width 240.0
+set core_margin 1.08
+set site asap7sc7p5t
+set row_height 0.27
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 2.0
+set macro_channel 10.0
+set edge_margin 5.0
+set pin_hor_layer M5
+set pin_ver_layer M4
+set pin_depth 0.5
+
+# power grid
+set supply_net VDD
+set ground_net VSS
+set rail_pitch 0.54
+set strap_pitch_lower 5.4
+set strap_pitch_macro 2.16
+set mesh_pitch 20.16
+set mesh_width 1.6
+
+# scan
+set scan_chains 16
+set scan_balance 0.10
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {*.stage1 *.stage1$_*}
+
+# placement
+set place_density 0.62
+set min_layer M2
+set max_layer M7
+set setup_margin_ps 0
+set repair_passes 10
+set derate 0.05
+set macro_derate 0.10
