@@ -163,7 +163,7 @@ module desc_queue
 
   always_ff @(posedge m_clk) begin
     if (cpl_push) begin
-      cpl_mem[cpl_wr_bin[1:0]] <= '{tag: done_tag, status: done_status};
+      cpl_mem[cpl_wr_bin[1:0]] <= {done_tag, done_status};
     end
   end
 

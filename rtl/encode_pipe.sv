@@ -318,13 +318,7 @@ module encode_pipe
 
   always_ff @(posedge clk) begin
     if (job_take) begin
-      result_entry[result_tail] <= '{
-        dst_compressed: job.dst_compressed,
-        dst_line: job.dst_line,
-        dst_slot: job.dst_slot,
-        code: job.code,
-        error: job.error
-      };
+      result_entry[result_tail] <= {job.dst_compressed, job.dst_line, job.dst_slot, job.code, job.error};
       result_tile[result_tail] <= job.dst_tile;
     end
   end

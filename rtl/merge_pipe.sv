@@ -38,6 +38,8 @@ module merge_pipe
   logic         a_last;
   logic         a_error;
   tile_t        a_tile;
+  logic [7:0]   a_row_mask;
+  logic         a_row_covered;
 
   // merge read stage
   logic         b_valid;
@@ -69,6 +71,8 @@ module merge_pipe
   logic a_early;
 
   assign a_read = a_tile.edge_tile & ~a_old & ~a_error;
+  assign a_row_mask = a_tile.row_mask;
+  assign a_row_covered = a_row_mask[a_index];
   assign a_late = a_read | a_error;
   assign a_early = ~a_late & ~a_old;
 
@@ -164,7 +168,7 @@ module merge_pipe
       b_late <= a_late;
       b_last <= a_last;
       b_error <= a_error;
-      b_select <= a_tile.col_mask & {8{a_tile.row_mask[a_index]}};
+      b_select <= a_tile.col_mask & {8{a_row_covered}};
       c_data <= b_merge ? merged : b_data;
       c_buffer <= b_buffer;
       c_index <= b_index;

@@ -38,8 +38,9 @@ module read_ctrl
   output decode_job_t  job         [PIPES]
 );
 
-  // 32 tiles a pipe cover 160 cycles of read latency at one tile per 4 cycles
+  // 24 tiles a pipe cover 160 cycles of read latency at one tile per 8 cycles of a pipe
   localparam int QUEUE_BITS = 5;
+  localparam int QUEUE_DEPTH = 24;
   localparam logic [7:0] RING_BEATS = 8'd128;
 
   typedef struct packed {
@@ -272,6 +273,7 @@ module read_ctrl
     logic [7:0]   free_prev;
     logic [7:0]   room_base;
     logic [7:0]   room_after;
+    flight_t      flight_entry;
     flight_t      head;
     logic         head_empty;
     logic [7:0]   head_addr;
@@ -327,14 +329,22 @@ module read_ctrl
       end
     end
 
+    // the source address is spent once its AR is out, so the queue does not keep it
+    always_comb begin
+      flight_entry.tile = issue.tile;
+      flight_entry.tile.src_tile = '0;
+      flight_entry.beats = issue.beats;
+    end
+
     tce_fifo #(
       .WIDTH     ($bits(flight_t)),
-      .ADDR_BITS (QUEUE_BITS)
+      .ADDR_BITS (QUEUE_BITS),
+      .DEPTH     (QUEUE_DEPTH)
     ) u_flight (
       .clk       (clk),
       .reset     (reset),
       .push      (reserve && current),
-      .push_data ({issue.tile, issue.beats}),
+      .push_data (flight_entry),
       .full      (queue_full[p]),
       .pop       (advance),
       .pop_data  (head),

@@ -95,6 +95,9 @@ module write_ctrl
 
   // pipe inputs
   item_t              head       [PIPES];
+  logic               head_result [PIPES];
+  logic [34:0]        head_addr   [PIPES];
+  logic [255:0]       head_data   [PIPES];
   logic [PIPES-1:0]   head_valid;
 
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
@@ -127,8 +130,9 @@ module write_ctrl
       .out_data  (head[p])
     );
 
-    assign sector_request[p] = head_valid[p] && !head[p].result && data_room;
-    assign result_request[p] = head_valid[p] && head[p].result;
+    assign {head_result[p], head_addr[p], head_data[p]} = head[p];
+    assign sector_request[p] = head_valid[p] && !head_result[p] && data_room;
+    assign result_request[p] = head_valid[p] && head_result[p];
   end
 
   // metadata write-back input
@@ -187,8 +191,8 @@ module write_ctrl
     w_in.data = {256{wb_grant}} & wb_held_data;
     w_in.strb = {32{wb_grant}} & wb_held_strb;
     for (int index = 0; index < PIPES; index++) begin
-      aw_in.addr = aw_in.addr | {{35{sector_grant[index]}} & head[index].addr, 5'h00};
-      w_in.data = w_in.data | ({256{sector_grant[index]}} & head[index].data);
+      aw_in.addr = aw_in.addr | {{35{sector_grant[index]}} & head_addr[index], 5'h00};
+      w_in.data = w_in.data | ({256{sector_grant[index]}} & head_data[index]);
       w_in.strb = w_in.strb | {32{sector_grant[index]}};
     end
   end
@@ -249,7 +253,7 @@ module write_ctrl
   always_comb begin
     picked = '0;
     for (int index = 0; index < PIPES; index++) begin
-      picked = picked | ({RESULT_BITS{result_grant[index]}} & head[index].data[RESULT_BITS-1:0]);
+      picked = picked | ({RESULT_BITS{result_grant[index]}} & head_data[index][RESULT_BITS-1:0]);
     end
     update.line = picked.dst_line;
     update.slot = picked.dst_slot;
