@@ -44,7 +44,8 @@ module meta_cache
 );
 
   localparam int WAYS = 4;
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 4;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
 
   typedef enum logic [3:0] {
     IDLE,
@@ -84,8 +85,6 @@ module meta_cache
   logic [33:0] tag_wdata [WAYS];
   logic [63:0] data_rdata [WAYS];
   logic [33:0] tag_rdata [WAYS];
-  logic [63:0] data_q [WAYS];
-  logic [33:0] tag_q [WAYS];
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     tce_meta_data_ram u_data (
@@ -126,6 +125,13 @@ module meta_cache
   logic [255:0] fill_data;
   logic         writeback_busy;
 
+  // code update input
+  logic        cu_held;
+  logic [36:0] cu_held_line;
+  logic [3:0]  cu_held_slot;
+  logic [3:0]  cu_held_code;
+  logic        cu_held_write;
+
   // line under code update
   logic        update_valid;
   logic [36:0] update_line;
@@ -144,21 +150,35 @@ module meta_cache
   logic [15:0] entry_set     [ENTRIES][4];
 
   logic [1:0]  line_index;
-  logic [2:0]  release_entry;
+  logic [ENTRY_BITS-1:0]  release_entry;
+  logic [34:0] release_sector;
+  logic [1:0]  release_ways [4];
+  logic [3:0]  release_present;
+  logic [3:0]  release_writebacks;
+  logic [3:0]  release_drops;
+  logic [1:0]  read_way;
   logic [1:0]  victim_pointer;
 
-  // tag compare on registered macro outputs
+  // tag compare straight off the macro outputs, registered with the hit line
   logic [36:0] check_line;
   logic [3:0]  way_hit;
   logic [3:0]  way_free;
   logic [3:0]  way_pinned;
+  logic [3:0]  hit_q;
+  logic [3:0]  free_q;
+  logic [3:0]  pinned_q;
+  logic [63:0] hit_line;
+  logic [63:0] install_line;
+  logic [15:0] keep_slots;
+  logic        install_partial_now;
+  logic [63:0] line_q;
   logic        any_hit;
   logic [1:0]  hit_way;
   logic        victim_found;
   logic [1:0]  victim_way;
 
   always_comb begin
-    if (state == INSTALL_CHECK) begin
+    if (state == INSTALL_WAIT || state == INSTALL_CHECK) begin
       check_line = {fill_sector, line_index};
     end
     else begin
@@ -167,13 +187,20 @@ module meta_cache
   end
 
   always_comb begin
+    hit_line = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      way_hit[way] = tag_rdata[way][29] && (tag_rdata[way][33:31] == epoch) && (tag_rdata[way][28:0] == check_line[36:8]);
+      way_free[way] = !tag_rdata[way][29] || (tag_rdata[way][33:31] != epoch);
+      way_pinned[way] = !way_free[way] && tag_rdata[way][30];
+      hit_line = hit_line | ({64{way_hit[way]}} & data_rdata[way]);
+    end
+  end
+
+  always_comb begin
     any_hit = 1'b0;
     hit_way = '0;
     for (int way = 0; way < WAYS; way++) begin
-      way_hit[way] = tag_q[way][29] && (tag_q[way][33:31] == epoch) && (tag_q[way][28:0] == check_line[36:8]);
-      way_free[way] = !tag_q[way][29] || (tag_q[way][33:31] != epoch);
-      way_pinned[way] = !way_free[way] && tag_q[way][30];
-      if (way_hit[way]) begin
+      if (hit_q[way]) begin
         any_hit = 1'b1;
         hit_way = 2'(way);
       end
@@ -188,53 +215,59 @@ module meta_cache
     victim_way = '0;
     for (int step = WAYS - 1; step >= 0; step--) begin
       candidate = victim_pointer + 2'(step);
-      if (!way_pinned[candidate]) begin
+      if (!pinned_q[candidate]) begin
         victim_found = 1'b1;
         victim_way = candidate;
       end
     end
     for (int way = WAYS - 1; way >= 0; way--) begin
-      if (way_free[way]) begin
+      if (free_q[way]) begin
         victim_way = 2'(way);
       end
     end
   end
 
   // table searches
+  logic       lookup_entry_now;
+  logic [ENTRY_BITS-1:0] lookup_index_now;
+  logic       fill_entry_now;
+  logic [ENTRY_BITS-1:0] fill_index_now;
+  logic       free_entry_now;
+  logic [ENTRY_BITS-1:0] free_index_now;
   logic       lookup_entry_found;
-  logic [2:0] lookup_entry;
+  logic [ENTRY_BITS-1:0] lookup_entry;
   logic       fill_entry_found;
-  logic [2:0] fill_entry;
+  logic [ENTRY_BITS-1:0] fill_entry;
   logic       update_entry_found;
-  logic [2:0] update_entry;
+  logic [ENTRY_BITS-1:0] update_entry;
   logic       free_entry_found;
-  logic [2:0] free_entry;
+  logic [ENTRY_BITS-1:0] free_entry;
 
   always_comb begin
-    lookup_entry_found = 1'b0;
-    lookup_entry = '0;
-    fill_entry_found = 1'b0;
-    fill_entry = '0;
+    lookup_entry_now = 1'b0;
+    lookup_index_now = '0;
+    fill_entry_now = 1'b0;
+    fill_index_now = '0;
     update_entry_found = 1'b0;
     update_entry = '0;
-    free_entry_found = 1'b0;
-    free_entry = '0;
+    free_entry_now = 1'b0;
+    free_index_now = '0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
       if (entry_valid[entry] && entry_sector[entry] == lookup_line[36:2]) begin
-        lookup_entry_found = 1'b1;
-        lookup_entry = 3'(entry);
+        lookup_entry_now = 1'b1;
+        lookup_index_now = ENTRY_BITS'(entry);
       end
       if (entry_valid[entry] && entry_sector[entry] == fill_sector) begin
-        fill_entry_found = 1'b1;
-        fill_entry = 3'(entry);
+        fill_entry_now = 1'b1;
+        fill_index_now = ENTRY_BITS'(entry);
       end
-      if (entry_valid[entry] && entry_sector[entry] == cu_line[36:2]) begin
+      if (entry_valid[entry] && entry_sector[entry] == cu_held_line[36:2]) begin
         update_entry_found = 1'b1;
-        update_entry = 3'(entry);
+        update_entry = ENTRY_BITS'(entry);
       end
       if (!entry_valid[entry]) begin
-        free_entry_found = 1'b1;
-        free_entry = 3'(entry);
+        free_entry_now = 1'b1;
+        free_index_now = ENTRY_BITS'(entry);
       end
     end
   end
@@ -244,7 +277,7 @@ module meta_cache
   logic [3:0] entry_completion [ENTRIES];
   logic       release_ready [ENTRIES];
   logic       release_found;
-  logic [2:0] release_pick;
+  logic [ENTRY_BITS-1:0] release_pick;
 
   always_comb begin
     release_found = 1'b0;
@@ -261,33 +294,35 @@ module meta_cache
                              && ((entry_completion[entry] != 4'd0) ? !fill_busy && !fill_failed : !writeback_busy);
       if (release_ready[entry]) begin
         release_found = 1'b1;
-        release_pick = 3'(entry);
+        release_pick = ENTRY_BITS'(entry);
       end
     end
   end
 
   // lookup outcome
   logic        lookup_complete;
+  logic        lookup_complete_now;
+  logic        install_partial;
   logic        lookup_sector_busy;
 
-  assign lookup_complete = !lookup_entry_found || !entry_present[lookup_entry][lookup_line[1:0]]
-                           || entry_complete[lookup_entry][lookup_line[1:0]];
+  assign lookup_complete_now = !lookup_entry_now || !entry_present[lookup_index_now][lookup_line[1:0]]
+                               || entry_complete[lookup_index_now][lookup_line[1:0]];
   assign lookup_sector_busy = (fill_busy && fill_sector == lookup_line[36:2])
                               || (writeback_busy && wb_sector == lookup_line[36:2]);
 
   logic update_hit;
   logic cu_apply;
 
-  assign update_hit = update_valid && (update_line == cu_line);
+  assign update_hit = update_valid && (update_line == cu_held_line);
   assign cu_apply = (state == IDLE) && !sweep_active && !fill_returned && !release_found
-                    && cu_valid && (!cu_write || update_hit);
-  assign cu_ready = cu_apply;
+                    && cu_held && (!cu_held_write || update_hit);
+  assign cu_ready = !cu_held;
 
   assign ml_req_ready = !lookup_pending;
   assign meta_ready = !sweep_active;
 
   always_comb begin
-    meta_idle = !lookup_pending && !fill_busy && !writeback_busy && !update_valid;
+    meta_idle = !lookup_pending && !fill_busy && !writeback_busy && !update_valid && !cu_held;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       meta_idle = meta_idle && !entry_valid[entry];
     end
@@ -298,17 +333,16 @@ module meta_cache
   logic       release_writeback;
   logic       release_drop;
 
-  assign release_way = entry_way[release_entry][line_index];
-  assign release_writeback = entry_present[release_entry][line_index] && entry_written[release_entry][line_index]
-                             && entry_complete[release_entry][line_index];
-  assign release_drop = !entry_complete[release_entry][line_index];
+  assign release_way = release_ways[line_index];
+  assign release_writeback = release_writebacks[line_index];
+  assign release_drop = release_drops[line_index];
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       ram_ce[way] = 1'b0;
       data_we[way] = 1'b0;
       tag_we[way] = 1'b0;
-      data_wdata[way] = fill_data[64 * line_index +: 64];
+      data_wdata[way] = line_q;
       tag_wdata[way] = tag_word(epoch, 1'b0, 1'b1, check_line[36:8]);
     end
     ram_addr = lookup_line[7:0];
@@ -330,8 +364,8 @@ module meta_cache
       end
 
       UPDATE_READ: begin
-        ram_addr = cu_line[7:0];
-        ram_ce[entry_way[update_entry][cu_line[1:0]]] = 1'b1;
+        ram_addr = cu_held_line[7:0];
+        ram_ce[read_way] = 1'b1;
       end
 
       LOOKUP_READ: begin
@@ -367,14 +401,9 @@ module meta_cache
       INSTALL_CHECK: begin
         ram_addr = {fill_sector[5:0], line_index};
         if (any_hit) begin
-          if (fill_entry_found && entry_present[fill_entry][line_index] && !entry_complete[fill_entry][line_index]) begin
+          if (install_partial) begin
             ram_ce[hit_way] = 1'b1;
             data_we[hit_way] = 1'b1;
-            for (int slot = 0; slot < 16; slot++) begin
-              if (entry_set[fill_entry][line_index][slot]) begin
-                data_wdata[hit_way][4 * slot +: 4] = data_q[hit_way][4 * slot +: 4];
-              end
-            end
           end
         end
         else if (victim_found) begin
@@ -386,11 +415,11 @@ module meta_cache
 
       // clean or drop each line of the released sector, reading the lines to write back
       RELEASE_LINE: begin
-        ram_addr = {entry_sector[release_entry][5:0], line_index};
-        if (entry_present[release_entry][line_index]) begin
+        ram_addr = {release_sector[5:0], line_index};
+        if (release_present[line_index]) begin
           tag_we[release_way] = 1'b1;
           tag_wdata[release_way] = release_drop ? 34'd0
-                                   : tag_word(epoch, 1'b0, 1'b1, entry_sector[release_entry][34:6]);
+                                   : tag_word(epoch, 1'b0, 1'b1, release_sector[34:6]);
           ram_ce[release_way] = release_writeback;
         end
       end
@@ -419,6 +448,7 @@ module meta_cache
       writeback_busy <= 1'b0;
       wb_valid <= 1'b0;
       update_valid <= 1'b0;
+      cu_held <= 1'b0;
       meta_error <= 1'b0;
       line_index <= '0;
       victim_pointer <= '0;
@@ -477,17 +507,24 @@ module meta_cache
         if (entry_valid[entry]) begin
           entry_count[entry] <= entry_count[entry]
                                 + 7'(mt_tile_valid && entry_sector[entry] == mt_tile_sector)
-                                - 7'(cu_apply && update_entry_found && update_entry == 3'(entry));
+                                - 7'(cu_apply && update_entry_found && update_entry == ENTRY_BITS'(entry));
           if (mt_flush || (mt_leave_valid && entry_sector[entry] == mt_leave_sector)) begin
             entry_left[entry] <= 1'b1;
           end
         end
       end
 
-      if (cu_apply && update_entry_found && cu_write) begin
-        update_data[4 * cu_slot +: 4] <= cu_code;
-        entry_set[update_entry][cu_line[1:0]][cu_slot] <= 1'b1;
-        entry_written[update_entry][cu_line[1:0]] <= 1'b1;
+      if (cu_valid && !cu_held) begin
+        cu_held <= 1'b1;
+      end
+      else if (cu_apply) begin
+        cu_held <= 1'b0;
+      end
+
+      if (cu_apply && update_entry_found && cu_held_write) begin
+        update_data[4 * cu_held_slot +: 4] <= cu_held_code;
+        entry_set[update_entry][cu_held_line[1:0]][cu_held_slot] <= 1'b1;
+        entry_written[update_entry][cu_held_line[1:0]] <= 1'b1;
       end
 
       case (state)
@@ -514,6 +551,14 @@ module meta_cache
           end
           else if (release_found) begin
             release_entry <= release_pick;
+            release_sector <= entry_sector[release_pick];
+            for (int line = 0; line < 4; line++) begin
+              release_ways[line] <= entry_way[release_pick][line];
+              release_present[line] <= entry_present[release_pick][line];
+              release_writebacks[line] <= entry_present[release_pick][line] && entry_written[release_pick][line]
+                                          && entry_complete[release_pick][line];
+              release_drops[line] <= !entry_complete[release_pick][line];
+            end
             line_index <= '0;
             if (entry_completion[release_pick] != 4'd0) begin
               fill_busy <= 1'b1;
@@ -529,7 +574,8 @@ module meta_cache
               state <= RELEASE_LINE;
             end
           end
-          else if (cu_valid && cu_write && !update_hit) begin
+          else if (cu_held && cu_held_write && !update_hit) begin
+            read_way <= entry_way[update_entry][cu_held_line[1:0]];
             if (update_valid) begin
               state <= UPDATE_FLUSH;
               after_flush <= UPDATE_READ;
@@ -563,8 +609,8 @@ module meta_cache
         end
 
         UPDATE_READ: begin
-          update_line <= cu_line;
-          update_way <= entry_way[update_entry][cu_line[1:0]];
+          update_line <= cu_held_line;
+          update_way <= read_way;
           state <= UPDATE_WAIT;
         end
 
@@ -591,13 +637,13 @@ module meta_cache
             else if (!lookup_dst) begin
               lookup_pending <= 1'b0;
               ml_rsp_valid <= 1'b1;
-              ml_rsp_codes <= data_q[hit_way];
+              ml_rsp_codes <= line_q;
               ml_rsp_error <= 1'b0;
             end
             else if (lookup_entry_found || free_entry_found) begin
               lookup_pending <= 1'b0;
               ml_rsp_valid <= 1'b1;
-              ml_rsp_codes <= data_q[hit_way];
+              ml_rsp_codes <= line_q;
               ml_rsp_error <= 1'b0;
             end
             else begin
@@ -692,7 +738,7 @@ module meta_cache
 
         RELEASE_DONE: begin
           entry_valid[release_entry] <= 1'b0;
-          wb_sector <= entry_sector[release_entry];
+          wb_sector <= release_sector;
           if (wb_strb != '0) begin
             wb_valid <= 1'b1;
             writeback_busy <= 1'b1;
@@ -740,13 +786,41 @@ module meta_cache
     end
   end
 
-  // registered macro outputs feed the compare
+  // a fill keeps the codes already set in a present line and takes the rest from memory
+  assign install_partial_now = fill_entry_now && entry_present[fill_index_now][line_index]
+                               && !entry_complete[fill_index_now][line_index];
+  assign keep_slots = install_partial_now ? entry_set[fill_index_now][line_index] : 16'd0;
+
+  always_comb begin
+    for (int slot = 0; slot < 16; slot++) begin
+      install_line[4 * slot +: 4] = keep_slots[slot] ? hit_line[4 * slot +: 4] : fill_data[64 * line_index + 4 * slot +: 4];
+    end
+  end
+
+  // compare results and table searches are registered together, so the check state only decodes them
   always_ff @(posedge clk) begin
     if (state == LOOKUP_WAIT || state == INSTALL_WAIT) begin
-      for (int way = 0; way < WAYS; way++) begin
-        tag_q[way] <= tag_rdata[way];
-        data_q[way] <= data_rdata[way];
-      end
+      hit_q <= way_hit;
+      free_q <= way_free;
+      pinned_q <= way_pinned;
+      line_q <= (state == INSTALL_WAIT) ? install_line : hit_line;
+      lookup_entry_found <= lookup_entry_now;
+      lookup_entry <= lookup_index_now;
+      fill_entry_found <= fill_entry_now;
+      fill_entry <= fill_index_now;
+      free_entry_found <= free_entry_now;
+      free_entry <= free_index_now;
+      lookup_complete <= lookup_complete_now;
+      install_partial <= install_partial_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cu_valid && !cu_held) begin
+      cu_held_line <= cu_line;
+      cu_held_slot <= cu_slot;
+      cu_held_code <= cu_code;
+      cu_held_write <= cu_write;
     end
   end
 
