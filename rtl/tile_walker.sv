@@ -40,8 +40,8 @@ module tile_walker
   input  logic         write_error
 );
 
-  localparam int TILE_DEPTH = 4;
-  localparam int RSP_DEPTH = 4;
+  localparam int TILE_DEPTH = 2;
+  localparam int RSP_DEPTH = 2;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -49,6 +49,7 @@ module tile_walker
     SETUP_LAST,
     SETUP_SPAN,
     MULTIPLY,
+    ADD_X,
     NEXT_ROW,
     WAIT_META,
     WALK,
@@ -101,8 +102,6 @@ module tile_walker
   // first row offset by shift and add
   logic [31:0] src_acc;
   logic [31:0] dst_acc;
-  logic [31:0] src_multiplicand;
-  logic [31:0] dst_multiplicand;
   logic [12:0] src_multiplier;
   logic [12:0] dst_multiplier;
   logic [3:0]  multiply_count;
@@ -153,8 +152,6 @@ module tile_walker
   logic        s2_src_prefetch_ok;
   logic        s2_dst_prefetch_ok;
   logic        s2_nofill;
-  logic [36:0] prev_src_line;
-  logic [36:0] prev_dst_line;
 
   // request stage
   logic        s3_valid;
@@ -170,22 +167,21 @@ module tile_walker
 
   // tile and response queues
   walk_tile_t  tile_queue [TILE_DEPTH];
-  logic [1:0]  tile_wr;
-  logic [1:0]  tile_rd;
-  logic [2:0]  tile_count;
+  logic        tile_wr;
+  logic        tile_rd;
+  logic [1:0]  tile_count;
   logic [63:0] rsp_codes [RSP_DEPTH];
   logic        rsp_error [RSP_DEPTH];
-  logic [1:0]  rsp_wr;
-  logic [1:0]  rsp_rd;
-  logic [2:0]  rsp_count;
-  logic [2:0]  outstanding;
+  logic        rsp_wr;
+  logic        rsp_rd;
+  logic [1:0]  rsp_count;
+  logic [1:0]  outstanding;
 
   // held lines
   logic [63:0] src_codes;
   logic [63:0] dst_codes;
   logic        src_loaded;
   logic        dst_loaded;
-  logic [34:0] last_dst_sector;
   logic        any_issued;
   logic [15:0] in_flight;
 
@@ -214,23 +210,23 @@ module tile_walker
   logic        pipe_empty;
 
   assign s3_done = !s3_src_request && !s3_dst_request && !s3_src_fetch_ahead && !s3_dst_fetch_ahead;
-  assign s3_advance = s3_valid && s3_done && (tile_count != 3'(TILE_DEPTH)) && !stop;
+  assign s3_advance = s3_valid && s3_done && (tile_count != 2'(TILE_DEPTH)) && !stop;
   assign s2_advance = s2_valid && (!s3_valid || s3_advance) && !stop;
   assign s1_advance = s1_valid && (!s2_valid || s2_advance) && !stop;
   assign gen_step = (state == WALK) && gen_active && (!s1_valid || s1_advance) && !stop;
 
   assign request_free = !ml_req_valid || ml_req_ready;
-  assign credit = outstanding != 3'(RSP_DEPTH);
+  assign credit = outstanding != 2'(RSP_DEPTH);
 
   assign head = tile_queue[tile_rd];
-  assign head_valid = tile_count != 3'd0;
+  assign head_valid = tile_count != 2'd0;
   assign head_needs_src = head.new_src && !src_loaded;
   assign head_needs_dst = head.new_dst && !dst_loaded;
 
   assign pipe_empty = !gen_active && !s1_valid && !s2_valid && !s3_valid && !head_valid;
 
   // the response queue always drains, and only into the line that waits for it
-  assign rsp_pop = (rsp_count != 3'd0) && (stop || (head_valid && (head_needs_src || head_needs_dst)));
+  assign rsp_pop = (rsp_count != 2'd0) && (stop || (head_valid && (head_needs_src || head_needs_dst)));
   assign tile_pop = head_valid && !head_needs_src && !head_needs_dst && !stop && (!tile_valid || tile_ready);
   assign tile_issue = tile_valid && tile_ready;
 
@@ -301,8 +297,12 @@ module tile_walker
         MULTIPLY: begin
           multiply_count <= multiply_count - 4'd1;
           if (multiply_count == 4'd0) begin
-            state <= NEXT_ROW;
+            state <= ADD_X;
           end
+        end
+
+        ADD_X: begin
+          state <= NEXT_ROW;
         end
 
         NEXT_ROW: begin
@@ -325,7 +325,7 @@ module tile_walker
         end
 
         DRAIN: begin
-          if (!ml_req_valid && (outstanding == 3'd0) && !tile_valid) begin
+          if (!ml_req_valid && (outstanding == 2'd0) && !tile_valid) begin
             state <= FLUSH;
           end
         end
@@ -413,28 +413,25 @@ module tile_walker
     end
   end
 
-  // first tile index, ty0 * pitch + tx0
+  // first tile index, ty0 * pitch + tx0, by shift and add from the top multiplier bit
   always_ff @(posedge clk) begin
     if (state == SETUP_SPAN) begin
-      src_acc <= {19'd0, d.src_x[15:3]};
-      dst_acc <= {19'd0, d.dst_x[15:3]};
-      src_multiplicand <= {16'd0, d.src_pitch};
-      dst_multiplicand <= {16'd0, d.dst_pitch};
+      src_acc <= '0;
+      dst_acc <= '0;
       src_multiplier <= d.src_y[15:3];
       dst_multiplier <= d.dst_y[15:3];
     end
 
     if (state == MULTIPLY) begin
-      if (src_multiplier[0]) begin
-        src_acc <= src_acc + src_multiplicand;
-      end
-      if (dst_multiplier[0]) begin
-        dst_acc <= dst_acc + dst_multiplicand;
-      end
-      src_multiplicand <= src_multiplicand << 1;
-      dst_multiplicand <= dst_multiplicand << 1;
-      src_multiplier <= src_multiplier >> 1;
-      dst_multiplier <= dst_multiplier >> 1;
+      src_acc <= {src_acc[30:0], 1'b0} + (src_multiplier[12] ? {16'd0, d.src_pitch} : 32'd0);
+      dst_acc <= {dst_acc[30:0], 1'b0} + (dst_multiplier[12] ? {16'd0, d.dst_pitch} : 32'd0);
+      src_multiplier <= src_multiplier << 1;
+      dst_multiplier <= dst_multiplier << 1;
+    end
+
+    if (state == ADD_X) begin
+      src_acc <= src_acc + {19'd0, d.src_x[15:3]};
+      dst_acc <= dst_acc + {19'd0, d.dst_x[15:3]};
     end
   end
 
@@ -563,8 +560,6 @@ module tile_walker
 
   always_ff @(posedge clk) begin
     if (s1_advance) begin
-      prev_src_line <= s1_src_line;
-      prev_dst_line <= s1_dst_line;
       s2_tile.src_tile <= s1_src_tile;
       s2_tile.dst_tile <= s1_dst_tile;
       s2_tile.dst_line <= s1_dst_line;
@@ -574,11 +569,12 @@ module tile_walker
       s2_tile.row_mask <= s1_row_mask;
       s2_tile.new_src <= 1'b0;
       s2_tile.new_dst <= 1'b0;
-      s2_tile.new_dst_sector <= s1_first || (s1_dst_line[36:2] != prev_dst_line[36:2]);
-      s2_new_src_line <= s1_first || (s1_src_line != prev_src_line);
-      s2_new_src_sector <= s1_first || (s1_src_line[36:2] != prev_src_line[36:2]);
-      s2_new_dst_line <= s1_first || (s1_dst_line != prev_dst_line);
-      s2_new_dst_sector <= s1_first || (s1_dst_line[36:2] != prev_dst_line[36:2]);
+      // the stage still holds the previous tile's lines
+      s2_tile.new_dst_sector <= s1_first || (s1_dst_line[36:2] != s2_tile.dst_line[36:2]);
+      s2_new_src_line <= s1_first || (s1_src_line != s2_src_line);
+      s2_new_src_sector <= s1_first || (s1_src_line[36:2] != s2_src_line[36:2]);
+      s2_new_dst_line <= s1_first || (s1_dst_line != s2_tile.dst_line);
+      s2_new_dst_sector <= s1_first || (s1_dst_line[36:2] != s2_tile.dst_line[36:2]);
       s2_src_line <= s1_src_line;
       s2_nofill <= s1_nofill;
       if (s1_src_continues || s1_last_row || src_next_row_same) begin
@@ -705,7 +701,7 @@ module tile_walker
       outstanding <= '0;
     end
     else begin
-      outstanding <= outstanding + 3'(issue_request && request_counts) - 3'(rsp_pop);
+      outstanding <= outstanding + 2'(issue_request && request_counts) - 2'(rsp_pop);
     end
   end
 
@@ -723,12 +719,12 @@ module tile_walker
     end
     else begin
       if (s3_advance) begin
-        tile_wr <= tile_wr + 2'd1;
+        tile_wr <= !tile_wr;
       end
       if (tile_pop) begin
-        tile_rd <= tile_rd + 2'd1;
+        tile_rd <= !tile_rd;
       end
-      tile_count <= tile_count + 3'(s3_advance) - 3'(tile_pop);
+      tile_count <= tile_count + 2'(s3_advance) - 2'(tile_pop);
     end
   end
 
@@ -747,12 +743,12 @@ module tile_walker
     end
     else begin
       if (ml_rsp_valid) begin
-        rsp_wr <= rsp_wr + 2'd1;
+        rsp_wr <= !rsp_wr;
       end
       if (rsp_pop) begin
-        rsp_rd <= rsp_rd + 2'd1;
+        rsp_rd <= !rsp_rd;
       end
-      rsp_count <= rsp_count + 3'(ml_rsp_valid) - 3'(rsp_pop);
+      rsp_count <= rsp_count + 2'(ml_rsp_valid) - 2'(rsp_pop);
     end
   end
 
@@ -843,11 +839,12 @@ module tile_walker
     end
   end
 
+  // the tile register still holds the previous tile's sector
+  assign mt_tile_sector = tile.dst_line[36:2];
+
   always_ff @(posedge clk) begin
     if (tile_pop) begin
-      mt_tile_sector <= head.dst_line[36:2];
-      mt_leave_sector <= last_dst_sector;
-      last_dst_sector <= head.dst_line[36:2];
+      mt_leave_sector <= tile.dst_line[36:2];
     end
   end
 
