@@ -58,13 +58,27 @@
   "bench": {
     "top": "kaituna_tce_tb",
     "files": [
+      "tb/tce_model_pkg.sv",
+      "tb/tce_bench_pkg.sv",
+      "tb/tce_axi_memory.sv",
+      "tb/tce_axi_checker.sv",
       "tb/kaituna_tce_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=formats +seed=1",
+      "+test=edges +seed=2",
+      "+test=registers +seed=3",
+      "+test=errors +seed=4",
+      "+test=metadata +seed=5",
+      "+test=stress +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=reset_h +seed=8",
+      "+test=reset_m +seed=9",
+      "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=workload +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

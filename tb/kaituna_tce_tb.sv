@@ -1,0 +1,1261 @@
+module kaituna_tce_tb;
+  import tce_model_pkg::*;
+  import tce_bench_pkg::*;
+
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CTRL       = 12'h004;
+  localparam logic [11:0] REG_STATUS     = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] REG_SRC_BASE   = 12'h010;
+  localparam logic [11:0] REG_SRC_META   = 12'h014;
+  localparam logic [11:0] REG_SRC_PITCH  = 12'h018;
+  localparam logic [11:0] REG_SRC_ORIGIN = 12'h01C;
+  localparam logic [11:0] REG_DST_BASE   = 12'h020;
+  localparam logic [11:0] REG_DST_META   = 12'h024;
+  localparam logic [11:0] REG_DST_PITCH  = 12'h028;
+  localparam logic [11:0] REG_DST_ORIGIN = 12'h02C;
+  localparam logic [11:0] REG_EXTENT     = 12'h030;
+  localparam logic [11:0] REG_FORMAT     = 12'h034;
+  localparam logic [11:0] REG_DOORBELL   = 12'h038;
+  localparam logic [11:0] REG_COMPLETION = 12'h03C;
+
+  localparam int STATUS_BUSY         = 0;
+  localparam int STATUS_ENGINE_RESET = 1;
+  localparam int STATUS_DRAINING     = 2;
+  localparam int STATUS_QUEUE_FULL   = 6;
+  localparam int STATUS_CPL_VALID    = 7;
+
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [2:0]  size;
+    logic [31:0] read_data;
+    bit          error;
+    int          waits;
+  } ahb_transfer_t;
+
+  // clocks and resets
+
+  real  mclk_period = 0.9375;
+  logic mclk = 1'b0;
+  logic hclk = 1'b0;
+  logic mresetn = 1'b0;
+  logic hresetn = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", mclk_period));
+    forever #(mclk_period / 2.0) mclk = ~mclk;
+  end
+
+  // hclk starts at an odd phase so that its edges drift across mclk
+  initial begin
+    #1.37;
+    forever #2.0 hclk = ~hclk;
+  end
+
+  // ports
+
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [3:0]   m_axi_arid;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [3:0]   m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [3:0]   m_axi_awid;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic [3:0]   m_axi_awcache;
+  logic [2:0]   m_axi_awprot;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+
+  logic         hsel = 1'b0;
+  logic [11:0]  haddr = '0;
+  logic [1:0]   htrans = 2'b00;
+  logic         hwrite = 1'b0;
+  logic [2:0]   hsize = 3'd2;
+  logic [2:0]   hburst = 3'd0;
+  logic [3:0]   hprot = 4'b0011;
+  logic [31:0]  hwdata = '0;
+  logic         hready;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+  logic         irq;
+
+  logic         scan_clk = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  assign hready = hreadyout;
+
+  kaituna_tce dut (.*);
+
+  tce_axi_memory axi_memory (
+    .mclk    (mclk),
+    .mresetn (mresetn),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rid     (m_axi_rid),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .bid     (m_axi_bid),
+    .bresp   (m_axi_bresp)
+  );
+
+  tce_axi_checker axi_check (
+    .mclk    (mclk),
+    .mresetn (mresetn),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arcache (m_axi_arcache),
+    .arprot  (m_axi_arprot),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rlast   (m_axi_rlast),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awsize  (m_axi_awsize),
+    .awburst (m_axi_awburst),
+    .awcache (m_axi_awcache),
+    .awprot  (m_axi_awprot),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready)
+  );
+
+  // failures
+
+  int            errors = 0;
+  tce_scoreboard board;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH FAIL at %0t ns: %s", $time, message);
+  endfunction
+
+  // AHB-Lite driver
+
+  ahb_transfer_t ahb_list[$];
+  logic          sampled_ready;
+  logic          sampled_response;
+  logic [31:0]   sampled_read_data;
+
+  always @(posedge hclk) begin
+    sampled_ready <= hreadyout;
+    sampled_response <= hresp;
+    sampled_read_data <= hrdata;
+  end
+
+  // Runs ahb_list with address and data phases overlapped. With start_now the
+  // first address phase goes out at once instead of after the next edge.
+  task automatic ahb_run(bit start_now = 1'b0);
+    int  next = 0;
+    int  data = -1;
+    bit  retract = 1'b0;
+    bit  error_first = 1'b0;
+    if (!start_now) begin
+      @(posedge hclk);
+      #0.1;
+    end
+    while (next < ahb_list.size() || data >= 0) begin
+      bit driven;
+      driven = (next < ahb_list.size()) && !retract;
+      if (driven) begin
+        hsel = 1'b1;
+        htrans = 2'b10;
+        haddr = ahb_list[next].address;
+        hwrite = ahb_list[next].write;
+        hsize = ahb_list[next].size;
+      end else begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+      end
+      if (data >= 0 && ahb_list[data].write)
+        hwdata = ahb_list[data].data;
+      @(posedge hclk);
+      #0.1;
+      retract = 1'b0;
+      if (data >= 0) begin
+        if (!sampled_ready) begin
+          ahb_list[data].waits++;
+          if (error_first)
+            fail("ERROR response longer than two cycles");
+          if (sampled_response) begin
+            // cancel the pipelined address phase, as a manager may on the first ERROR cycle
+            error_first = 1'b1;
+            retract = 1'b1;
+            ahb_list[data].error = 1'b1;
+          end
+          continue;
+        end
+        if (sampled_response && !error_first)
+          fail($sformatf("one-cycle ERROR response at 0x%03h", ahb_list[data].address));
+        if (!sampled_response && error_first)
+          fail($sformatf("ERROR response without its second cycle at 0x%03h", ahb_list[data].address));
+        error_first = 1'b0;
+        if (!ahb_list[data].write)
+          ahb_list[data].read_data = sampled_read_data;
+        data = -1;
+      end
+      if (driven && sampled_ready) begin
+        data = next;
+        next++;
+      end
+    end
+    hsel = 1'b0;
+    htrans = 2'b00;
+  endtask
+
+  function automatic ahb_transfer_t transfer(bit write, logic [11:0] address, logic [31:0] value = 0,
+                                             logic [2:0] size = 3'd2);
+    /*verilator no_inline_task*/
+    ahb_transfer_t item;
+    item.write = write;
+    item.address = address;
+    item.data = value;
+    item.size = size;
+    item.read_data = '0;
+    item.error = 1'b0;
+    item.waits = 0;
+    return item;
+  endfunction
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] value, bit expect_error = 1'b0);
+    ahb_list = {transfer(1'b1, address, value)};
+    ahb_run();
+    if (ahb_list[0].error != expect_error)
+      fail($sformatf("write 0x%03h response %s", address, ahb_list[0].error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] value);
+    ahb_list = {transfer(1'b0, address)};
+    ahb_run();
+    if (ahb_list[0].error)
+      fail($sformatf("read 0x%03h got ERROR", address));
+    value = ahb_list[0].read_data;
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register 0x%03h reads %h, expected %h (mask %h)", address, value, expected, mask));
+  endtask
+
+  // descriptors
+
+  int sequence_number = 0;
+
+  function automatic void register_footprint(descriptor_t descriptor);
+    int number;
+    number = sequence_number++;
+    axi_check.latest_descriptor = number;
+    for (int ty = descriptor.destination_y / 8; ty <= (descriptor.destination_y + descriptor.height - 1) / 8; ty++)
+      for (int tx = descriptor.destination_x / 8; tx <= (descriptor.destination_x + descriptor.width - 1) / 8; tx++) begin
+        logic [39:0] address;
+        address = tile_address(descriptor.destination.base, descriptor.destination.pitch, tx, ty);
+        if (!axi_check.tile_owner.exists(address[39:8]))
+          axi_check.tile_owner[address[39:8]] = '0;
+        axi_check.tile_owner[address[39:8]][number % 64] = 1'b1;
+        address = tile_address(descriptor.source.base, descriptor.source.pitch,
+                               descriptor.source_x / 8 + tx - descriptor.destination_x / 8,
+                               descriptor.source_y / 8 + ty - descriptor.destination_y / 8);
+        if (!axi_check.tile_owner.exists(address[39:8]))
+          axi_check.tile_owner[address[39:8]] = '0;
+        axi_check.tile_owner[address[39:8]][number % 64] = 1'b1;
+      end
+  endfunction
+
+  // after a reset the engine starts from the next descriptor pushed
+  function automatic void restart_fence();
+    axi_check.tile_owner.delete();
+    axi_check.active_descriptor = sequence_number;
+    axi_check.latest_descriptor = sequence_number - 1;
+  endfunction
+
+  function automatic void load_descriptor(descriptor_t descriptor);
+    ahb_list = {
+      transfer(1'b1, REG_SRC_BASE, descriptor.source.base[39:8]),
+      transfer(1'b1, REG_SRC_META, descriptor.source.meta[39:8]),
+      transfer(1'b1, REG_SRC_PITCH, 32'(descriptor.source.pitch)),
+      transfer(1'b1, REG_SRC_ORIGIN, {16'(descriptor.source_y), 16'(descriptor.source_x)}),
+      transfer(1'b1, REG_DST_BASE, descriptor.destination.base[39:8]),
+      transfer(1'b1, REG_DST_META, descriptor.destination.meta[39:8]),
+      transfer(1'b1, REG_DST_PITCH, 32'(descriptor.destination.pitch)),
+      transfer(1'b1, REG_DST_ORIGIN, {16'(descriptor.destination_y), 16'(descriptor.destination_x)}),
+      transfer(1'b1, REG_EXTENT, {16'(descriptor.height), 16'(descriptor.width)}),
+      transfer(1'b1, REG_FORMAT, {16'd0, descriptor.tag, 6'd0, descriptor.destination.compressed,
+                                  descriptor.source.compressed}),
+      transfer(1'b1, REG_DOORBELL, 32'd1)
+    };
+  endfunction
+
+  // Returns the doorbell's wait states, or -1 when it was refused.
+  task automatic push(descriptor_t descriptor, output int waits, input bit expect_refusal = 1'b0);
+    load_descriptor(descriptor);
+    ahb_run();
+    for (int i = 0; i < 10; i++)
+      if (ahb_list[i].error)
+        fail($sformatf("descriptor register 0x%03h write got ERROR", ahb_list[i].address));
+    waits = ahb_list[10].error ? -1 : ahb_list[10].waits;
+    if (ahb_list[10].error != expect_refusal)
+      fail($sformatf("doorbell of tag %0d %s", descriptor.tag, ahb_list[10].error ? "refused" : "accepted"));
+    if (!ahb_list[10].error)
+      register_footprint(descriptor);
+  endtask
+
+  task automatic push_and_apply(inout descriptor_t descriptor, input bit uncertain = 1'b0);
+    int waits;
+    push(descriptor, waits);
+    descriptor.status |= board.apply_descriptor(descriptor, uncertain);
+  endtask
+
+  task automatic wait_completion(output logic [31:0] value, input real timeout_ns = 60000.0);
+    realtime start;
+    start = $realtime;
+    forever begin
+      ahb_read(REG_COMPLETION, value);
+      if (value[31])
+        return;
+      if ($realtime - start > timeout_ns) begin
+        fail("no completion");
+        return;
+      end
+      #40;
+    end
+  endtask
+
+  task automatic expect_completion(descriptor_t descriptor, input real timeout_ns = 60000.0);
+    logic [31:0] value;
+    wait_completion(value, timeout_ns);
+    if (value[31] && (value[7:0] != descriptor.tag || value[11:8] != descriptor.status))
+      fail($sformatf("completion tag %0d status %b, expected tag %0d status %b",
+                     value[7:0], value[11:8], descriptor.tag, descriptor.status));
+  endtask
+
+  task automatic wait_idle(input real timeout_ns = 60000.0);
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    forever begin
+      ahb_read(REG_STATUS, value);
+      if (!value[STATUS_BUSY] && !value[STATUS_ENGINE_RESET] && !value[STATUS_DRAINING])
+        break;
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("engine not idle, STATUS %h", value));
+        break;
+      end
+      #40;
+    end
+    repeat (40) @(posedge mclk);
+    if (axi_check.reads_outstanding != 0 || axi_check.writes_outstanding != 0)
+      fail($sformatf("idle with %0d reads and %0d writes outstanding",
+                     axi_check.reads_outstanding, axi_check.writes_outstanding));
+  endtask
+
+  task automatic run_one(inout descriptor_t descriptor, input string label);
+    push_and_apply(descriptor);
+    expect_completion(descriptor);
+    board.check_surface(descriptor.destination, label);
+  endtask
+
+  function automatic void configure_memory(int latency_min, int latency_max, int ar_ready, int aw_ready,
+                                           int w_ready, int r_gap, int b_gap);
+    axi_memory.latency_min = latency_min;
+    axi_memory.latency_max = latency_max;
+    axi_memory.ar_ready_percent = ar_ready;
+    axi_memory.aw_ready_percent = aw_ready;
+    axi_memory.w_ready_percent = w_ready;
+    axi_memory.r_gap_percent = r_gap;
+    axi_memory.b_gap_percent = b_gap;
+  endfunction
+
+  // resets
+
+  task automatic start_resets(real length_ns);
+    mresetn = 1'b0;
+    hresetn = 1'b0;
+    #(length_ns);
+    mresetn = 1'b1;
+    hresetn = 1'b1;
+    wait_idle(20000.0);
+    restart_fence();
+  endtask
+
+  // Pulses the chosen resets for the minimum length and puts an AHB access
+  // in the first hclk cycle after the release.
+  task automatic reset_pulse(bit memory_side, bit configuration_side, bit was_busy);
+    logic [31:0] value;
+    if (memory_side)
+      mresetn = 1'b0;
+    if (configuration_side)
+      hresetn = 1'b0;
+    #(RESET_NS / 2.0);
+    if (configuration_side && (hreadyout !== 1'b1 || irq !== 1'b0))
+      fail("hreadyout low or irq high while hresetn is low");
+    #(RESET_NS / 2.0);
+    mresetn = 1'b1;
+    hresetn = 1'b1;
+    value = 32'h0000_0003 ^ 32'($urandom % 2);
+    if (memory_side && !configuration_side) begin
+      // the doorbell still sees the memory side in reset
+      ahb_list = {transfer(1'b1, REG_DOORBELL, 32'd1), transfer(1'b1, REG_CTRL, value), transfer(1'b0, REG_CTRL),
+                  transfer(1'b0, REG_IRQ_STATUS)};
+      ahb_run(1'b1);
+      if (!ahb_list[0].error)
+        fail("doorbell right after mresetn accepted");
+      if (was_busy && !ahb_list[3].read_data[1])
+        fail($sformatf("IRQ_STATUS %h after mresetn while busy", ahb_list[3].read_data));
+      ahb_list.delete(0);
+    end else begin
+      ahb_list = {transfer(1'b1, REG_CTRL, value), transfer(1'b0, REG_CTRL)};
+      ahb_run(1'b1);
+    end
+    if (ahb_list[0].error || ahb_list[1].error || ahb_list[1].read_data != value)
+      fail($sformatf("first access after reset lost: CTRL reads %h, expected %h", ahb_list[1].read_data, value));
+    ahb_write(REG_CTRL, 32'd0);
+  endtask
+
+  task automatic after_reset_checks(bit configuration_side);
+    logic [31:0] value;
+    wait_idle(20000.0);
+    restart_fence();
+
+    // completions queued before an mresetn alone may stay
+    if (!configuration_side)
+      for (int n = 0; n < 5; n++)
+        ahb_read(REG_COMPLETION, value);
+    ahb_read(REG_COMPLETION, value);
+    if (value != 0)
+      fail($sformatf("completion %h survived the reset", value));
+    ahb_read(REG_IRQ_STATUS, value);
+    if (configuration_side && value[2:0] != 3'b000)
+      fail($sformatf("IRQ_STATUS %h after hresetn", value));
+    ahb_write(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  // model self-test
+
+  function automatic void model_self_test();
+    coded_row_t coded;
+    row_t row;
+    tile_t pixels;
+    tile_t sectors;
+    tile_t decoded;
+    logic [3:0] code;
+    int count;
+
+    // hand-worked row: channel 0 differences 1,-2,0,-1,1,1,1 at 2 bits, channel 1 differences of 7 at 4 bits
+    row = '0;
+    row[7:0] = 8'h10;
+    row[15:8] = 8'h20;
+    row[31:16] = 16'h4030;
+    for (int i = 1; i < 8; i++) begin
+      row[32*i +: 32] = row[31:0];
+      row[32*i + 8 +: 8] = 8'h27;
+    end
+    row[32*1 +: 8] = 8'h11;
+    row[32*2 +: 8] = 8'h0E;
+    row[32*3 +: 8] = 8'h10;
+    row[32*4 +: 8] = 8'h0F;
+    row[32*5 +: 8] = 8'h11;
+    row[32*6 +: 8] = 8'h11;
+    row[32*7 +: 8] = 8'h11;
+    coded = encode_row(row);
+    if (row_header(row) != 8'h09 || row_length(8'h09) != 11)
+      fail($sformatf("model: header %h length %0d", row_header(row), row_length(row_header(row))));
+    if (coded[95:0] != 96'h00_01DD_DDDD_D5C9_40302010_09)
+      fail($sformatf("model: hand-worked row coded as %h", coded[95:0]));
+    if (decode_row(coded) != row)
+      fail("model: hand-worked row does not decode");
+
+    // width boundaries
+    row = '0;
+    row[32 +: 8] = 8'h01;
+    row[64 +: 8] = 8'hFE;
+    if (channel_width(row, 0) != 2'd1)
+      fail("model: -2..1 is not two bits");
+    row[64 +: 8] = 8'hFD;
+    if (channel_width(row, 0) != 2'd2)
+      fail("model: -3 is not four bits");
+    row[64 +: 8] = 8'h07;
+    row[96 +: 8] = 8'hF8;
+    if (channel_width(row, 0) != 2'd2)
+      fail("model: -8..7 is not four bits");
+    row[96 +: 8] = 8'h08;
+    if (channel_width(row, 0) != 2'd3)
+      fail("model: 8 is not eight bits");
+
+    // the first review's case: base 9, seven pixels of 1
+    pixels = '0;
+    for (int p = 0; p < 64; p++)
+      pixels[32*p +: 32] = (p % 8 == 0) ? 32'h0000_0009 : 32'h0000_0001;
+    code = encode_tile(pixels, 1'b1, sectors);
+    if (!decode_tile(sectors, code, decoded) || decoded != pixels)
+      fail("model: 9,1,1,1,1,1,1,1 is not lossless");
+
+    // cleared, raw, reserved and overrun rules
+    if (encode_tile('0, 1'b1, sectors) != CODE_CLEARED)
+      fail("model: zero tile not cleared");
+    if (encode_tile('0, 1'b0, sectors) != CODE_RAW)
+      fail("model: zero tile to an uncompressed surface not raw");
+    pixels = make_pixels(KIND_NOISE);
+    if (encode_tile(pixels, 1'b1, sectors) != CODE_RAW || sectors != pixels)
+      fail("model: noise tile not raw");
+    if (decode_tile(sectors, 4'd9, decoded))
+      fail("model: reserved code decodes");
+    pixels = make_half_tile();
+    code = encode_tile(pixels, 1'b1, sectors);
+    if (code != 4'd4 || decode_tile(sectors, code - 4'd1, decoded))
+      fail($sformatf("model: 2:1 tile code %0d or its overrun passes", code));
+
+    // round trips
+    count = 0;
+    for (int n = 0; n < 300; n++) begin
+      pixels = make_pixels(kind_t'(n % 6));
+      code = encode_tile(pixels, n % 7 != 0, sectors);
+      if (!decode_tile(sectors, code, decoded) || decoded != pixels) begin
+        fail($sformatf("model: round trip %0d of kind %0d fails with code %0d", n, n % 6, code));
+        break;
+      end
+      if (code != CODE_RAW && code != CODE_CLEARED && code != 4'((encoded_bytes(pixels) + 31) / 32))
+        fail("model: code is not the sector count");
+      count++;
+    end
+
+    // merge under the edge masks
+    if (edge_mask(3, 2, 0) != 8'b0001_1000 || edge_mask(5, 20, 1) != 8'hFF || edge_mask(13, 1, 1) != 8'b0010_0000)
+      fail("model: edge masks");
+    pixels = merge_tile('0, '1, 8'b0000_0110, 8'b1000_0000);
+    if (pixels[256*7 + 32 +: 64] != '1 || pixels[256*7 +: 32] != '0 || pixels[256*6 +: 256] != '0)
+      fail("model: merge");
+
+    // metadata nibbles
+    if (meta_with_code(8'h00, 3, 4'h5) != 8'h50 || meta_with_code(8'hFF, 2, 4'h0) != 8'hF0
+        || meta_code(8'h5A, 7) != 4'h5 || meta_code(8'h5A, 6) != 4'hA)
+      fail("model: metadata nibbles");
+    if (meta_line_address(40'h10_0000_0100, 35) != 37'h2_0000_0022
+        || meta_sector_address(40'h10_0000_0100, 130) != 35'h8000_000A)
+      fail("model: metadata addresses");
+    $display("model self-test: %0d round trips, errors %0d", count, errors);
+  endfunction
+
+  // tests
+
+  string test_name = "formats";
+  int    seed = 1;
+
+  task automatic test_formats();
+    surface_t compressed_source;
+    surface_t raw_source;
+    surface_t compressed_destination;
+    surface_t raw_destination;
+    descriptor_t descriptor;
+    compressed_source = make_surface(40'h01_0000_0000, 12, 5, 1'b1);
+    raw_source = make_surface(40'h02_0000_0000, 12, 5, 1'b0);
+    compressed_destination = make_surface(40'h03_0000_0000, 12, 6, 1'b1);
+    raw_destination = make_surface(40'h04_0000_0000, 12, 6, 1'b0);
+    board.fill_surface(compressed_source, KIND_MIXED, 1'b1);
+    board.fill_surface(raw_source, KIND_MIXED, 1'b1);
+    board.fill_surface(compressed_destination, KIND_MIXED, 1'b1);
+    board.fill_surface(raw_destination, KIND_MIXED, 1'b1);
+
+    // cleared, raw and DR-1 tiles in known places
+    board.store_tile(compressed_source, 1, 1, '0);
+    board.store_tile(compressed_source, 2, 1, make_pixels(KIND_NOISE));
+    board.store_tile(compressed_source, 3, 1, make_pixels(KIND_EXTREME));
+    board.store_tile(raw_source, 1, 1, '0);
+    board.store_tile(compressed_destination, 4, 2, '0);
+
+    // every pairing of source and destination formats
+    for (int pairing = 0; pairing < 4; pairing++) begin
+      surface_t source;
+      surface_t destination;
+      source = pairing[0] ? raw_source : compressed_source;
+      destination = pairing[1] ? raw_destination : compressed_destination;
+      descriptor = make_descriptor(source, destination, 3 + pairing, 5, 11 + pairing, 13, 50, 21);
+      run_one(descriptor, $sformatf("pairing %0d", pairing));
+    end
+
+    // a zero box over a partly covered cleared destination tile stays cleared
+    descriptor = make_descriptor(compressed_source, compressed_destination, 9, 9, 33, 17, 4, 3);
+    board.store_tile(compressed_source, 1, 1, '0);
+    board.store_tile(compressed_destination, 4, 2, '0);
+    run_one(descriptor, "cleared merge");
+
+    // one pixel, and a whole surface
+    descriptor = make_descriptor(compressed_source, raw_destination, 21, 30, 85, 6, 1, 1);
+    run_one(descriptor, "one pixel");
+    descriptor = make_descriptor(raw_source, compressed_destination, 0, 0, 0, 0, 96, 40);
+    run_one(descriptor, "whole surface");
+    board.check_surface(compressed_source, "source untouched");
+  endtask
+
+  task automatic test_edges();
+    surface_t source;
+    surface_t destination;
+    descriptor_t queue[$];
+    descriptor_t descriptor;
+    int waits;
+    source = make_surface(40'h11_0000_0000, 10, 6, 1'b1);
+    destination = make_surface(40'h12_0000_0100, 9, 7, 1'b1);
+    board.fill_surface(source, KIND_MIXED, 1'b1);
+    board.fill_surface(destination, KIND_MIXED, 1'b1);
+
+    // every start and end offset on both axes, in queued groups of four
+    for (int group = 0; group < 4; group++) begin
+      queue = {};
+      for (int k = 0; k < 4; k++) begin
+        int offset;
+        int start_x;
+        int start_y;
+        int width;
+        int height;
+        offset = 4 * group + k;
+        start_x = offset % 8;
+        start_y = (offset * 7) % 8;
+        width = ((offset * 5 + 3) % 8 - start_x + 8) % 8 + 1 + 8 * (offset % 3);
+        height = ((offset * 3 + 5) % 8 - start_y + 8) % 8 + 1 + 8 * ((offset / 8) % 2);
+        descriptor = make_descriptor(source, destination, 8 * (offset % 2) + start_x, 8 + start_y,
+                                     8 * (offset % 3) + start_x, 8 * (k % 2) + start_y, width, height);
+        push_and_apply(descriptor);
+        queue.push_back(descriptor);
+      end
+      foreach (queue[i])
+        expect_completion(queue[i]);
+      board.check_surface(destination, $sformatf("edge group %0d", group));
+    end
+
+    // box against the 65,536 limits at a pitch of 8192 tiles
+    begin
+      surface_t wide_source;
+      surface_t wide_destination;
+      wide_source = make_surface(40'h20_0000_0000, 8192, 8192, 1'b1);
+      wide_destination = make_surface(40'h40_0000_0000, 8192, 8192, 1'b1);
+      for (int tx = 8190; tx < 8192; tx++)
+        for (int ty = 8190; ty < 8192; ty++) begin
+          board.store_tile(wide_source, tx, ty, make_pixels(random_kind()));
+          board.store_tile(wide_destination, tx, ty, make_pixels(random_kind()));
+        end
+      descriptor = make_descriptor(wide_source, wide_destination, 65523, 65525, 65531, 65525, 5, 11);
+      push_and_apply(descriptor);
+      expect_completion(descriptor);
+      board.check_region(wide_destination, 8128, 8190, 8191, 8191, "far corner");
+      descriptor = make_descriptor(wide_source, wide_destination, 65531, 65530, 65531, 65530, 6, 6);
+      push(descriptor, waits, 1'b1);
+      ahb_write(REG_IRQ_STATUS, 32'h7);
+    end
+  endtask
+
+  function automatic logic [31:0] field_mask(logic [11:0] address);
+    /*verilator no_inline_task*/
+    case (address)
+      REG_SRC_PITCH, REG_DST_PITCH: return 32'h0000_FFFF;
+      REG_FORMAT: return 32'h0000_FF03;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  task automatic test_registers();
+    surface_t source;
+    surface_t destination;
+    descriptor_t descriptor;
+    descriptor_t invalid;
+    logic [31:0] value;
+    int waits;
+    source = make_surface(40'h31_0000_0000, 6, 3, 1'b1);
+    destination = make_surface(40'h32_0000_0000, 6, 3, 1'b0);
+    board.fill_surface(source, KIND_MIXED, 1'b1);
+    board.fill_surface(destination, KIND_NOISE);
+
+    // reset values and identity
+    expect_register(REG_ID, 32'h5443_4501);
+    expect_register(REG_CTRL, 32'd0);
+    expect_register(REG_STATUS, 32'd0, 32'h0000_FFFF);
+    expect_register(REG_IRQ_STATUS, 32'd0);
+    expect_register(REG_COMPLETION, 32'd0);
+    for (logic [11:0] address = REG_SRC_BASE; address <= REG_FORMAT; address += 4)
+      expect_register(address, 32'd0);
+
+    // read and write back to back, with a byte access in the middle
+    ahb_list = {};
+    for (logic [11:0] address = REG_SRC_BASE; address <= REG_FORMAT; address += 4)
+      ahb_list.push_back(transfer(1'b1, address, ~{20'd0, address}));
+    ahb_list.push_back(transfer(1'b1, REG_CTRL, 32'd3, 3'd0));
+    ahb_list.push_back(transfer(1'b0, REG_SRC_PITCH, 0, 3'd1));
+    for (logic [11:0] address = REG_SRC_BASE; address <= REG_FORMAT; address += 4)
+      ahb_list.push_back(transfer(1'b0, address));
+    ahb_run();
+    for (int i = 0; i < ahb_list.size(); i++) begin
+      bit bad_size;
+      bad_size = ahb_list[i].size != 3'd2;
+      if (ahb_list[i].error != bad_size)
+        fail($sformatf("access %0d size %0d response %0d", i, ahb_list[i].size, ahb_list[i].error));
+      if (!ahb_list[i].write && !bad_size
+          && (ahb_list[i].read_data & field_mask(ahb_list[i].address)) != (~{20'd0, ahb_list[i].address} & field_mask(ahb_list[i].address)))
+        fail($sformatf("register 0x%03h reads %h", ahb_list[i].address, ahb_list[i].read_data));
+    end
+    expect_register(REG_CTRL, 32'd0);
+
+    // read-only, unmapped and write-only addresses
+    ahb_write(REG_ID, 32'hFFFF_FFFF);
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_COMPLETION, 32'hFFFF_FFFF);
+    ahb_write(12'h040, 32'hFFFF_FFFF);
+    ahb_write(12'hFFC, 32'hFFFF_FFFF);
+    expect_register(REG_ID, 32'h5443_4501);
+    expect_register(REG_COMPLETION, 32'd0);
+    expect_register(12'h040, 32'd0);
+    expect_register(12'hFFC, 32'd0);
+    expect_register(12'h800, 32'd0);
+    expect_register(REG_IRQ_STATUS, 32'd0);
+
+    // refused descriptors, one rule each
+    descriptor = make_descriptor(source, destination, 3, 4, 11, 12, 20, 9);
+    for (int rule = 0; rule < 10; rule++) begin
+      invalid = descriptor;
+      case (rule)
+        0: invalid.width = 0;
+        1: invalid.height = 0;
+        2: invalid.source.pitch = 0;
+        3: invalid.destination.pitch = 0;
+        4: invalid.source_x = 4;
+        5: invalid.destination_y = 13;
+        6: invalid.width = 8 * 6 - 11 + 1;
+        7: begin invalid.source.pitch = 2; invalid.source_x = 3; invalid.width = 14; end
+        8: begin invalid.destination.pitch = 16'hFFFF; invalid.source.pitch = 16'hFFFF;
+                 invalid.source_x = 65531; invalid.destination_x = 65531; invalid.width = 6; end
+        default: begin invalid.source_y = 65532; invalid.destination_y = 65532; invalid.height = 5; end
+      endcase
+      push(invalid, waits, 1'b1);
+      expect_register(REG_IRQ_STATUS, 32'd6);
+      expect_register(REG_STATUS, 32'd0, 32'h0000_00FF);
+      ahb_write(REG_IRQ_STATUS, 32'd4);
+      expect_register(REG_IRQ_STATUS, 32'd2);
+      ahb_write(REG_IRQ_STATUS, 32'd2);
+    end
+    expect_register(REG_IRQ_STATUS, 32'd0);
+
+    // a good descriptor: busy, done and the interrupt
+    ahb_write(REG_CTRL, 32'd2);
+    push_and_apply(descriptor);
+    ahb_read(REG_STATUS, value);
+    if (!value[STATUS_BUSY])
+      fail($sformatf("STATUS %h right after a doorbell", value));
+    ahb_write(REG_SRC_BASE, 32'd0);
+    ahb_write(REG_EXTENT, 32'd0);
+    do begin
+      #100;
+      ahb_read(REG_STATUS, value);
+    end while (!value[STATUS_CPL_VALID] && $realtime < 100000.0);
+    if (irq !== 1'b0)
+      fail("irq with only ERROR_IE and no error");
+    expect_register(REG_IRQ_STATUS, 32'd1);
+    ahb_write(REG_CTRL, 32'd1);
+    repeat (3) @(posedge hclk);
+    if (irq !== 1'b1)
+      fail("no irq with DONE and DONE_IE");
+    expect_completion(descriptor);
+    expect_register(REG_COMPLETION, 32'd0);
+    expect_register(REG_STATUS, 32'd0, 32'h0000_00FF);
+    ahb_write(REG_IRQ_STATUS, 32'd1);
+    repeat (3) @(posedge hclk);
+    if (irq !== 1'b0)
+      fail("irq stays after DONE is cleared");
+    board.check_surface(destination, "register run copy");
+    ahb_write(REG_CTRL, 32'd0);
+  endtask
+
+  task automatic test_errors();
+    surface_t source;
+    surface_t destination;
+    descriptor_t descriptor;
+    logic [39:0] address;
+    logic [31:0] value;
+    for (int kind = 0; kind < 9; kind++) begin
+      source = make_surface(40'h50_0000_0000 + 40'(kind) * 40'h1_0000_0000, 8, 4, kind != 4);
+      destination = make_surface(40'h58_0000_0000 + 40'(kind) * 40'h1_0000_0000, 8, 4, kind != 5);
+      board.fill_surface(source, KIND_MIXED, 1'b1);
+      board.fill_surface(destination, KIND_MIXED, 1'b1);
+      board.store_tile(source, 3, 1, make_half_tile());
+      board.store_tile(source, 3, 2, make_pixels(KIND_NOISE));
+      board.store_tile(destination, 2, 1, make_pixels(KIND_SMOOTH));
+      board.store_tile(destination, 2, 3, make_pixels(KIND_HALF));
+      // box from pixel (4,4) to (43,27): edge tiles on every side
+      descriptor = make_descriptor(source, destination, 4, 4, 4, 4, 40, 24);
+      axi_memory.image.read_error.delete();
+      axi_memory.image.write_error.delete();
+      case (kind)
+        0: begin
+          address = tile_address(source.base, source.pitch, 3, 1);
+          axi_memory.image.read_error[address[39:5] + 35'd2] = 2'b10;
+        end
+        1: begin
+          address = tile_address(destination.base, destination.pitch, 2, 3);
+          axi_memory.image.read_error[address[39:5]] = 2'b11;
+        end
+        2: begin
+          address = meta_byte_address(source.meta, tile_index(source.pitch, 0, 2));
+          axi_memory.image.read_error[address[39:5]] = 2'b11;
+          descriptor.status = META_ERROR;
+        end
+        3: begin
+          address = meta_byte_address(destination.meta, 0);
+          axi_memory.image.read_error[address[39:5]] = 2'b10;
+          descriptor.status = META_ERROR;
+        end
+        4: begin
+          address = tile_address(source.base, source.pitch, 3, 1);
+          axi_memory.image.read_error[address[39:5] + 35'd7] = 2'b10;
+        end
+        5: board.set_code(source, 2, 2, 4'd11);
+        6: board.set_code(source, 3, 1, 4'd3);
+        7: begin
+          address = tile_address(destination.base, destination.pitch, 3, 2);
+          axi_memory.image.write_error[address[39:5]] = 2'b10;
+          board.unchecked[address[39:8]] = 1'b1;
+          descriptor.status = WRITE_ERROR;
+        end
+        default: begin
+          address = meta_byte_address(destination.meta, 0);
+          axi_memory.image.write_error[address[39:5]] = 2'b11;
+          board.mark_box(descriptor);
+          descriptor.status = META_ERROR;
+        end
+      endcase
+      push_and_apply(descriptor, 1'b1);
+      expect_completion(descriptor);
+      ahb_read(REG_IRQ_STATUS, value);
+      if (value[1:0] != 2'b11)
+        fail($sformatf("IRQ_STATUS %h after an error completion", value));
+      ahb_write(REG_IRQ_STATUS, 32'h7);
+      axi_memory.image.read_error.delete();
+      axi_memory.image.write_error.delete();
+      board.check_surface(destination, $sformatf("error case %0d", kind));
+      board.check_surface(source, $sformatf("error case %0d source", kind));
+
+      // the engine carries on
+      descriptor = make_descriptor(source, destination, 0, 8, 0, 8, 30, 11);
+      if (kind == 5)
+        board.set_code(source, 2, 2, 4'd8);
+      if (kind == 6)
+        board.set_code(source, 3, 1, 4'd4);
+      run_one(descriptor, $sformatf("after error case %0d", kind));
+    end
+  endtask
+
+  task automatic test_metadata();
+    surface_t a;
+    surface_t b;
+    surface_t c;
+    surface_t d;
+    descriptor_t descriptor;
+    descriptor_t queue[$];
+    a = make_surface(40'h61_0000_0000, 16, 4, 1'b1);
+    b = make_surface(40'h62_0000_0000, 16, 4, 1'b1);
+    c = make_surface(40'h63_0000_0000, 32, 4, 1'b1);
+    d = make_surface(40'h64_0000_0000, 32, 4, 1'b1);
+    board.fill_surface(a, KIND_MIXED, 1'b1);
+    board.fill_surface(b, KIND_MIXED, 1'b1);
+    board.fill_surface(c, KIND_MIXED, 1'b1);
+    board.fill_surface(d, KIND_MIXED, 1'b1);
+
+    // source codes rewritten in memory between two descriptors
+    board.store_tile(a, 5, 1, make_pixels(KIND_SMOOTH));
+    descriptor = make_descriptor(a, b, 32, 8, 32, 8, 16, 16);
+    run_one(descriptor, "first read of A");
+    board.store_tile(a, 5, 1, make_pixels(KIND_HALF));
+    board.store_tile(a, 4, 2, make_pixels(KIND_NOISE));
+    descriptor = make_descriptor(a, b, 32, 8, 40, 16, 16, 16);
+    run_one(descriptor, "A after its codes changed");
+
+    // destination codes rewritten around a partly covered line
+    board.store_tile(b, 0, 3, make_pixels(KIND_SMOOTH));
+    board.store_tile(b, 15, 3, make_pixels(KIND_NOISE));
+    descriptor = make_descriptor(a, b, 8, 24, 8, 24, 60, 8);
+    run_one(descriptor, "partial destination line");
+
+    // epoch wrap: descriptor 8 must miss the line that descriptor 0 cached
+    board.store_tile(a, 9, 3, make_pixels(KIND_SMOOTH));
+    descriptor = make_descriptor(a, b, 72, 24, 8, 8, 8, 8);
+    run_one(descriptor, "epoch 0");
+    board.store_tile(a, 9, 3, make_pixels(KIND_NOISE));
+    for (int n = 1; n < 8; n++) begin
+      descriptor = make_descriptor(c, d, 8 * (3 * n), 8 * (n % 4), 8 * (3 * n + 1), 8 * ((n + 1) % 4), 8, 8);
+      push_and_apply(descriptor);
+      queue.push_back(descriptor);
+      if (queue.size() == 3) begin
+        expect_completion(queue.pop_front());
+      end
+    end
+    while (queue.size() > 0)
+      expect_completion(queue.pop_front());
+    descriptor = make_descriptor(a, b, 72, 24, 8, 8, 8, 8);
+    run_one(descriptor, "epoch wrapped");
+    board.check_surface(d, "epoch fillers");
+
+    // back-to-back descriptors sharing an edge tile, with slow write responses
+    axi_memory.b_latency_min = 150;
+    axi_memory.b_latency_max = 300;
+    queue = {};
+    descriptor = make_descriptor(a, b, 3, 2, 3, 2, 30, 13);
+    push_and_apply(descriptor);
+    queue.push_back(descriptor);
+    descriptor = make_descriptor(c, b, 35, 9, 35, 9, 20, 14);
+    push_and_apply(descriptor);
+    queue.push_back(descriptor);
+    descriptor = make_descriptor(b, c, 16, 8, 16, 8, 24, 8);
+    push_and_apply(descriptor);
+    queue.push_back(descriptor);
+    foreach (queue[i])
+      expect_completion(queue[i]);
+    axi_memory.b_latency_min = 2;
+    axi_memory.b_latency_max = 10;
+    board.check_surface(b, "shared edge tiles");
+    board.check_surface(c, "read after write");
+    if (axi_check.fence_violations != 0)
+      fail("descriptor order");
+  endtask
+
+  task automatic test_stress(bit long_run);
+    surface_t source;
+    surface_t raw_source;
+    surface_t destination;
+    descriptor_t queue[$];
+    descriptor_t descriptor;
+    int waits[6];
+    logic [31:0] value;
+    source = make_surface(40'h71_0000_0000, 20, 6, 1'b1);
+    raw_source = make_surface(40'h72_0000_0000, 20, 6, 1'b0);
+    destination = make_surface(40'h73_0000_0000, 20, 8, 1'b1);
+    board.fill_surface(source, KIND_MIXED, 1'b1);
+    board.fill_surface(raw_source, KIND_NOISE);
+    board.fill_surface(destination, KIND_MIXED, 1'b1);
+
+    // slow W with a raw source fills staging
+    if (long_run)
+      configure_memory(100, 160, 60, 40, 8, 30, 30);
+    else
+      configure_memory(20, 160, 70, 70, 60, 20, 20);
+
+    // six doorbells: the sixth waits for a slot, completions pile up unread
+    for (int n = 0; n < 6; n++) begin
+      int x;
+      int y;
+      x = (n * 13) % 40;
+      y = (n * 5) % 12;
+      descriptor = make_descriptor(n % 2 ? raw_source : source, destination, x, y, x + 3 * (n % 3) * 8, y + 8 * (n % 2),
+                                   long_run ? 60 + n : 20 + 3 * n, long_run ? 30 : 13 + n);
+      push(descriptor, waits[n]);
+      descriptor.status = board.apply_descriptor(descriptor);
+      queue.push_back(descriptor);
+    end
+    if (waits[5] == 0)
+      fail("sixth doorbell took no wait states against a full queue");
+    ahb_read(REG_STATUS, value);
+    foreach (queue[i])
+      expect_completion(queue[i], 400000.0);
+    board.check_surface(destination, "stress");
+
+    // random boxes one by one
+    for (int n = 0; n < (long_run ? 2 : 8); n++) begin
+      int x;
+      int y;
+      int width;
+      int height;
+      surface_t from;
+      from = ($urandom % 2) ? source : raw_source;
+      x = random_range(0, 150);
+      y = random_range(0, 40);
+      width = random_range(1, 160 - x);
+      height = random_range(1, 48 - y);
+      destination.compressed = ($urandom % 3) != 0;
+      descriptor = make_descriptor(from, destination, x, y, x, y, width, height);
+      if (n == 2)
+        board.fill_surface(destination, KIND_MIXED, 1'b1);
+      run_one(descriptor, $sformatf("random box %0d", n));
+      destination.compressed = 1'b1;
+    end
+    configure_memory(100, 160, 100, 100, 100, 0, 0);
+  endtask
+
+  // Data sector writes are counted on AW. The window runs from the write of
+  // the last sector of tile 128 to that of tile 896, which leaves out about
+  // 500 ns at each end of the 1024-tile box.
+  realtime sector_times[$];
+
+  always @(posedge mclk)
+    if (m_axi_awvalid && m_axi_awready && m_axi_awid == 4'd0)
+      sector_times.push_back($realtime);
+
+  task automatic test_workload();
+    surface_t source;
+    surface_t destination;
+    descriptor_t descriptor;
+    real rate;
+    source = make_surface(40'h81_0000_0000, 64, 16, 1'b1);
+    destination = make_surface(40'h82_0000_0000, 64, 16, 1'b1);
+    board.fill_surface(source, KIND_HALF);
+    board.fill_surface(destination, KIND_HALF);
+    configure_memory(100, 160, 100, 100, 100, 0, 0);
+    descriptor = make_descriptor(source, destination, 0, 0, 0, 0, 512, 128);
+    sector_times.delete();
+    run_one(descriptor, "workload");
+    if (sector_times.size() != 4096) begin
+      fail($sformatf("workload wrote %0d data sectors, expected 4096", sector_times.size()));
+    end else begin
+      rate = (896.0 - 128.0) * 256.0 / (sector_times[896 * 4 - 1] - sector_times[128 * 4 - 1]);
+      $display("FIGURE copy_gbps %0.2f", rate);
+    end
+  endtask
+
+  // cache protocol cases
+
+  task automatic test_cache_cases();
+    surface_t shared;
+    surface_t wide_source;
+    surface_t wide_destination;
+    surface_t other;
+    descriptor_t descriptor;
+    logic [39:0] address;
+    logic [255:0] old_codes;
+    shared = make_surface(40'hB1_0000_0000, 64, 3, 1'b1);
+    other = make_surface(40'hB2_0000_0000, 64, 3, 1'b1);
+    board.fill_surface(shared, KIND_MIXED, 1'b1);
+    board.fill_surface(other, KIND_MIXED, 1'b1);
+
+    // fill of line 0 held behind the write-back of line 1, with slow B
+    axi_memory.b_latency_min = 200;
+    axi_memory.b_latency_max = 210;
+    descriptor = make_descriptor(shared, shared, 0, 8, 128, 0, 128, 8);
+    run_one(descriptor, "line 1 written from row 1");
+    descriptor = make_descriptor(shared, shared, 128, 0, 0, 16, 192, 8);
+    run_one(descriptor, "line 1 read back");
+    axi_memory.b_latency_min = 2;
+    axi_memory.b_latency_max = 10;
+
+    // no-fill destination lines in one set, with source lines of the same set
+    wide_source = make_surface(40'hC0_0000_0000, 4096, 6, 1'b1);
+    wide_destination = make_surface(40'hC8_0000_0000, 4096, 6, 1'b1);
+    wide_destination.meta = wide_source.meta + 40'h80_0000;
+    for (int ty = 0; ty < 6; ty++)
+      for (int tx = 0; tx < 17; tx++) begin
+        board.store_tile(wide_source, tx, ty, make_pixels(random_kind()));
+        board.store_tile(wide_destination, tx, ty, make_pixels(random_kind()));
+      end
+    descriptor = make_descriptor(wide_source, wide_destination, 0, 0, 0, 0, 128, 48);
+    run_one(descriptor, "set pressure");
+    board.check_region(wide_destination, 0, 0, 16, 5, "set pressure");
+
+    // write-back error on a sector that is read again
+    address = meta_byte_address(shared.meta, 0);
+    axi_memory.image.write_error[address[39:5]] = 2'b10;
+    descriptor = make_descriptor(shared, shared, 0, 16, 128, 0, 64, 8);
+    descriptor.status = META_ERROR;
+    board.mark_box(descriptor);
+    push_and_apply(descriptor, 1'b1);
+    expect_completion(descriptor);
+    axi_memory.image.write_error.delete();
+    board.check_surface(shared, "write-back error");
+    ahb_write(REG_IRQ_STATUS, 32'h7);
+    descriptor = make_descriptor(shared, other, 0, 0, 0, 16, 64, 8);
+    run_one(descriptor, "lookup after a write-back error");
+
+    // fill error after tiles of a no-fill line were issued
+    board.fill_surface(other, KIND_MIXED, 1'b1);
+    address = meta_byte_address(other.meta, 0);
+    old_codes = board.image_read(1'b1, address[39:5]);
+    axi_memory.image.read_error[address[39:5]] = 2'b10;
+    descriptor = make_descriptor(shared, other, 0, 8, 0, 0, 160, 8);
+    descriptor.status = META_ERROR;
+    board.mark_box(descriptor);
+    push_and_apply(descriptor, 1'b1);
+    expect_completion(descriptor);
+    axi_memory.image.read_error.delete();
+    if (board.image_read(1'b1, address[39:5]) != old_codes)
+      fail("codes of a sector whose fill failed were written back");
+    board.check_surface(other, "fill error");
+    ahb_write(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  // one crossing swept by reset start times
+
+  task automatic sweep(bit memory_side, bit configuration_side, bit completion_crossing, int points, real step_ns);
+    surface_t source;
+    surface_t destination;
+    descriptor_t descriptor;
+    source = make_surface(40'h91_0000_0000, 8, 2, 1'b0);
+    destination = make_surface(40'h92_0000_0000, 8, 2 * points + 2, 1'b0);
+    board.fill_surface(source, KIND_NOISE);
+    board.fill_surface(destination, KIND_NOISE);
+    for (int point = 0; point < points; point++) begin
+      int waits;
+      longint target;
+      descriptor = make_descriptor(source, destination, 0, 0, 0, 16 * point, 8 * (1 + point % 2), 8);
+      target = axi_memory.b_count + 8 * (1 + point % 2);
+      push(descriptor, waits);
+      void'(board.apply_descriptor(descriptor, 1'b1));
+      if (completion_crossing) begin
+        // the last B starts the completion on its way to hclk
+        while (axi_memory.b_count < target)
+          @(posedge mclk);
+        board.alternative_code.delete();
+        board.alternative_sectors.delete();
+      end else begin
+        @(posedge hclk);
+      end
+      #(step_ns * point + 0.05);
+      reset_pulse(memory_side, configuration_side, 1'b1);
+      after_reset_checks(configuration_side);
+      board.check_surface(destination, $sformatf("sweep point %0d", point));
+      descriptor = make_descriptor(source, destination, 0, 0, 0, 16 * point + 8, 16, 8);
+      run_one(descriptor, $sformatf("after sweep point %0d", point));
+    end
+  endtask
+
+  task automatic mid_traffic(bit memory_side, bit configuration_side);
+    surface_t source;
+    surface_t destination;
+    descriptor_t descriptor;
+    longint target;
+    real delay_ns;
+    source = make_surface(40'hA1_0000_0000, 16, 8, 1'b1);
+    destination = make_surface(40'hA2_0000_0000, 16, 8, 1'b1);
+    board.fill_surface(source, KIND_MIXED, 1'b1);
+    board.fill_surface(destination, KIND_MIXED, 1'b1);
+    configure_memory(100, 160, 80, 80, 70, 10, 10);
+    target = axi_memory.b_count + 30;
+    for (int n = 0; n < 3; n++) begin
+      int waits;
+      descriptor = make_descriptor(source, destination, 5 + 8 * n, 3, 5 + 8 * n, 3 + 16 * n, 60, 13);
+      push(descriptor, waits);
+      void'(board.apply_descriptor(descriptor, 1'b1));
+      if (memory_side)
+        board.mark_box(descriptor);
+    end
+    while (axi_memory.b_count < target)
+      @(posedge mclk);
+    delay_ns = 0.1 * random_range(0, 39);
+    #(delay_ns);
+    reset_pulse(memory_side, configuration_side, 1'b1);
+    after_reset_checks(configuration_side);
+    configure_memory(100, 160, 100, 100, 100, 0, 0);
+    board.check_surface(destination, "after reset in traffic");
+    descriptor = make_descriptor(source, destination, 0, 0, 0, 0, 100, 40);
+    run_one(descriptor, "first copy after reset");
+  endtask
+
+  task automatic test_reset(bit memory_side, bit configuration_side);
+    mid_traffic(memory_side, configuration_side);
+    sweep(memory_side, configuration_side, 1'b0, 10, 0.47);
+    sweep(memory_side, configuration_side, 1'b1, 14, 0.91);
+  endtask
+
+  // sequence
+
+  real limit_ns = 400000.0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    board = new(axi_memory.image);
+    model_self_test();
+    if (test_name == "model") begin
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL model");
+      $finish;
+    end
+
+    // both resets from the start, exactly the minimum in the reset runs
+    start_resets(test_name == "reset_both" ? RESET_NS : 40.0);
+
+    case (test_name)
+      "formats":      test_formats();
+      "edges":        test_edges();
+      "registers":    test_registers();
+      "errors":       test_errors();
+      "metadata":     test_metadata();
+      "stress":       test_stress(1'b0);
+      "backpressure": test_stress(1'b1);
+      "workload":     test_workload();
+      "cache":        test_cache_cases();
+      "reset_h":      test_reset(1'b0, 1'b1);
+      "reset_m":      test_reset(1'b1, 1'b0);
+      "reset_both":   test_reset(1'b1, 1'b1);
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle();
+    errors += axi_check.errors + board.errors;
+    $display("%s: %0d AXI reads, %0d writes, %0t ns", test_name, axi_check.ar_count, axi_check.aw_count, $time);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(limit_ns);
+    $display("BENCH FAIL watchdog at %0t ns in %s", $time, test_name);
+    $finish;
+  end
+
+endmodule
