@@ -32,7 +32,6 @@ module decode_pipe
   // one surface of a tile: the old destination or the source
   typedef struct packed {
     logic [1:0] kind;
-    logic [3:0] beats;
     logic       old;
     logic       tile_end;
   } part_t;
@@ -63,6 +62,10 @@ module decode_pipe
     row_length = bytes[5:0];
   endfunction
 
+  function automatic logic has_beats(input logic [1:0] kind);
+    has_beats = kind == KIND_RAW || kind == KIND_PACKED;
+  endfunction
+
   logic       advance;
   logic       accept;
   logic [2:0] part_count;
@@ -71,23 +74,24 @@ module decode_pipe
   logic       tiles_room;
 
   // fill side
-  logic [3:0]        fill_words;
-  logic [3:0]        fill_next;
-  logic [6:0]        fill_addr;
-  logic [2:0]        alloc_ptr;
-  logic [2:0]        write_ptr;
-  logic [7:0]        pointer;
-  logic [2:0]        ring_used;
-  logic              read_pending;
-  logic [1:0]        read_slot;
-  logic              read_last;
-  logic [3:0][255:0] ring;
-  logic [3:0]        ring_last;
-  logic              fill_drained;
-  logic [4:0]        skipped_beats;
+  logic [3:0] fill_words;
+  logic [3:0] fill_next;
+  logic [6:0] fill_addr;
+  logic       read_pending;
+  logic       read_part_last;
+  logic       read_tile_last;
+  logic       fill_drained;
+  logic [4:0] skipped_beats;
+  logic [2:0] queue_count;
 
-  assign ring_used = alloc_ptr - pointer[7:5];
-  assign stage_re = fill_words != 4'd0 && !ring_used[2];
+  // word queue, positions 0 and 1 form the window
+  logic [3:0][255:0] words;
+  logic [3:0]        word_valid;
+  logic [3:0]        word_part_last;
+  logic [3:0]        word_tile_last;
+
+  assign queue_count = 3'(word_valid[0]) + 3'(word_valid[1]) + 3'(word_valid[2]) + 3'(word_valid[3]);
+  assign stage_re = fill_words != 4'd0 && queue_count + 3'(read_pending) <= 3'd3;
   assign stage_raddr = fill_addr;
 
   assign fill_drained = fill_words == 4'd0 || (fill_words == 4'd1 && fill_next == 4'd0 && stage_re);
@@ -100,14 +104,11 @@ module decode_pipe
       fill_words <= '0;
       fill_next <= '0;
       fill_addr <= '0;
-      alloc_ptr <= '0;
-      write_ptr <= '0;
       read_pending <= 1'b0;
       stage_free <= '0;
     end else begin
       if (stage_re) begin
         fill_addr <= fill_addr + 7'd1;
-        alloc_ptr <= alloc_ptr + 3'd1;
         if (fill_words == 4'd1) begin
           fill_words <= fill_next;
           fill_next <= 4'd0;
@@ -128,25 +129,14 @@ module decode_pipe
       end
 
       stage_free <= stage_free + 8'(stage_re) + 8'(skipped_beats);
-
       read_pending <= stage_re;
-      if (read_pending)
-        write_ptr <= write_ptr + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_re) begin
-      read_slot <= alloc_ptr[1:0];
-      read_last <= fill_words == 4'd1;
-    end
-  end
-
-  // staging word is registered into the ring before any shift
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      ring[read_slot] <= stage_rdata;
-      ring_last[read_slot] <= read_last;
+      read_part_last <= fill_words == 4'd1;
+      read_tile_last <= fill_words == 4'd1 && fill_next == 4'd0;
     end
   end
 
@@ -166,11 +156,9 @@ module decode_pipe
 
   always_comb begin
     first_part.kind = code_kind(job.tile.dst_code);
-    first_part.beats = job.old_beats;
     first_part.old = 1'b1;
     first_part.tile_end = 1'b0;
     second_part.kind = job.error ? KIND_ERROR : code_kind(job.tile.src_code);
-    second_part.beats = job.error ? 4'd0 : job.src_beats;
     second_part.old = 1'b0;
     second_part.tile_end = 1'b1;
   end
@@ -200,118 +188,216 @@ module decode_pipe
     end
   end
 
-  // pointer loop
-  part_t       part;
-  logic        part_valid;
-  logic [2:0]  row_count;
-  logic [8:0]  remain;
-  logic        skip;
-  logic        drop;
-  logic [2:0]  avail;
-  logic        last_row;
-  logic        words_ready;
-  logic [7:0]  header_byte [4];
-  logic [7:0]  header;
-  logic [5:0]  length;
-  logic [6:0]  step;
-  logic [7:0]  pointer_sum;
-  logic [8:0]  remain_left;
-  logic        overrun;
-  logic        emit;
-  logic        skip_step;
-  logic        part_end;
-  logic        error_beat;
+  // loop state
+  part_t            part;
+  logic             part_valid;
+  logic [2:0]       row_count;
+  logic             last_row;
+  logic             last_packed_row;
+  logic [4:0]       offset;
+  logic [4:0]       offset_shift_n;
+  logic [31:0][5:0] lengths;
+  logic [31:0]      crosses;
+  logic             halt;
+  logic             halt_overrun;
+  logic             bubble;
+  logic             drop;
+  logic             cancel;
+  logic             skip_next;
 
-  assign avail = write_ptr - pointer[7:5];
+  // control taken from registers only
+  logic packed_part;
+  logic loop_free;
+  logic words_ready;
+  logic emit;
+  logic packed_emit;
+  logic halt_beat;
+  logic resolve;
+  logic part_end;
+  logic skip_load;
+  logic pop_two;
+  logic bubble_pop;
+  logic drop_pop;
+  logic fill_pop;
+  logic length_from_queue;
+
   assign last_row = row_count == 3'd7;
+  assign packed_part = part.kind == KIND_PACKED;
+  assign loop_free = part_valid && !halt && !bubble && !drop && !cancel;
 
   always_comb begin
     case (part.kind)
-      KIND_RAW:    words_ready = avail != 3'd0;
-      KIND_PACKED: words_ready = avail[2] || avail[1] || (avail[0] && ring_last[pointer[6:5]]) || remain == 9'd0;
+      KIND_RAW:    words_ready = word_valid[0];
+      KIND_PACKED: words_ready = word_valid[0] && (word_valid[1] || word_part_last[0]);
       default:     words_ready = 1'b1;
     endcase
   end
 
-  // header byte mux, length table and pointer add
-  for (genvar slot = 0; slot < 4; slot++) begin : g_header
-    assign header_byte[slot] = ring[slot][8 * pointer[4:0] +: 8];
-  end
-
-  assign header = header_byte[pointer[6:5]];
-  assign length = row_length(header);
-  assign step = last_row ? 7'(length) + 7'd31 : 7'(length);
-  assign pointer_sum = pointer + 8'(step);
-
-  // overrun is checked against the bytes left in the part's beats
-  assign remain_left = remain - 9'(length);
-  assign overrun = remain[8:6] == 3'd0 && length > remain[5:0];
-
-  assign emit = advance && part_valid && !skip && words_ready;
-  assign skip_step = part_valid && skip && remain != 9'd0 && avail != 3'd0;
-  assign error_beat = part.kind == KIND_ERROR || (part.kind == KIND_PACKED && overrun);
-
-  always_comb begin
-    part_end = 1'b0;
-    if (part_valid && skip && remain == 9'd0)
-      part_end = 1'b1;
-    if (emit) begin
-      case (part.kind)
-        KIND_ERROR:  part_end = 1'b1;
-        KIND_PACKED: part_end = last_row && !overrun && remain_left[8:5] == 4'd0;
-        default:     part_end = last_row;
-      endcase
-    end
-  end
-
+  assign emit = advance && loop_free && words_ready;
+  assign packed_emit = emit && packed_part;
+  assign halt_beat = halt && !halt_overrun && advance;
+  assign resolve = halt && (halt_overrun || advance);
+  assign part_end = (emit && (last_row || part.kind == KIND_ERROR)) || resolve || cancel;
   assign part_pop = part_count != 3'd0 && (!part_valid || part_end);
+  assign skip_load = skip_next || (resolve && !part.tile_end);
+
+  // the last row pops the rest of its part, so a second word is taken from the queue
+  assign pop_two = packed_emit && last_row && !word_part_last[0];
+  assign bubble_pop = bubble && word_valid[0];
+  assign drop_pop = drop && word_valid[0];
+  assign fill_pop = !word_valid[0] && word_valid[1];
+  // no pop of one word can happen in this state, so halt, cancel and part_valid are left out
+  assign length_from_queue = last_packed_row && word_valid[0] && !word_part_last[0] && !bubble && !drop;
+
+  // pointer loop
+  logic [5:0] length;
+  logic [6:0] row_end;
+  logic       crossing;
+  logic       overrun;
+  logic       row_pop;
+  logic       pop;
+
+  assign length = lengths[offset];
+  assign row_end = 7'(offset) + 7'(length);
+  assign crossing = crosses[offset];
+  assign overrun = word_part_last[0] && (row_end[6] || (row_end[5] && row_end[4:0] != 5'd0));
+
+  assign row_pop = (packed_emit && (last_row || crossing)) || (emit && part.kind == KIND_RAW);
+  assign pop = row_pop || bubble_pop || drop_pop || fill_pop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       part_valid <= 1'b0;
-      pointer <= '0;
-      skip <= 1'b0;
-      drop <= 1'b0;
-      row_count <= '0;
-      remain <= '0;
       part <= '0;
+      row_count <= '0;
+      last_packed_row <= 1'b0;
+      offset <= '0;
+      offset_shift_n <= '1;
+      halt <= 1'b0;
+      halt_overrun <= 1'b0;
+      bubble <= 1'b0;
+      drop <= 1'b0;
+      cancel <= 1'b0;
+      skip_next <= 1'b0;
     end else begin
-      if (emit)
+      if (emit) begin
         row_count <= row_count + 3'd1;
-
-      if (emit && part.kind == KIND_RAW)
-        pointer <= pointer + 8'd32;
-
-      if (emit && part.kind == KIND_PACKED) begin
-        if (overrun) begin
-          skip <= 1'b1;
-          drop <= !part.tile_end;
-        end else if (last_row) begin
-          pointer <= {pointer_sum[7:5], 5'd0};
-          remain <= {remain_left[8:5], 5'd0};
-          skip <= remain_left[8:5] != 4'd0;
-        end else begin
-          pointer <= pointer_sum;
-          remain <= remain_left;
-        end
+        last_packed_row <= row_count == 3'd6 && packed_part;
       end
 
-      // unused beats of the part are read and dropped a word a cycle
-      if (skip_step) begin
-        pointer <= {pointer[7:5] + 3'd1, 5'd0};
-        remain <= remain + 9'(pointer[4:0]) - 9'd32;
+      // the shifter copy is kept inverted, so that synthesis does not merge it with the loop copy
+      if (packed_emit) begin
+        offset <= last_row ? 5'd0 : row_end[4:0];
+        offset_shift_n <= last_row ? 5'h1f : ~row_end[4:0];
       end
+
+      // a row that ends on the second word boundary leaves one word to pop
+      if (bubble_pop)
+        bubble <= 1'b0;
+      else if (packed_emit)
+        bubble <= !last_row && row_end[6] && !word_part_last[0];
+
+      // a row that pops the part's last word stops the loop until the error beat is settled
+      if (resolve) begin
+        halt <= 1'b0;
+      end else if ((packed_emit && !last_row && crossing && word_part_last[0]) || (bubble_pop && word_part_last[0])) begin
+        halt <= 1'b1;
+        halt_overrun <= packed_emit && overrun;
+      end
+
+      // an overrun in the last old row drops the source part loaded behind it
+      cancel <= packed_emit && last_row && overrun && !part.tile_end;
+
+      if (drop_pop && word_part_last[0])
+        drop <= 1'b0;
+      if (pop_two && !word_part_last[1])
+        drop <= 1'b1;
+      if (cancel && has_beats(part.kind))
+        drop <= 1'b1;
+
+      if (resolve && !part.tile_end)
+        skip_next <= 1'b1;
 
       if (part_end)
         part_valid <= 1'b0;
 
       if (part_pop) begin
         part <= part_head;
-        part_valid <= 1'b1;
+        part_valid <= !skip_load;
         row_count <= '0;
-        remain <= {part_head.beats, 5'd0};
-        skip <= drop;
-        drop <= 1'b0;
+        last_packed_row <= 1'b0;
+        offset <= '0;
+        offset_shift_n <= '1;
+        skip_next <= 1'b0;
+        if (skip_load && has_beats(part_head.kind))
+          drop <= 1'b1;
+      end
+    end
+  end
+
+  // word queue and window lengths
+  logic [255:0] length_source;
+  logic [3:0]   shifted_valid;
+  logic [3:0]   land_pop;
+  logic [3:0]   land_hold;
+
+  assign length_source = length_from_queue ? words[2] : words[1];
+  assign shifted_valid = pop_two ? {2'b00, word_valid[3:2]} : {1'b0, word_valid[3:1]};
+
+  // landing goes to the first free position above 0, so position 0 always has its lengths
+  always_comb begin
+    land_pop = '0;
+    land_hold = '0;
+    if (read_pending) begin
+      if (!shifted_valid[1])
+        land_pop[1] = 1'b1;
+      else if (!shifted_valid[2])
+        land_pop[2] = 1'b1;
+      else
+        land_pop[3] = 1'b1;
+      if (!word_valid[1])
+        land_hold[1] = 1'b1;
+      else if (!word_valid[2])
+        land_hold[2] = 1'b1;
+      else
+        land_hold[3] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_valid <= '0;
+    end else if (pop) begin
+      word_valid <= shifted_valid | land_pop;
+    end else begin
+      word_valid <= word_valid | land_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      for (int k = 0; k < 32; k++) begin
+        lengths[k] <= row_length(length_source[8 * k +: 8]);
+        crosses[k] <= 7'(k) + 7'(row_length(length_source[8 * k +: 8])) >= 7'd32;
+      end
+      words[0] <= pop_two ? words[2] : words[1];
+      word_part_last[0] <= pop_two ? word_part_last[2] : word_part_last[1];
+      word_tile_last[0] <= pop_two ? word_tile_last[2] : word_tile_last[1];
+    end
+
+    for (int k = 1; k < 4; k++) begin
+      if (pop ? land_pop[k] : land_hold[k]) begin
+        words[k] <= stage_rdata;
+        word_part_last[k] <= read_part_last;
+        word_tile_last[k] <= read_tile_last;
+      end else if (pop && !pop_two && k < 3) begin
+        words[k] <= words[k + 1];
+        word_part_last[k] <= word_part_last[k + 1];
+        word_tile_last[k] <= word_tile_last[k + 1];
+      end else if (pop_two && k < 2) begin
+        words[k] <= words[k + 2];
+        word_part_last[k] <= word_part_last[k + 2];
+        word_tile_last[k] <= word_tile_last[k + 2];
       end
     end
   end
@@ -326,28 +412,34 @@ module decode_pipe
   logic         s1_last;
   logic         s1_error;
 
+  logic [2:0][3:0] field_offset;
+  logic [2:0][3:0] s1_field_offset;
+
   decode_align u_align (
-    .words   (ring),
-    .pointer (pointer[6:0]),
-    .window  (window)
+    .words        (words[1:0]),
+    .offset       (~offset_shift_n),
+    .window       (window),
+    .field_offset (field_offset)
   );
 
   always_ff @(posedge clk) begin
     if (reset) begin
       s1_valid <= 1'b0;
     end else if (advance) begin
-      s1_valid <= emit;
+      s1_valid <= emit || halt_beat;
     end
   end
 
+  // overrun rows leave the loop as they are and become the error beat here
   always_ff @(posedge clk) begin
-    if (advance && emit) begin
+    if (advance && (emit || halt_beat)) begin
       s1_window <= window;
+      s1_field_offset <= field_offset;
       s1_index <= row_count;
       s1_old <= part.old;
-      s1_error <= error_beat;
-      s1_last <= error_beat || (last_row && part.tile_end);
-      if (error_beat || part.kind == KIND_CLEARED)
+      s1_error <= halt_beat || part.kind == KIND_ERROR || (packed_part && overrun);
+      s1_last <= halt_beat || part.kind == KIND_ERROR || (packed_part && overrun) || (last_row && part.tile_end);
+      if (halt_beat || part.kind == KIND_ERROR || part.kind == KIND_CLEARED)
         s1_mode <= MODE_ZERO;
       else if (part.kind == KIND_RAW)
         s1_mode <= MODE_RAW;
@@ -365,11 +457,12 @@ module decode_pipe
   logic         s2_error;
 
   decode_row u_row (
-    .clk    (clk),
-    .enable (advance && s1_valid),
-    .mode   (s1_mode),
-    .window (s1_window),
-    .row    (s2_row)
+    .clk          (clk),
+    .enable       (advance && s1_valid),
+    .mode         (s1_mode),
+    .window       (s1_window),
+    .field_offset (s1_field_offset),
+    .row          (s2_row)
   );
 
   always_ff @(posedge clk) begin

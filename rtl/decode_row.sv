@@ -1,24 +1,15 @@
 module decode_row (
-  input  logic         clk,
-  input  logic         enable,
-  input  logic [1:0]   mode,
-  input  logic [263:0] window,
-  output logic [255:0] row
+  input  logic            clk,
+  input  logic            enable,
+  input  logic [1:0]      mode,
+  input  logic [263:0]    window,
+  input  logic [2:0][3:0] field_offset,
+  output logic [255:0]    row
 );
 
   localparam logic [1:0] MODE_ZERO = 2'd0;
   localparam logic [1:0] MODE_RAW = 2'd1;
   localparam logic [1:0] MODE_PACKED = 2'd2;
-
-  // half of a channel width
-  function automatic logic [3:0] half_width(input logic [1:0] code);
-    case (code)
-      2'd0:    half_width = 4'd0;
-      2'd1:    half_width = 4'd1;
-      2'd2:    half_width = 4'd2;
-      default: half_width = 4'd4;
-    endcase
-  endfunction
 
   // channel fields start at multiples of 14 bits (seven 2-bit steps)
   function automatic logic [55:0] field_at(input logic [223:0] bits, input logic [3:0] units);
@@ -51,9 +42,6 @@ module decode_row (
 
   logic [7:0]   header;
   logic [223:0] payload;
-  logic [3:0]   offset_1;
-  logic [3:0]   offset_2;
-  logic [3:0]   offset_3;
   logic [55:0]  field [4];
   logic [255:0] term_next;
   logic [255:0] term;
@@ -62,15 +50,10 @@ module decode_row (
   assign header = window[7:0];
   assign payload = window[263:40];
 
-  // field offsets in 14-bit units
-  assign offset_1 = half_width(header[1:0]);
-  assign offset_2 = offset_1 + half_width(header[3:2]);
-  assign offset_3 = offset_2 + half_width(header[5:4]);
-
   assign field[0] = payload[55:0];
-  assign field[1] = field_at(payload, offset_1);
-  assign field[2] = field_at(payload, offset_2);
-  assign field[3] = field_at(payload, offset_3);
+  assign field[1] = field_at(payload, field_offset[0]);
+  assign field[2] = field_at(payload, field_offset[1]);
+  assign field[3] = field_at(payload, field_offset[2]);
 
   // pixel 0 and the differences, laid out as the row
   always_comb begin
