@@ -61,7 +61,7 @@ Pipelines
 Decode
 ~~~~~~
 
-A decode pipe reads one 32-byte staging word per cycle and keeps a window of two words. Its pointer loop selects the header byte at the current byte offset, looks up the row length (5 to 33 bytes) and adds it to the offset. The loop passes through one register, so scheduled skew cannot help it, and it is kept to exactly those three steps. A row of up to 33 bytes that starts anywhere in the first word always lies inside the window. The alignment shifter and the unpack of the seven differences of each channel follow in the next stages. A cleared tile gives eight rows of zeros without a read and a raw tile passes its rows through.
+A decode pipe reads one 32-byte staging word per cycle and keeps a window of two words with two more queued behind it. When a word enters the front of the window, the row length (5 to 33 bytes) that a header at each of its 32 byte positions would give is computed and registered. The pointer loop then selects the length at the current byte offset and adds it to the offset. The loop passes through one register, so scheduled skew cannot help it, and taking the length table out of it leaves a 32:1 select and a 6-bit add. A row of 33 bytes that starts at byte 31 costs one idle cycle, which can happen at most once in three rows. A row of up to 33 bytes that starts anywhere in the first word always lies inside the window. The alignment shifter and the unpack of the seven differences of each channel follow in the next stages. A cleared tile gives eight rows of zeros without a read and a raw tile passes its rows through.
 
 Merge and encode
 ~~~~~~~~~~~~~~~~
