@@ -78,7 +78,8 @@
       "+test=reset_h +seed=8",
       "+test=reset_m +seed=9",
       "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=workload +seed=11"
+      "+test=workload +seed=11",
+      "+test=cache +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

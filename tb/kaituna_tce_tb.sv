@@ -172,7 +172,8 @@ module kaituna_tce_tb;
     .wstrb   (m_axi_wstrb),
     .wlast   (m_axi_wlast),
     .bvalid  (m_axi_bvalid),
-    .bready  (m_axi_bready)
+    .bready  (m_axi_bready),
+    .bid     (m_axi_bid)
   );
 
   // failures
@@ -261,7 +262,6 @@ module kaituna_tce_tb;
 
   function automatic ahb_transfer_t transfer(bit write, logic [11:0] address, logic [31:0] value = 0,
                                              logic [2:0] size = 3'd2);
-    /*verilator no_inline_task*/
     ahb_transfer_t item;
     item.write = write;
     item.address = address;
@@ -701,7 +701,6 @@ module kaituna_tce_tb;
   endtask
 
   function automatic logic [31:0] field_mask(logic [11:0] address);
-    /*verilator no_inline_task*/
     case (address)
       REG_SRC_PITCH, REG_DST_PITCH: return 32'h0000_FFFF;
       REG_FORMAT: return 32'h0000_FF03;

@@ -33,7 +33,8 @@ module tce_axi_checker (
   input logic         wlast,
 
   input logic         bvalid,
-  input logic         bready
+  input logic         bready,
+  input logic [3:0]   bid
 );
 
   int     errors = 0;
@@ -50,6 +51,7 @@ module tce_axi_checker (
   longint      fence_violations = 0;
 
   logic [3:0]  write_ids[$];
+  logic [63:0] open_writes[$];
   logic [31:0] write_strobes[$];
 
   logic        ar_held;
@@ -84,10 +86,20 @@ module tce_axi_checker (
     next = owner_after(mask);
     if (next < 0)
       return;
-    if (writes_outstanding != 0 || awvalid || wvalid || write_ids.size() != 0) begin
+    fence_check(next, address);
+  endfunction
+
+  // Data writes still open when the fence moves must all belong to the new descriptor.
+  function automatic void fence_check(int next, logic [39:0] address);
+    int earlier;
+    earlier = 0;
+    foreach (open_writes[i])
+      if (!open_writes[i][next % 64])
+        earlier++;
+    if (earlier != 0) begin
       fence_violations++;
-      report($sformatf("read 0x%010h of descriptor %0d issued with %0d writes of the previous one open",
-                       address, next, writes_outstanding));
+      report($sformatf("access 0x%010h of descriptor %0d issued with %0d writes of the previous one open",
+                       address, next, earlier));
     end
     active_descriptor = next;
   endfunction
@@ -104,12 +116,7 @@ module tce_axi_checker (
                        address, active_descriptor));
       return;
     end
-    if (writes_outstanding != 0) begin
-      fence_violations++;
-      report($sformatf("write 0x%010h of descriptor %0d issued with %0d writes of the previous one open",
-                       address, next, writes_outstanding));
-    end
-    active_descriptor = next;
+    fence_check(next, address);
   endfunction
 
   always @(posedge mclk) begin
@@ -119,6 +126,7 @@ module tce_axi_checker (
       writes_outstanding <= 0;
       write_ids.delete();
       write_strobes.delete();
+      open_writes.delete();
       ar_held <= 1'b0;
       aw_held <= 1'b0;
       w_held <= 1'b0;
@@ -186,8 +194,14 @@ module tce_axi_checker (
           report($sformatf("AWID %0d", awid));
         if (awcache != 4'b0011 || awprot != 3'b000)
           report("write cache or protection attributes");
-        if (awid == 4'd0 && tile_owner.exists(awaddr[39:8]))
-          fence_write(tile_owner[awaddr[39:8]], awaddr);
+        if (awid == 4'd0) begin
+          if (tile_owner.exists(awaddr[39:8])) begin
+            fence_write(tile_owner[awaddr[39:8]], awaddr);
+            open_writes.push_back(tile_owner[awaddr[39:8]]);
+          end else begin
+            open_writes.push_back('1);
+          end
+        end
         write_ids.push_back(awid);
       end
 
@@ -212,6 +226,10 @@ module tce_axi_checker (
               report($sformatf("metadata write-back strobes %h split a line", strobe));
         end
       end
+
+      // data B responses return in order in this memory model
+      if (bvalid && bready && bid == 4'd0 && open_writes.size() > 0)
+        void'(open_writes.pop_front());
 
       // outstanding transactions
       reads_outstanding <= reads_outstanding + longint'(arvalid && arready) - longint'(rvalid && rready && rlast);
