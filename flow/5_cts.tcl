@@ -57,8 +57,10 @@ foreach sink $sinks {
 puts "cts: [llength $sinks] SRAM clock pins taken off [$mclk_root getName]"
 
 # register tree
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# SLVT buffers take about 30 ps off the insertion delay of the LVT tree at this size, for a few
+# hundred cells against the SLVT share
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set tree_nets [lmap net [concat $root_nets $gated_nets] {$net getName}]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -72,11 +74,11 @@ report_clock_latency -clocks mclk -digits 1
 # a root buffer of their own beside the mux keeps the taps' wires off the register tree's root
 # each group hangs on it through a chain of buffers that runs toward the group, then one leaf buffer
 # beside every SRAM clock pin; the chain length sets the group's offset and each leaf's size trims its pin
-set chain_master BUFx6f_ASAP7_75t_L
-set drive_master BUFx12f_ASAP7_75t_L
-set leaf_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set leaf_start BUFx4f_ASAP7_75t_L
+set chain_master BUFx6f_ASAP7_75t_SL
+set drive_master BUFx12f_ASAP7_75t_SL
+set chain_masters {BUFx3_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set leaf_masters {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set leaf_start BUFx4f_ASAP7_75t_SL
 set db [ord::get_db]
 
 proc place_new {name master x y} {
@@ -167,45 +169,73 @@ proc build_tap {group iterms stages} {
   return $leaves
 }
 
-# estimates only for the nets of one tap, which is much faster than a whole estimate
-proc refresh_tap {group} {
-  global block
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {$name eq "clock_tap_root" || [string match "clock_tap_${group}_*" $name]} {
-      est::estimate_parasitic_net [sta::find_net $name]
+# each pairing of chain and leaf sizes is tried on all taps at once, so that one estimate and one
+# timing update serve every group; a group keeps the chain size that suits its pins best at both
+# corners, and each pin its own leaf size
+proc trim_taps {taps} {
+  global block chain_masters leaf_masters
+  set nominal_ss [nominal_latency_ps ss]
+  set nominal_ff [nominal_latency_ps ff]
+  set cost [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match clock_tap_* [$inst getName]]} {
+      unset_dont_touch [sta::find_instance [$inst getName]]
     }
   }
-}
-
-proc refresh_nets {names} {
-  foreach name $names {
-    est::estimate_parasitic_net [sta::find_net $name]
-  }
-}
-
-# every leaf of a group takes each size in turn, so that one timing update serves the whole group
-proc trim_leaves {group leaves iterms target} {
-  global leaf_masters
-  set names [lmap leaf $leaves {$leaf getName}]
-  foreach name $names {
-    unset_dont_touch [sta::find_instance $name]
-  }
-  set misses [dict create]
-  foreach master $leaf_masters {
-    foreach name $names {
-      replace_cell $name $master
+  foreach chain $chain_masters {
+    foreach leaf_master $leaf_masters {
+      dict for {group tap} $taps {
+        lassign $tap leaves iterms
+        foreach inst [$block getInsts] {
+          if {[string match "clock_tap_${group}_stage*" [$inst getName]]} {
+            replace_cell [$inst getName] $chain
+          }
+        }
+        foreach leaf $leaves {
+          replace_cell [$leaf getName] $leaf_master
+        }
+      }
+      estimate_parasitics -placement
+      dict for {group tap} $taps {
+        lassign $tap leaves iterms
+        lassign [schedule_entry $group] name macro pin offset_ss offset_ff
+        foreach leaf $leaves iterm $iterms {
+          set pin [sta_pin $iterm]
+          set miss_ss [expr {abs([clock_arrival_ps $pin ss] - $nominal_ss - $offset_ss)}]
+          set miss_ff [expr {abs([clock_arrival_ps $pin ff] - $nominal_ff - $offset_ff)}]
+          dict set cost $group $chain [$leaf getName] $leaf_master [expr {max($miss_ss, $miss_ff)}]
+        }
+      }
     }
-    refresh_nets [concat clock_tap_${group}_trunk $names]
-    foreach name $names arrival [group_arrivals $iterms] {
-      dict lappend misses $name [list $master [expr {abs($arrival - $target)}]]
+  }
+  dict for {group tap} $taps {
+    set best_chain ""
+    dict for {chain pins} [dict get $cost $group] {
+      set total 0.0
+      dict for {name choices} $pins {
+        set total [expr {$total + [tcl::mathfunc::min {*}[dict values $choices]]}]
+      }
+      if {$best_chain eq "" || $total < $best_total} {
+        set best_chain $chain
+        set best_total $total
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[string match "clock_tap_${group}_stage*" [$inst getName]]} {
+        replace_cell [$inst getName] $best_chain
+      }
+    }
+    dict for {name choices} [dict get $cost $group $best_chain] {
+      set ranked [lsort -real -stride 2 -index 1 $choices]
+      replace_cell $name [lindex $ranked 0]
     }
   }
-  foreach name $names {
-    replace_cell $name [lindex [lsort -real -index 1 [dict get $misses $name]] 0 0]
-    set_dont_touch [sta::find_instance $name]
+  foreach inst [$block getInsts] {
+    if {[string match clock_tap_* [$inst getName]]} {
+      set_dont_touch [sta::find_instance [$inst getName]]
+    }
   }
-  refresh_nets [concat clock_tap_${group}_trunk $names]
+  estimate_parasitics -placement
 }
 
 proc group_arrivals {iterms} {
@@ -221,55 +251,63 @@ set tap_root_inst [place_new clock_tap_root $drive_master $mux_x $mux_y]
 [$tap_root_inst findITerm A] connect $mclk_root
 set tap_root [new_clock_net clock_tap_root]
 [$tap_root_inst findITerm Y] connect $tap_root
-refresh_nets [list [$mclk_root getName] clock_tap_root]
+estimate_parasitics -placement
 
 # the taps hardly load the register tree, so its mean latency is taken once for all groups
+# every round builds the pending groups, estimates once and moves each group's chain length by the
+# measured delay of a stage
 set groups [lsort -unique [lmap sink $sinks {lindex $sink 0}]]
-set tap_leaves [dict create]
 set nominal [nominal_latency_ps ss]
+set stages [dict create]
+set stage_delay [dict create]
+set tried [dict create]
 foreach group $groups {
-  set iterms [lmap sink [lsearch -all -inline -index 0 $sinks $group] {lindex $sink 1}]
-  set offset [lindex [schedule_entry $group] 3]
-  set stages 0
-  set stage_delay 15.0
-  set tried [dict create]
-  set previous {}
-  while {1} {
-    set leaves [build_tap $group $iterms $stages]
-    refresh_tap $group
-    set error [expr {[mean [group_arrivals $iterms]] - $nominal - $offset}]
-    puts [format "cts: tap %s with %d chain stages lands %.1f ps from its target" $group $stages $error]
-    dict set tried $stages $error
-    if {[llength $previous]} {
-      lassign $previous last_stages last_error
-      set stage_delay [expr {max(5.0, ($error - $last_error) / double($stages - $last_stages))}]
-    }
-    set previous [list $stages $error]
-    set step [expr {int(round(-$error / $stage_delay))}]
-    set next [expr {$stages + $step}]
-    if {$step == 0 || $next < 0} {
-      break
-    }
-    if {[dict exists $tried $next]} {
-      set next [expr {$stages + ($step > 0 ? 1 : -1)}]
-      if {[dict exists $tried $next]} {
-        break
-      }
-    }
-    set stages $next
-  }
-  # the nearest chain length wins, then every leaf is sized to its own pin
-  set best [lindex [lsort -real -index 1 [lmap {count error} $tried {list $count [expr {abs($error)}]}]] 0 0]
-  if {$best != $stages} {
-    set leaves [build_tap $group $iterms $best]
-    refresh_tap $group
-  }
-  foreach leaf $leaves {
-    set_dont_touch [sta::find_instance [$leaf getName]]
-  }
-  trim_leaves $group $leaves $iterms [expr {$nominal + $offset}]
-  dict set tap_leaves $group [list $leaves $iterms $offset]
+  dict set group_iterms $group [lmap sink [lsearch -all -inline -index 0 $sinks $group] {lindex $sink 1}]
+  dict set stages $group 0
+  dict set stage_delay $group 15.0
 }
+set pending $groups
+while {[llength $pending]} {
+  foreach group $pending {
+    build_tap $group [dict get $group_iterms $group] [dict get $stages $group]
+  }
+  estimate_parasitics -placement
+  set next_pending {}
+  foreach group $pending {
+    set count [dict get $stages $group]
+    set offset [lindex [schedule_entry $group] 3]
+    set error [expr {[mean [group_arrivals [dict get $group_iterms $group]]] - $nominal - $offset}]
+    puts [format "cts: tap %s with %d chain stages lands %.1f ps from its target" $group $count $error]
+    if {[dict exists $tried $group]} {
+      lassign [lindex [dict get $tried $group] end] last_count last_error
+      dict set stage_delay $group [expr {max(5.0, ($error - $last_error) / double($count - $last_count))}]
+    }
+    dict lappend tried $group [list $count $error]
+    set step [expr {int(round(-$error / [dict get $stage_delay $group]))}]
+    set next [expr {$count + $step}]
+    set counts [lmap attempt [dict get $tried $group] {lindex $attempt 0}]
+    if {$step != 0 && $next >= 0 && $next in $counts} {
+      set next [expr {$count + ($step > 0 ? 1 : -1)}]
+    }
+    if {$step != 0 && $next >= 0 && $next ni $counts} {
+      dict set stages $group $next
+      lappend next_pending $group
+    }
+  }
+  set pending $next_pending
+}
+
+# the nearest chain length of each group, then every leaf sized to its own pin
+set taps [dict create]
+foreach group $groups {
+  set best [lindex [lsort -real -index 1 [lmap attempt [dict get $tried $group] {
+    list [lindex $attempt 0] [expr {abs([lindex $attempt 1])}]
+  }]] 0 0]
+  set leaves [build_tap $group [dict get $group_iterms $group] $best]
+  dict set taps $group [list $leaves [dict get $group_iterms $group] [lindex [schedule_entry $group] 3]]
+}
+estimate_parasitics -placement
+trim_taps $taps
 
 # repairs leave the taps alone
 foreach inst [$block getInsts] {
@@ -311,11 +349,7 @@ optimize_mirroring
 
 # leaves trimmed again on the legal placement and the repaired netlist
 estimate_parasitics -placement
-set nominal [nominal_latency_ps ss]
-dict for {group tap} $tap_leaves {
-  lassign $tap leaves iterms offset
-  trim_leaves $group $leaves $iterms [expr {$nominal + $offset}]
-}
+trim_taps $taps
 detailed_placement
 check_placement
 

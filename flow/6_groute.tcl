@@ -1,0 +1,42 @@
+source flow/backend.tcl
+read_corners {ss ff}
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_func_sdc
+set_parasitic_estimates
+set_dont_use $dont_use
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# layer adjustments
+# M2 and M3 carry the pin access of the dense cell rows, so they keep the most spare tracks
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-M7 0.15
+set_macro_extension 2
+
+# global route
+# a route that leaves overflow stops the flow here, after the congestion report is written
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/6_congestion.rpt -verbose
+report_corners "global route before repair"
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 12
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repaired.rpt
+check_placement
+
+# reports
+estimate_parasitics -global_routing
+report_corners "global route"
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/6_groute.odb

@@ -1,0 +1,99 @@
+source flow/backend.tcl
+read_corners {ss ff}
+read_db $build_dir/7_route.odb
+set ::clock_tree_built 1
+read_func_sdc
+set_parasitic_estimates
+set_dont_use $dont_use
+set report_dir $build_dir/reports
+set block [ord::get_db_block]
+
+proc extract {spef} {
+  global rcx_rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# routed timing
+extract $build_dir/7_route.spef
+report_corners "route"
+
+# ECO on the routed database
+# hold and setup misses that extraction shows are repaired in place, and only the nets whose pins
+# changed lose their wires and are routed again
+set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+set hold_slack [expr {min($hold_slack, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]])}]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+if {$hold_slack < 0 || $setup_slack < 0} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin 0 -max_passes 4
+  }
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+  }
+  detailed_placement
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/8_eco_drc.rpt \
+    -droute_end_iter 40 -verbose 1
+  puts "eco: [drt::detailed_route_num_drvs] violations after rerouting"
+  extract $build_dir/8_eco.spef
+  report_corners "eco"
+}
+
+# filler
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# final database, before extraction drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+extract $build_dir/final.spef
+
+# reports
+report_corners "final"
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew -digits 1
+
+# power grid
+# the platform gives M8 and M9 no resistance, which stops the drop analysis, so the extraction rules' values are set
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+foreach net [list $supply_net $ground_net] {
+  analyze_power_grid -net $net -corner ss
+}

@@ -1,0 +1,70 @@
+.PHONY: cts groute route final gds views clock-report clock-report-bad backend
+
+BACKEND_SETTINGS := flow/backend.tcl flow/config.tcl constraints/func.sdc
+define run_stage
+	mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 30 $(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/5_cts.tcl $(BACKEND_SETTINGS)
+	$(call run_stage,5_cts)
+	grep -E "^cts( ss| ff|: tap|: mclk)" $(LOG_DIR)/5_cts.log
+
+$(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/5_cts.odb flow/6_groute.tcl $(BACKEND_SETTINGS)
+	$(call run_stage,6_groute)
+	grep -E "^global route|overflow" $(LOG_DIR)/6_groute.log | tail -n 6
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_groute.odb flow/7_route.tcl flow/backend.tcl
+	$(call run_stage,7_route)
+	grep "^route:" $(LOG_DIR)/7_route.log
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/7_route.odb flow/8_final.tcl $(BACKEND_SETTINGS)
+	$(call run_stage,8_final)
+	grep -E "^(route|eco|final) " $(LOG_DIR)/8_final.log
+
+# GDS
+# the fakeram and fakeregfile macros have no layout in the kit, so they stay empty cells, and the
+# LEF paths in the layer file count from the folder of the DEF
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram7_256x34 fakeregfile_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD_DIR)/klayout.lyt --reference-dir $(BUILD_DIR) --lef-files $(KLAYOUT_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(CELL_GDS)" \
+		-rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd out_file=$@.tmp \
+		-r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/8_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/8_gds.log; exit 1; }
+	mv $@.tmp $@
+
+# hand-off views, one session for each corner and mode
+views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/9_views.tcl
+	VIEW_CORNER=ss VIEW_MODE=func $(OPENROAD) flow/9_views.tcl > $(LOG_DIR)/9_views_ss_func.log 2>&1
+	VIEW_CORNER=ff VIEW_MODE=func $(OPENROAD) flow/9_views.tcl > $(LOG_DIR)/9_views_ff_func.log 2>&1
+	VIEW_CORNER=ss VIEW_MODE=shift $(OPENROAD) flow/9_views.tcl > $(LOG_DIR)/9_views_ss_shift.log 2>&1
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/$(DESIGN).gds
+	ls $(BUILD_DIR)/views
+
+# clock targets and the skew schedule, one corner a session
+clock-report: $(BUILD_DIR)/final.spef scripts/clock_report.tcl
+	rm -f $(BUILD_DIR)/reports/clock_ss.tsv $(BUILD_DIR)/reports/clock_ff.tsv
+	CLOCK_CORNER=ss $(OPENROAD) scripts/clock_report.tcl > $(LOG_DIR)/clock_report_ss.log 2>&1; ss=$$?; \
+	CLOCK_CORNER=ff $(OPENROAD) scripts/clock_report.tcl > $(LOG_DIR)/clock_report_ff.log 2>&1; ff=$$?; \
+	grep -hE "^(PASS|FAIL|clock_report)" $(LOG_DIR)/clock_report_ss.log $(LOG_DIR)/clock_report_ff.log | grep -v "^PASS .* offset"; \
+	test $$ss -eq 0 && test $$ff -eq 0
+
+# a skew limit of 1 ps must fail
+clock-report-bad: $(BUILD_DIR)/final.spef scripts/clock_report.tcl
+	mkdir -p $(BUILD_DIR)/bad_clock
+	if CLOCK_CORNER=ss CLOCK_MAX_SKEW_PS=1 CLOCK_REPORT_DIR=$(BUILD_DIR)/bad_clock CLOCK_SCHEDULE=$(BUILD_DIR)/bad_clock/schedule.csv \
+		$(OPENROAD) scripts/clock_report.tcl > $(BUILD_DIR)/bad_clock/report.log 2>&1; then \
+		echo "clock-report-bad: a 1 ps skew limit passes"; exit 1; fi
+	grep "^FAIL ss skew" $(BUILD_DIR)/bad_clock/report.log
+
+cts: $(BUILD_DIR)/5_cts.odb
+groute: $(BUILD_DIR)/6_groute.odb
+route: $(BUILD_DIR)/7_route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+backend: gds views clock-report
