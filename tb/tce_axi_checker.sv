@@ -55,7 +55,7 @@ module tce_axi_checker (
   logic [31:0] write_strobes[$];
 
   logic        ar_held;
-  logic [55:0] ar_payload;
+  logic [56:0] ar_payload;
   logic        aw_held;
   logic [59:0] aw_payload;
   logic        w_held;
@@ -148,7 +148,7 @@ module tce_axi_checker (
       // held until ready, with a stable payload
       if (ar_held && (!arvalid || ar_payload != {arid, araddr, arlen, arsize, arburst}))
         report($sformatf("AR changed before ready: valid %b, id %0d address 0x%010h len %0d, was id %0d address 0x%010h len %0d",
-                         arvalid, arid, araddr, arlen, ar_payload[55:52], ar_payload[51:12], ar_payload[11:4]));
+                         arvalid, arid, araddr, arlen, ar_payload[56:53], ar_payload[52:13], ar_payload[12:5]));
       if (aw_held && (!awvalid || aw_payload != {awid, awaddr, awlen, awsize, awburst, 1'b0}))
         report("AW payload changed or valid dropped before ready");
       if (w_held && (!wvalid || w_payload != {wdata, wstrb, wlast}))
