@@ -60,7 +60,7 @@ $(BUILD_DIR)/4_1_global.stamp: FORCE $(BUILD_DIR)/3_pdn.odb flow/4_place.tcl con
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp $(LIBS)
 	mkdir -p $(LOG_DIR)
 	$(YOSYS) -c flow/1_synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 || { tail -n 30 $(LOG_DIR)/1_synth.log; exit 1; }
-	grep -A 2 "Number of cells" $(BUILD_DIR)/reports/synth_stat.txt | head -n 1
+	grep "^synth:" $(LOG_DIR)/1_synth.log
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
 	$(OPENROAD) flow/2_floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 || { tail -n 30 $(LOG_DIR)/2_floorplan.log; exit 1; }
@@ -88,7 +88,7 @@ place: $(BUILD_DIR)/4_place.odb
 PLACED ?= $(BUILD_DIR)/4_place.odb
 
 early: $(PLACED)
-	signoff run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(EARLY_DIR)
 
 check-floorplan: $(PLACED)
 	PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
@@ -121,8 +121,9 @@ pipes:
 		$(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR)/pipes_$$pipes CODEC_PIPES=$$pipes $(BUILD_DIR)/pipes_$$pipes/1_synth.v || exit 1; \
 	done
 
-image: $(BUILD_DIR)/4_place.odb
-	PLACED_DB=$< IMAGE=runs/$(DESIGN)_place.png $(OPENROAD) scripts/layout_image.tcl
+image: $(PLACED)
+	PLACED_DB=$< DEF_FILE=$(BUILD_DIR)/image.def $(OPENROAD) scripts/layout_def.tcl > $(LOG_DIR)/image.log 2>&1
+	klayout -b -r scripts/layout_image.py -rd def_file=$(BUILD_DIR)/image.def -rd image_file=runs/$(DESIGN)_floorplan.png
 
 model:
 -include mk/model.mk

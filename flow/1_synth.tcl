@@ -71,4 +71,22 @@ tee -o $report_dir/synth_check.txt check
 tee -o $report_dir/synth_stat.txt stat {*}$lib_args {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
 check -assert -mapped
 
+# threshold mix
+set fp [open $report_dir/synth_stat.txt]
+set slvt 0
+set total 0
+foreach line [split [read $fp] "\n"] {
+  if {[regexp {^\s+(\d+)\s+\S+\s+\S+_ASAP7_75t_(L|R|SL)$} $line -> count flavour]} {
+    incr total $count
+    if {$flavour eq "SL"} {
+      incr slvt $count
+    }
+  }
+}
+close $fp
+puts [format "synth: %d cells, %d SLVT (%.1f%%)" $total $slvt [expr {100.0 * $slvt / $total}]]
+if {$slvt > $slvt_share_max * $total} {
+  error "synth: SLVT share over [expr {100 * $slvt_share_max}]%"
+}
+
 write_verilog -noattr -noexpr -nohex -nodec $netlist

@@ -149,6 +149,37 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock gates
+# synthesis can leave a gate whose enable folded to a tie cell, which gates nothing and stops the
+# clock in OpenSTA, so its registers are moved back onto the gate's input clock
+set bypassed {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set tied 0
+  foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $clock
+    }
+  }
+  lappend bypassed [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated
+}
+puts "floorplan: [llength $bypassed] clock gates with a tied enable bypassed: $bypassed"
+
 # scan flops
 # every plain flop becomes a scan flop of the same size and flavour, except the first stage of a
 # synchronizer, which must stay off the chains
@@ -185,6 +216,10 @@ foreach {inst scan_name} $flops {
   }
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [$db findMaster $scan_name] $name]
+  # a flop whose output is not read yet still gets a net, because the chain continues from it
+  if {[dict get $nets QN] eq "NULL"} {
+    dict set nets QN [odb::dbNet_create $block "${name}_qn"]
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_flop findITerm $pin] connect $net

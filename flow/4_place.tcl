@@ -90,12 +90,7 @@ proc stitch {flops first_chain chains} {
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
     foreach inst [lrange $order $start $end] {
       [$inst findITerm SI] connect $previous
-      set output [$inst findITerm QN]
-      set previous [$output getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
-        $output connect $previous
-      }
+      set previous [[$inst findITerm QN] getNet]
     }
     set port [$block findBTerm "scan_out\[$index\]"]
     set tied [$port getNet]
@@ -116,14 +111,51 @@ puts "scan: mclk chains $mclk_lengths"
 puts "scan: hclk chains $hclk_lengths"
 
 # unconstrained endpoints stop the flow, once every scan input is stitched
+# OpenSTA passes no edge through a clock gate whose enable is held at 1 (signoff times those registers),
+# so an endpoint is let through only when the flop that drives it sits behind such a gate
+proc stopped_gate {flop} {
+  foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+      foreach pin {ENA SE} {
+        if {[sta::pin_sim_logic_value [sta::find_pin "[$gate getName]/$pin"]] eq "1"} {
+          return [$gate getName]
+        }
+      }
+    }
+  }
+  return ""
+}
+
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
 set setup_messages [utl::redirectStringEnd]
-puts $setup_messages
-if {[string trim $setup_messages] ne ""} {
+set stopped_gates {}
+set unexplained {}
+foreach line [split $setup_messages "\n"] {
+  if {![regexp {^\s+(\S+)/(\w+)$} $line -> name pin]} {
+    continue
+  }
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  set gate ""
+  if {$inst ne "NULL"} {
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+        set gate [stopped_gate [$iterm getInst]]
+      }
+    }
+  }
+  if {$gate eq ""} {
+    lappend unexplained "$name/$pin"
+  } elseif {$gate ni $stopped_gates} {
+    lappend stopped_gates $gate
+  }
+}
+puts "place: [llength $stopped_gates] clock gates with an enable held at 1: $stopped_gates"
+if {[llength $unexplained] || [regexp {unclocked|no clock|generated clock} $setup_messages]} {
+  puts $setup_messages
   error "place: check_setup reports unclocked or unconstrained timing"
 }
-
 
 # legal placement before repair, which is as far as CI goes
 detailed_placement
@@ -137,8 +169,17 @@ if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "global"} {
 }
 
 # repair at the slow corner
+# scan_en and test_mode are held by case analysis here, and repair_design leaves a held port net
+# unbuffered, so each gets a buffer at its port and the case analysis is lifted while the trees are built
 estimate_parasitics -placement
+foreach port {scan_en test_mode} {
+  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer
+  unset_case_analysis [get_ports $port]
+}
 repair_design
+foreach port {scan_en test_mode} {
+  set_case_analysis 0 [get_ports $port]
+}
 report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes $repair_passes
 

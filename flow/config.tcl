@@ -78,5 +78,6 @@ set min_layer M2
 set max_layer M7
 set setup_margin_ps 0
 set repair_passes 10
+set port_buffer BUFx4_ASAP7_75t_L
 set derate 0.05
 set macro_derate 0.10
