@@ -160,6 +160,33 @@ module kaituna_tce
   assign m_abort = ~h_rstn_m_live;
   assign h_engine_reset = ~m_rstn_h_live;
 
+  // mclk units take mresetn through synchronizers of their own
+  // one synchronizer cannot drive the synchronous reset of every mclk register within a cycle, so the
+  // reset is synchronized again beside each unit. Units may leave reset one cycle apart, which is harmless
+  // because no traffic starts until a descriptor has crossed the queue.
+  localparam int M_UNITS = 5 + 2 * P;
+  localparam int UNIT_WALKER = 0;
+  localparam int UNIT_CACHE = 1;
+  localparam int UNIT_READ = 2;
+  localparam int UNIT_MERGE = 3;
+  localparam int UNIT_WRITE = 4;
+  localparam int UNIT_DECODE = 5;
+  localparam int UNIT_ENCODE = 5 + P;
+
+  logic [M_UNITS-1:0] m_rstn_unit;
+  logic [M_UNITS-1:0] m_reset_unit;
+
+  for (genvar unit = 0; unit < M_UNITS; unit++) begin : g_mrst
+    tce_reset_sync u_sync (
+      .clk      (m_clk),
+      .rst_n_in (mresetn),
+      .test_mode(test_mode),
+      .rst_n_out(m_rstn_unit[unit])
+    );
+  end
+
+  assign m_reset_unit = ~m_rstn_unit;
+
   // engine state seen from the configuration side
   logic m_busy;
   logic m_draining;
@@ -279,7 +306,7 @@ module kaituna_tce
 
   tile_walker u_tile_walker (
     .clk            (m_clk),
-    .reset          (m_reset),
+    .reset          (m_reset_unit[UNIT_WALKER]),
     .abort          (m_abort),
     .desc_valid     (desc_valid),
     .desc_ready     (desc_ready),
@@ -341,7 +368,7 @@ module kaituna_tce
 
   meta_cache u_meta_cache (
     .clk            (m_clk),
-    .reset          (m_reset),
+    .reset          (m_reset_unit[UNIT_CACHE]),
     .scan_en        (scan_en),
     .desc_start     (desc_start),
     .meta_ready     (meta_ready),
@@ -413,7 +440,7 @@ module kaituna_tce
 
   read_ctrl #(.PIPES(P)) u_read_ctrl (
     .clk            (m_clk),
-    .reset          (m_reset),
+    .reset          (m_reset_unit[UNIT_READ]),
     .tile_valid     (tile_valid),
     .tile_ready     (tile_ready),
     .tile           (tile),
@@ -460,7 +487,7 @@ module kaituna_tce
   for (genvar pipe = 0; pipe < P; pipe++) begin : g_decode
     decode_pipe u_decode_pipe (
       .clk         (m_clk),
-      .reset       (m_reset),
+      .reset       (m_reset_unit[UNIT_DECODE + pipe]),
       .job_valid   (dj_valid[pipe]),
       .job_ready   (dj_ready[pipe]),
       .job         (dj[pipe]),
@@ -490,7 +517,7 @@ module kaituna_tce
 
   merge_ctrl #(.PIPES(P)) u_merge_ctrl (
     .clk        (m_clk),
-    .reset      (m_reset),
+    .reset      (m_reset_unit[UNIT_MERGE]),
     .scan_en    (scan_en),
     .row_valid  (row_valid),
     .row_ready  (row_ready),
@@ -521,7 +548,7 @@ module kaituna_tce
   for (genvar pipe = 0; pipe < P; pipe++) begin : g_encode
     encode_pipe u_encode_pipe (
       .clk        (m_clk),
-      .reset      (m_reset),
+      .reset      (m_reset_unit[UNIT_ENCODE + pipe]),
       .job_valid  (ej_valid[pipe]),
       .job_ready  (ej_ready[pipe]),
       .job        (ej[pipe]),
@@ -542,7 +569,7 @@ module kaituna_tce
   // write side
   write_ctrl #(.PIPES(P)) u_write_ctrl (
     .clk            (m_clk),
-    .reset          (m_reset),
+    .reset          (m_reset_unit[UNIT_WRITE]),
     .sec_valid      (sec_valid),
     .sec_ready      (sec_ready),
     .sec_addr       (sec_addr),
