@@ -170,8 +170,10 @@ proc build_tap {group iterms stages} {
 }
 
 # each pairing of chain and leaf sizes is tried on all taps at once, so that one estimate and one
-# timing update serve every group; a group keeps the chain size that suits its pins best at both
-# corners, and each pin its own leaf size
+# timing update serve every group; a group keeps the chain size that suits its pins best, and each
+# pin its own leaf size
+# the SS offset is what the read paths need, so it decides; the FF offset only breaks near ties,
+# because a buffer chain follows the corners more steeply than the wire-heavy register tree
 proc trim_taps {taps} {
   global block chain_masters leaf_masters
   set nominal_ss [nominal_latency_ps ss]
@@ -203,7 +205,7 @@ proc trim_taps {taps} {
           set pin [sta_pin $iterm]
           set miss_ss [expr {abs([clock_arrival_ps $pin ss] - $nominal_ss - $offset_ss)}]
           set miss_ff [expr {abs([clock_arrival_ps $pin ff] - $nominal_ff - $offset_ff)}]
-          dict set cost $group $chain [$leaf getName] $leaf_master [expr {max($miss_ss, $miss_ff)}]
+          dict set cost $group $chain [$leaf getName] $leaf_master [expr {$miss_ss + 0.2 * $miss_ff}]
         }
       }
     }
