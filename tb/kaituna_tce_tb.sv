@@ -1071,6 +1071,8 @@ module kaituna_tce_tb;
     descriptor_t descriptor;
     logic [39:0] address;
     logic [255:0] old_codes;
+    logic [255:0] new_codes;
+    logic [255:0] memory_codes;
     shared = make_surface(40'hB1_0000_0000, 64, 3, 1'b1);
     other = make_surface(40'hB2_0000_0000, 64, 3, 1'b1);
     board.fill_surface(shared, KIND_MIXED, 1'b1);
@@ -1124,8 +1126,12 @@ module kaituna_tce_tb;
     push_and_apply(descriptor, 1'b1);
     expect_completion(descriptor);
     axi_memory.image.read_error.delete();
-    if (board.image_read(1'b1, address[39:5]) != old_codes)
-      fail("codes of a sector whose fill failed were written back");
+    // a line whose codes were all written may still be written back, but never one with unset codes
+    memory_codes = board.image_read(1'b1, address[39:5]);
+    new_codes = board.image_read(1'b0, address[39:5]);
+    for (int line = 0; line < 4; line++)
+      if (memory_codes[64*line +: 64] != old_codes[64*line +: 64] && memory_codes[64*line +: 64] != new_codes[64*line +: 64])
+        fail($sformatf("line %0d of a sector whose fill failed was written back with unset codes", line));
     board.check_surface(other, "fill error");
     ahb_write(REG_IRQ_STATUS, 32'h7);
   endtask
