@@ -34,9 +34,9 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(BUILD_DIR)/klayout.lyt --reference-dir $(BUILD_DIR) --lef-files $(KLAYOUT_LEFS)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< -rd in_files="$(CELL_GDS)" \
-		-rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd out_file=$@.tmp \
+		-rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd out_file=$(@:.gds=.tmp.gds) \
 		-r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/8_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/8_gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(@:.gds=.tmp.gds) $@
 
 # hand-off views, one session for each corner and mode
 views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/9_views.tcl
