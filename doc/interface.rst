@@ -264,7 +264,7 @@ Errors
      -
      - ``WRITE_ERROR``
 
-After any error the engine issues no further tile. Every tile already issued is finished, dropped tiles aside, its code is written back, and the descriptor completes with its status. Memory then holds, for every tile of the box, either the old tile with its old code or the new tile with its new code.
+After any error the engine issues no further tile. Every tile already issued is finished, dropped tiles aside, its code is written back, and the descriptor completes with its status. Memory then holds, for every tile of the box, either the old tile with its old code or the new tile with its new code. The one exception follows a failed metadata fill. A destination line that the box covers completely is allocated without a fill, and if it still has codes that were never set when a fill fails, the line is not written back, because its missing codes cannot be read from memory any more. Tiles of that line that were already written then hold new data under their old codes, and ``META_ERROR`` reports the descriptor.
 
 Concurrent access
 ~~~~~~~~~~~~~~~~~
