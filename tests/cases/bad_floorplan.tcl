@@ -1,5 +1,5 @@
 # a staging bank turned on its side
-set bank [$block findInst "g_stage\[0\].g_bank\[0\].u_bank.u_macro"]
+set bank [$block findInst {g_stage\[0\].g_bank\[0\].u_bank.u_macro}]
 $bank setPlacementStatus PLACED
 $bank setOrient R90
 $bank setPlacementStatus FIRM

@@ -1,0 +1,67 @@
+Runs
+====
+
+Every figure is at the SS corner (0.63 V, 100 C) in the ``func`` mode, with ideal clocks, 5% derates
+and the setup uncertainty, on the placement estimate of the parasitics. The SRAM timing rests on
+the typical-only fakeram views with a 10% derate, so the macro paths are estimates. No run has
+reached global routing yet, so overflow and DRC are not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Cells (synthesis)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 01
+     - placement, units partly stubs
+     - 159,008
+     - -6,712
+     - -1,504,900
+     - +7.4
+     - not run
+     - not run
+     - 34,740
+     - 01_first_placement.rst
+   * - 03
+     - placement, full RTL
+     - 136,763
+     - -814.1
+     - -936,925
+     - -0.4
+     - not run
+     - not run
+     - 33,631
+     - 03_full_rtl_placement.rst
+   * - 04
+     - placement
+     - 134,057
+     - -28.1
+     - -1,221
+     - -1.6
+     - not run
+     - not run
+     - 33,188
+     - 04_scan_enable_and_gates.rst
+
+Area is the design area after detailed placement (cells, taps and macros). Run 02 stopped at the
+scan stitch on 16 unconstrained scan inputs and is described in the record of run 03. The die size
+is derived in ``die_size.rst`` and the pipe count in ``codec_pipes.rst``. The picture
+``kaituna_tce_floorplan.png`` shows the outline, macros and pins of run 04 (``make image``).
+
+CI flow
+-------
+
+``make ci-flow`` builds through global placement, scan stitching and legalization
+(``4_1_global.odb``), then runs the floorplan check, its bad case and ``signoff run --early``. On
+8 threads the stages took about 114 s (synthesis), 20 s (floorplan), 100 s (power grid, most of it
+in check_power_grid), 285 s (global placement and stitching), 40 s for each floorplan check and
+121 s for the early sign-off, about 12.5 minutes in all. The early sign-off passes (lock, taps,
+sdc, constrained, exceptions). The floorplan check fails on the scan balance, so CI fails there
+until the chain plan changes.
