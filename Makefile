@@ -111,9 +111,12 @@ ci-signoff:
 
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory global && \
-	$(MAKE) --no-print-directory PLACED=$(BUILD_DIR)/4_1_global.odb check-floorplan check-floorplan-bad early; \
-	status=$$?; echo "ci-flow: $$(( $$(date +%s) - start )) s"; exit $$status
+	status=0; \
+	$(MAKE) --no-print-directory global || exit 1; \
+	for check in check-floorplan check-floorplan-bad early; do \
+		$(MAKE) --no-print-directory PLACED=$(BUILD_DIR)/4_1_global.odb $$check || status=1; \
+	done; \
+	echo "ci-flow: $$(( $$(date +%s) - start )) s"; exit $$status
 
 # synthesis at each accepted pipe count, for the size decision
 pipes:
