@@ -59,9 +59,10 @@ CI flow
 -------
 
 ``make ci-flow`` builds through global placement, scan stitching and legalization
-(``4_1_global.odb``), then runs the floorplan check, its bad case and ``signoff run --early``. On
-8 threads the stages took about 114 s (synthesis), 20 s (floorplan), 100 s (power grid, most of it
-in check_power_grid), 285 s (global placement and stitching), 40 s for each floorplan check and
-121 s for the early sign-off, about 12.5 minutes in all. The early sign-off passes (lock, taps,
-sdc, constrained, exceptions). The floorplan check fails on the scan balance, so CI fails there
-until the chain plan changes.
+(``4_1_global.odb``), then runs the floorplan check, its bad case and ``signoff run --early``. A run
+from synthesis on 8 threads, after the RTL had changed, took 326 s up to and including the
+floorplan check: 114 s of synthesis, 14 s of floorplan, 94 s of power grid (mostly
+check_power_grid), 94 s of global placement, stitching and legalization, and 40 s of check. The bad
+floorplan case takes another 40 s and the early sign-off 121 s, about 8 minutes in all. The early
+sign-off passes (lock, taps, sdc, constrained, exceptions). The floorplan check fails on the scan
+balance, so CI fails there until the chain plan changes.
