@@ -81,6 +81,7 @@ module write_ctrl
   logic [SOURCES-1:0] sector_grant;
   logic [PIPES-1:0]   result_request;
   logic [PIPES-1:0]   result_grant;
+  logic [1:0]         result_turn;
   logic               aw_ready;
   logic               w_ready;
   logic               cu_full;
@@ -132,7 +133,7 @@ module write_ctrl
 
     assign {head_result[p], head_addr[p], head_data[p]} = head[p];
     assign sector_request[p] = head_valid[p] && !head_result[p] && data_room;
-    assign result_request[p] = head_valid[p] && head_result[p];
+    assign result_request[p] = head_valid[p] && head_result[p] && result_turn == 2'(p);
   end
 
   // metadata write-back input
@@ -240,15 +241,19 @@ module write_ctrl
   update_t      update;
   update_t      update_out;
 
-  tce_arbiter #(
-    .SOURCES (PIPES)
-  ) u_result_arbiter (
-    .clk     (clk),
-    .reset   (reset),
-    .request (result_request),
-    .enable  (!cu_full),
-    .grant   (result_grant)
-  );
+  // Results are taken in the order in which the read controller handed the
+  // tiles to the pipes, so code updates reach the cache in raster order. The
+  // cache keeps one line open for updates, and two pipes retiring tiles of
+  // different lines would make it reopen that line on every result.
+  assign result_grant = cu_full ? '0 : result_request;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_turn <= '0;
+    end else if (|result_grant) begin
+      result_turn <= (result_turn == 2'(PIPES - 1)) ? 2'd0 : result_turn + 2'd1;
+    end
+  end
 
   always_comb begin
     picked = '0;
