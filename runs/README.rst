@@ -49,6 +49,26 @@ reached global routing yet, so overflow and DRC are not measured.
      - not run
      - 33,188
      - 04_scan_enable_and_gates.rst
+   * - cts 1
+     - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
+     - 159,008
+     - -6,989
+     - -1,873,952
+     - -64.3
+     - not run
+     - not run
+     - 35,193
+     - cts_trial.rst
+   * - cts 2
+     - clock tree on the placement of run 01, SLVT tree, propagated clocks, no repair
+     - 159,008
+     - -6,976
+     - -1,821,984
+     - -53.9
+     - not run
+     - not run
+     - 35,189
+     - cts_trial.rst
 
 Area is the design area after detailed placement (cells, taps and macros). Run 02 stopped at the
 scan stitch on 16 unconstrained scan inputs and is described in the record of run 03. The die size

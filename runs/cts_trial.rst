@@ -1,7 +1,7 @@
 Clock tree trial on the first placed netlist
 =============================================
 
-The clock tree stage (``flow/5_cts.tcl``) was run on a copy of the first placed checkpoint of the full RTL, before timing repair had closed placement. That checkpoint holds 173,617 instances, 24,545 scan flops and the 20 SRAM macros, and its placed setup WNS at SS is -6.7 ns, so every timing repair step was left out of these runs. They judge the tree and the scheduled taps only. Arrivals are taken on placement estimates with the clock wires at M5 resistance, and the clock report (``scripts/clock_report.tcl``) was run on each resulting database with one corner loaded.
+The clock tree stage (``flow/5_cts.tcl``) was run on a copy of the placed checkpoint of run 01, in which some units were still stubs. That checkpoint holds 173,617 instances, 24,545 scan flops and the 20 SRAM macros, and its placed setup WNS at SS is -6.7 ns, so every timing repair step was left out of these runs. They judge the tree and the scheduled taps only. Arrivals are taken on placement estimates with the clock wires at M5 resistance, and the clock report (``scripts/clock_report.tcl``) was run on each resulting database with one corner loaded.
 
 .. image:: cts_trial.png
    :width: 500
