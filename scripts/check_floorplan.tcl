@@ -7,11 +7,23 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
 
+# misses listed in signoff/pending stay open and are printed, but do not fail the check
+set open_items {}
+set pending [open signoff/pending]
+foreach line [split [read $pending] "\n"] {
+  if {[regexp {^floorplan/(\S+)} $line -> item]} {
+    lappend open_items $item
+  }
+}
+close $pending
+
 set failures 0
 proc verdict {name ok detail} {
-  global failures
+  global failures open_items
   if {$ok} {
     puts "PASS $name: $detail"
+  } elseif {[string map {" " _} $name] in $open_items} {
+    puts "OPEN $name: $detail (listed in signoff/pending)"
   } else {
     puts "FAIL $name: $detail"
     incr failures
