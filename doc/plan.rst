@@ -167,7 +167,27 @@ The descriptor and completion queues are cleared on both sides by either reset a
 Floorplan
 ---------
 
-The outline is a 4:3 rectangle with its top-right quarter notched out for the memory-side fabric router. Utilization is the standard-cell and macro area of the scan-inserted netlist over the L-shaped core, 54% at the start. With the plan's estimate of 6,000 um2 of cells and 12,781 um2 of macros, the core is 34,780 um2, three quarters of a 46,370 um2 rectangle, so the die is about 250 x 187 um and the notch about 125 x 94 um. The outline is fixed from the synthesized netlist in the trial run records (``runs/``).
+The outline is a 4:3 rectangle with its top-right quarter notched out for the memory-side fabric router. Utilization is the standard-cell and macro area of the scan-inserted netlist over the L-shaped core, 54% at the start. The first estimate of 6,000 um2 of cells and 12,781 um2 of macros gave a core of 34,780 um2 and a die of about 250 x 187 um. The trial netlist is much larger, and the outline follows from it:
+
+.. list-table:: Outline from the trial netlist (run 04)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells after synthesis
+     - 134,057 cells
+   * - cell area, scan flops counted, and macros
+     - about 33,000 um2
+   * - core of the L at 54%
+     - about 61,000 um2
+   * - die
+     - 329.184 x 247.320 um
+   * - notch
+     - 164.592 x 123.660 um
+   * - starting utilization
+     - 53.7%
+
+The core of the L is ``(W - 2m)(0.75W - 2m) - 0.1875 W^2`` for a die width ``W`` and a core margin ``m`` of 1.08 um, and the half width and half height are rounded to the placement grid. The floorplan stage derives the outline from the netlist on every run until the outline is frozen (``runs/die_size.rst``). About 26,600 of the cells are flops, which is the main reason for the difference from the first estimate.
 
 .. list-table:: Regions
    :header-rows: 1
