@@ -7,8 +7,8 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # clock roots
-# each tree starts at the output of its scan clock mux, and every gated branch below it is listed
-# so that the tree builder gives it a tree of its own
+# each tree starts at the output of its scan clock mux; the tree builder finds both roots through the
+# muxes and balances the gated branches against the free ones only when it finds them itself
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -19,14 +19,9 @@ proc output_net {inst} {
 }
 
 set root_nets {}
-set gated_nets {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[string match AO22* $master] && [regexp {u_[mh]clk_mux} $name]} {
+  if {[string match AO22* [[$inst getMaster] getName]] && [regexp {u_[mh]clk_mux} [$inst getName]]} {
     lappend root_nets [output_net $inst]
-  } elseif {[string match ICG* $master] && [output_net $inst] ne "NULL"} {
-    lappend gated_nets [output_net $inst]
   }
 }
 if {[llength $root_nets] != 2} {
@@ -61,8 +56,7 @@ puts "cts: [llength $sinks] SRAM clock pins taken off [$mclk_root getName]"
 # hundred cells against the SLVT share
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set tree_nets [lmap net [concat $root_nets $gated_nets] {$net getName}]
-clock_tree_synthesis -clk_nets [join $tree_nets " "] \
+clock_tree_synthesis \
   -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 45 \
   -apply_ndr root_only -repair_clock_nets
