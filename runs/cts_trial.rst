@@ -106,6 +106,26 @@ Run 2 sized the chains and leaves against the larger of the two misses. That onl
 
 The sizing now puts the SS miss first and uses the FF miss only to break near ties, because SS sets the read margin that the offsets are planned for. An FF offset that is earlier than planned still covers the macro input hold. It costs hold margin on the paths from the macro outputs instead. Meeting both columns of the plan at once would need a tap that scales with the corners like the tree does, which a buffer chain cannot do, so the FF column of the skew schedule has to be replanned from measured figures.
 
+Placement of run 04
+-------------------
+
+The placement of run 04 carries 232 clock gates, and the tree stage was started on it twice before this record was closed. With the gated nets listed to the tree builder, each gate got a tree of its own that was not balanced against the free branches. With the roots left for the tree builder to find, it found 226 clock nets and did not balance them either. ``report_clock_latency`` (both corners loaded, so the early figure is FF and the late one SS) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Roots
+     - Earliest
+     - Latest
+   * - listed, with every gated net
+     - 147.9 ps
+     - 496.5 ps
+   * - found by the tree builder
+     - 204.9 ps
+     - 561.3 ps
+
+The latest SS arrival is far above the 350 ps limit in both cases, so the gated branches need a tree of their own design (gates placed and driven from a balanced trunk) before this netlist can meet the insertion and skew targets. Neither run reached repair or the clock report.
+
 Not checked
 -----------
 
