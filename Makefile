@@ -131,6 +131,7 @@ image: $(PLACED)
 model:
 -include mk/model.mk
 -include mk/checks.mk
+-include mk/backend.mk
 
 clean:
 	rm -rf $(BUILD_DIR)
