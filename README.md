@@ -4,7 +4,7 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copi
 
 ![placed layout](runs/kaituna_tce_floorplan.png)
 
-The design is **not signed off**. The trial netlist is placed at full size on the L-shaped floorplan (run 04). A clock tree trial has run on an earlier placement. Routing and the full sign-off run are not yet recorded, and the open items are listed in `signoff/pending`.
+The design is **not signed off**. The trial netlist is placed at full size on the L-shaped floorplan (run 04). A clock tree trial has run on an earlier placement, and on run 04 the tree misses its insertion and skew targets because of the clock gates that synthesis inserts. Routing and the full sign-off run are not yet recorded, and the open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -18,9 +18,9 @@ The design is **not signed off**. The trial netlist is placed at full size on th
 | Starting utilization of the L | 54% | 53.7% | `runs/04_scan_enable_and_gates.rst` |
 | Setup at SS, `func`, placed | 0 ps (trial: -47 ps) | -28.1 ps, TNS -1,221 ps (ideal clocks) | `runs/04_scan_enable_and_gates.rst` |
 | Hold, both modes, SS and FF | 0 ps | not measured with a clock tree | |
-| `mclk` insertion delay, unscheduled sinks | at most 350 ps | 320.5 ps at SS, placement estimate | `runs/cts_trial.rst` (tree trial on run 01) |
-| Skew among unscheduled flops | at most 80 ps | 44.2 ps at SS, placement estimate | same |
-| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | not measured | |
+| `mclk` insertion delay, unscheduled sinks | at most 350 ps | 320.5 ps at SS on the run 01 placement; 205 to 561 ps on run 04 with its 232 clock gates (stopped, not repaired) | `runs/cts_trial.rst` |
+| Skew among unscheduled flops | at most 80 ps | 44.2 ps at SS on run 01; far over on run 04 | same |
+| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | SS within 15 ps on run 01; FF 6 to 28 ps earlier than planned | `runs/cts_trial.rst` |
 | Hold buffers | under 10% of cell area | not measured | |
 | Static IR drop per rail | at most 3% | not measured | |
 
@@ -50,4 +50,4 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/kaituna_tce.toml --only lock,design,bench`, then synthesis through global placement, the floorplan check with its failing case, and `signoff run --early` on the placed database.
 
-Other targets: `make place` (synthesis to detailed placement), `make pipes` (synthesis at one, two and three pipes), `make model` (Murphi), `make check-scan`, `make check-reset-x`, `make check-cells` and `make check-bad-inputs` (the project's own checks).
+Other targets: `make place` (synthesis to detailed placement), `make cts`, `make groute`, `make route`, `make final`, `make gds` and `make views` (the back end, not yet run on the full design), `make pipes` (synthesis at one, two and three pipes), `make model` (Murphi), `make check-scan`, `make check-reset-x`, `make check-cells` and `make check-bad-inputs` (the project's own checks).
