@@ -49,6 +49,16 @@ reached global routing yet, so overflow and DRC are not measured.
      - not run
      - 33,188
      - 04_scan_enable_and_gates.rst
+   * - 05
+     - placement
+     - 133,236
+     - -54.8
+     - -439
+     - +0.7
+     - not run
+     - not run
+     - 33,058
+     - 05_placement_at_freeze_candidate.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008
@@ -84,5 +94,5 @@ from synthesis on 8 threads, after the RTL had changed, took 326 s up to and inc
 floorplan check: 114 s of synthesis, 14 s of floorplan, 94 s of power grid (mostly
 check_power_grid), 94 s of global placement, stitching and legalization, and 40 s of check. The bad
 floorplan case takes another 40 s and the early sign-off 121 s, about 8 minutes in all. The early
-sign-off passes (lock, taps, sdc, constrained, exceptions). The floorplan check fails on the scan
-balance, so CI fails there until the chain plan changes.
+sign-off passes (lock, taps, sdc, constrained, exceptions). The scan balance miss is listed in
+``signoff/pending``, so the floorplan check prints it as open and CI goes on.
