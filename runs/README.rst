@@ -58,7 +58,7 @@ reached global routing yet, so overflow and DRC are not measured.
      - not run
      - not run
      - 33,058
-     - 05_placement_at_freeze_candidate.rst
+     - 05_placement.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008

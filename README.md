@@ -4,7 +4,7 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copi
 
 ![placed layout](runs/kaituna_tce_floorplan.png)
 
-The design is **not signed off**. The trial netlist is placed at full size on the L-shaped floorplan (run 04). A clock tree trial has run on an earlier placement, and on run 04 the tree misses its insertion and skew targets because of the clock gates that synthesis inserts. Routing and the full sign-off run are not yet recorded, and the open items are listed in `signoff/pending`.
+The design is **not signed off**. The trial netlist is placed at full size on the L-shaped floorplan (run 05). A clock tree trial has run on an earlier placement, and on run 04 the tree misses its insertion and skew targets because of the clock gates that synthesis inserts. Routing and the full sign-off run are not yet recorded, and the open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -13,10 +13,10 @@ The design is **not signed off**. The trial netlist is placed at full size on th
 | Copy rate, 2:1 data, 64x16-tile box (`FIGURE copy_gbps`) | at least 67.0 GB/s | 67.66 GB/s | bench `test=workload`, `signoff run --only design,bench` at commit fb6e40a |
 | Bench runs passing | 12 of 12 | 12 of 12 | same |
 | Coverage of RTL lines and branches | at least 90% | passed | `signoff run --only coverage` |
-| Standard cells after synthesis | about 50,000 | 133,916 at `CODEC_PIPES` = 2 | `runs/codec_pipes.rst` |
-| SLVT share | at most 35% | 13.7% of cells after synthesis | `runs/codec_pipes.rst` |
+| Standard cells after synthesis | about 50,000 | 133,236 at `CODEC_PIPES` = 2 | `runs/05_placement.rst`, `runs/codec_pipes.rst` |
+| SLVT share | at most 35% | 11.7% of cells after synthesis | `runs/05_placement.rst` |
 | Starting utilization of the L | 54% | 53.7% | `runs/04_scan_enable_and_gates.rst` |
-| Setup at SS, `func`, placed | 0 ps (trial: -47 ps) | -28.1 ps, TNS -1,221 ps (ideal clocks) | `runs/04_scan_enable_and_gates.rst` |
+| Setup at SS, `func`, placed | 0 ps (trial: -47 ps) | -54.8 ps, TNS -439 ps (ideal clocks) at commit 7d10702; -28.1 ps in run 04 | `runs/05_placement.rst` |
 | Hold, both modes, SS and FF | 0 ps | not measured with a clock tree | |
 | `mclk` insertion delay, unscheduled sinks | at most 350 ps | 320.5 ps at SS on the run 01 placement; 205 to 561 ps on run 04 with its 232 clock gates (stopped, not repaired) | `runs/cts_trial.rst` |
 | Skew among unscheduled flops | at most 80 ps | 44.2 ps at SS on run 01; far over on run 04 | same |
