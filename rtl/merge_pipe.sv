@@ -377,7 +377,11 @@ module merge_pipe
         entry_slot[buffer] <= a_tile.dst_slot;
       end
       if (w1_valid & (w1_buffer == buffer[0])) begin
-        entry_widths[buffer][8*w1_index +: 8] <= w1_widths;
+        for (int row = 0; row < 8; row++) begin
+          if (w1_index == 3'(row)) begin
+            entry_widths[buffer][8*row +: 8] <= w1_widths;
+          end
+        end
       end
       if (form & (w2_buffer == buffer[0])) begin
         entry_code[buffer] <= tile_code;

@@ -522,7 +522,11 @@ module meta_cache
       end
 
       if (cu_apply && update_entry_found && cu_held_write) begin
-        update_data[4 * cu_held_slot +: 4] <= cu_held_code;
+        for (int slot = 0; slot < 16; slot++) begin
+          if (cu_held_slot == 4'(slot)) begin
+            update_data[4 * slot +: 4] <= cu_held_code;
+          end
+        end
         entry_set[update_entry][cu_held_line[1:0]][cu_held_slot] <= 1'b1;
         entry_written[update_entry][cu_held_line[1:0]] <= 1'b1;
       end
@@ -724,8 +728,12 @@ module meta_cache
 
         RELEASE_CAPTURE: begin
           if (release_writeback) begin
-            wb_data[64 * line_index +: 64] <= data_rdata[release_way];
-            wb_strb[8 * line_index +: 8] <= 8'hff;
+            for (int line = 0; line < 4; line++) begin
+              if (line_index == 2'(line)) begin
+                wb_data[64 * line +: 64] <= data_rdata[release_way];
+                wb_strb[8 * line +: 8] <= 8'hff;
+              end
+            end
           end
           line_index <= line_index + 2'd1;
           if (line_index == 2'd3) begin
