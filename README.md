@@ -13,6 +13,7 @@ The design is **not signed off**. The trial netlist is placed at full size on th
 | Copy rate, 2:1 data, 64x16-tile box (`FIGURE copy_gbps`) | at least 67.0 GB/s | 67.66 GB/s | bench `test=workload`, `signoff run --only design,bench` at commit fb6e40a |
 | Bench runs passing | 12 of 12 | 12 of 12 | same |
 | Coverage of RTL lines and branches | at least 90% | passed | `signoff run --only coverage` |
+| Mutants caught, all modules and control logic | 85% and 70% | 83.3% (25 of 30), control passed | `signoff run --only mutants` at commit 44fedb8 |
 | Standard cells after synthesis | about 50,000 | 133,236 at `CODEC_PIPES` = 2 | `runs/05_placement.rst`, `runs/codec_pipes.rst` |
 | SLVT share | at most 35% | 11.7% of cells after synthesis | `runs/05_placement.rst` |
 | Starting utilization of the L | 54% | 53.7% | `runs/04_scan_enable_and_gates.rst` |
