@@ -21,7 +21,9 @@ hierarchy -check -top $design
 setattr -set keep 1 {*}[lmap macro $macros {string cat t: $macro}]
 
 # generic synthesis, flat
-synth -top $design -flatten -noabc
+# state registers keep their RTL encoding, because a register recoded to one-hot ignores its synchronous
+# reset when it powers up with no bit or several bits set
+synth -top $design -flatten -noabc -nofsm
 opt_clean -purge
 
 # clock gates for register enables
