@@ -996,6 +996,29 @@ module kaituna_tce_tb;
       fail("descriptor order");
   endtask
 
+  // Cleared tiles take no read, so with W held back a run of them piles up in
+  // the decode pipes behind the raw tiles that lead each run.
+  task automatic cleared_runs();
+    surface_t source;
+    surface_t destination;
+    descriptor_t descriptor;
+    source = make_surface(40'h74_0000_0000, 32, 4, 1'b1);
+    destination = make_surface(40'h75_0000_0000, 32, 4, 1'b1);
+    board.fill_surface(source, KIND_ZERO);
+    board.fill_surface(destination, KIND_MIXED, 1'b1);
+    for (int ty = 0; ty < 4; ty++)
+      for (int tx = 0; tx < 32; tx += 16) begin
+        board.store_tile(source, tx, ty, make_pixels(KIND_NOISE));
+        board.store_tile(source, tx + 1, ty, make_pixels(KIND_NOISE));
+      end
+    configure_memory(20, 40, 100, 40, 5, 0, 0);
+    descriptor = make_descriptor(source, destination, 0, 0, 0, 0, 256, 32);
+    run_one(descriptor, "cleared runs");
+    descriptor = make_descriptor(source, destination, 3, 2, 3, 2, 240, 27);
+    run_one(descriptor, "cleared runs with edges");
+    configure_memory(100, 160, 100, 100, 100, 0, 0);
+  endtask
+
   task automatic test_stress(bit long_run);
     surface_t source;
     surface_t raw_source;
@@ -1056,6 +1079,7 @@ module kaituna_tce_tb;
       destination.compressed = 1'b1;
     end
     configure_memory(100, 160, 100, 100, 100, 0, 0);
+    cleared_runs();
   endtask
 
   // Data sector writes are counted on AW. The window runs from the write of
@@ -1072,6 +1096,8 @@ module kaituna_tce_tb;
     surface_t destination;
     descriptor_t descriptor;
     real rate;
+    longint reads;
+    longint writes;
     source = make_surface(40'h81_0000_0000, 64, 16, 1'b1);
     destination = make_surface(40'h82_0000_0000, 64, 16, 1'b1);
     board.fill_surface(source, KIND_HALF);
@@ -1079,7 +1105,15 @@ module kaituna_tce_tb;
     configure_memory(100, 160, 100, 100, 100, 0, 0);
     descriptor = make_descriptor(source, destination, 0, 0, 0, 0, 512, 128);
     sector_times.delete();
+    reads = axi_check.metadata_reads;
+    writes = axi_check.metadata_writes;
     run_one(descriptor, "workload");
+
+    // one metadata beat per 64 tiles on each channel, the source's on R and the destination's on W
+    reads = axi_check.metadata_reads - reads;
+    writes = axi_check.metadata_writes - writes;
+    if (reads != 16 || writes != 16)
+      fail($sformatf("workload made %0d metadata reads and %0d write-backs, expected 16 each", reads, writes));
     if (sector_times.size() != 4096) begin
       fail($sformatf("workload wrote %0d data sectors, expected 4096", sector_times.size()));
     end else begin
@@ -1096,6 +1130,7 @@ module kaituna_tce_tb;
     surface_t wide_destination;
     surface_t other;
     surface_t narrow;
+    surface_t trailing;
     descriptor_t descriptor;
     logic [39:0] address;
     logic [255:0] old_codes;
@@ -1105,6 +1140,20 @@ module kaituna_tce_tb;
     other = make_surface(40'hB2_0000_0000, 64, 3, 1'b1);
     board.fill_surface(shared, KIND_MIXED, 1'b1);
     board.fill_surface(other, KIND_MIXED, 1'b1);
+
+    // Source rows that trail the destination on one surface come back to lines
+    // already written back. Those lines stay cached, so no sector is read twice.
+    trailing = make_surface(40'hB4_0000_0000, 16, 40, 1'b1);
+    board.fill_surface(trailing, KIND_MIXED, 1'b1);
+    descriptor = make_descriptor(trailing, trailing, 0, 0, 64, 128, 64, 192);
+    axi_check.metadata_sectors.delete();
+    run_one(descriptor, "trailing source");
+    foreach (axi_check.metadata_sectors[sector]) begin
+      if (axi_check.metadata_sectors[sector] > 1)
+        fail($sformatf("trailing source read metadata sector 0x%09h %0d times", sector, axi_check.metadata_sectors[sector]));
+      if (!footprint_sector(descriptor, sector) && !footprint_sector(descriptor, sector - 35'd1))
+        fail($sformatf("trailing source read metadata sector 0x%09h, neither in the box nor next to it", sector));
+    end
 
     // fill of line 0 held behind the write-back of line 1, with slow B
     axi_memory.b_latency_min = 200;

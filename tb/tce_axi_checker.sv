@@ -43,6 +43,9 @@ module tce_axi_checker (
   longint ar_count = 0;
   longint aw_count = 0;
   longint w_count = 0;
+  longint metadata_reads = 0;
+  longint metadata_writes = 0;
+  int     metadata_sectors [logic [34:0]];
 
   // descriptor footprints, one bit per descriptor number modulo 64
   logic [63:0] tile_owner [logic [31:0]];
@@ -173,6 +176,11 @@ module tce_axi_checker (
         if (arcache != 4'b0011 || arprot != 3'b000)
           report("read cache or protection attributes");
         if (arid == 4'd8) begin
+          metadata_reads <= metadata_reads + 1;
+          if (metadata_sectors.exists(araddr[39:5]))
+            metadata_sectors[araddr[39:5]]++;
+          else
+            metadata_sectors[araddr[39:5]] = 1;
           if (arlen != 8'd0)
             report("metadata fill longer than one beat");
         end else begin
@@ -194,6 +202,8 @@ module tce_axi_checker (
           report($sformatf("AWID %0d", awid));
         if (awcache != 4'b0011 || awprot != 3'b000)
           report("write cache or protection attributes");
+        if (awid == 4'd1)
+          metadata_writes <= metadata_writes + 1;
         if (awid == 4'd0) begin
           if (tile_owner.exists(awaddr[39:8])) begin
             fence_write(tile_owner[awaddr[39:8]], awaddr);

@@ -180,6 +180,29 @@ package tce_bench_pkg;
     return descriptor;
   endfunction
 
+  // whether a metadata sector holds a code of the box, on either surface
+  function automatic bit footprint_sector(descriptor_t descriptor, logic [34:0] sector);
+    /*verilator no_inline_task*/
+    int first_x;
+    int first_y;
+    first_x = descriptor.destination_x / 8;
+    first_y = descriptor.destination_y / 8;
+    for (int ty = first_y; ty <= (descriptor.destination_y + descriptor.height - 1) / 8; ty++)
+      for (int tx = first_x; tx <= (descriptor.destination_x + descriptor.width - 1) / 8; tx++) begin
+        int source_x;
+        int source_y;
+        source_x = descriptor.source_x / 8 + tx - first_x;
+        source_y = descriptor.source_y / 8 + ty - first_y;
+        if (descriptor.source.compressed
+            && meta_sector_address(descriptor.source.meta, tile_index(descriptor.source.pitch, source_x, source_y)) == sector)
+          return 1'b1;
+        if (descriptor.destination.compressed
+            && meta_sector_address(descriptor.destination.meta, tile_index(descriptor.destination.pitch, tx, ty)) == sector)
+          return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
   // scoreboard
 
   function automatic bit tile_matches(logic [3:0] code, tile_t sectors, logic [3:0] expected_code,
