@@ -52,6 +52,87 @@ foreach sink $sinks {
 }
 puts "cts: [llength $sinks] SRAM clock pins taken off [$mclk_root getName]"
 
+# clock gates split
+# a synthesis gate drives up to 537 registers, so the tree below it is two or three levels deep and its
+# clock pin sits that much earlier than the registers that launch its enable (up to 274 ps of setup
+# skew in run 08); each gate is copied until a copy drives one cluster of nearby registers, which puts
+# its clock pin about a gate delay ahead of the leaves
+proc split_sinks {sinks count} {
+  if {$count <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set low_count [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $sinks]) * $low_count / $count))}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $low_count] \
+    [split_sinks [lrange $sorted $cut end] [expr {$count - $low_count}]]]
+}
+
+proc place_at_centre {inst sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {int(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs] - [$master getWidth]) / 2)}] \
+    [expr {int(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys] - [$master getHeight]) / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc split_gates {size master_name} {
+  global block db
+  set master [$db findMaster $master_name]
+  set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+    list [[$inst getMaster] getName] $inst
+  }] {ICG*}]
+  set copies 0
+  foreach entry $gates {
+    set gate [lindex $entry 1]
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set count [expr {([llength $sinks] + $size - 1) / $size}]
+    if {$count <= 1} {
+      continue
+    }
+    $gate swapMaster $master
+    set parts [split_sinks $sinks $count]
+    place_at_centre $gate [lindex $parts 0]
+    for {set index 1} {$index < $count} {incr index} {
+      set copy [odb::dbInst_create $block $master "[$gate getName]_split$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gate getName]_gclk$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink [lindex $parts $index] {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      place_at_centre $copy [lindex $parts $index]
+      incr copies
+    }
+  }
+  puts "cts: [llength $gates] clock gates, $copies copies added at up to $size registers a gate"
+}
+
+if {$gate_split_size > 0} {
+  split_gates $gate_split_size $gate_split_master
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+}
+
 # register tree
 # SLVT buffers take about 30 ps off the insertion delay of the LVT tree at this size, for a few
 # hundred cells against the SLVT share
@@ -257,8 +338,11 @@ report_clock_latency -clocks mclk -digits 1
 # scan chains in clock order
 # the chains were stitched by location before the tree, so a scan input was often captured by a flop
 # clocked later than the one that launched it (18,307 hold misses in run 08); each chain keeps its
-# flops but visits its leaf groups from the latest clock to the earliest, and the flops of a group
-# in the same order
+# flops but visits its leaf groups in bands of FF arrival from the latest to the earliest, and the
+# groups of a band by nearest neighbour
+# visiting the groups in strict arrival order left hops of up to the chain's width on functional
+# outputs, 404 ps of setup at a clock gate enable (runs/12_clock_tree.rst), so the long hops are
+# buffered by repair_design afterwards
 proc scan_successor {net} {
   foreach iterm [load_iterms $net] {
     set inst [$iterm getInst]
@@ -275,10 +359,34 @@ proc scan_successor {net} {
   return ""
 }
 
+proc band_order {groups x y} {
+  set order {}
+  while {[llength $groups]} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach group $groups {
+      lassign $group arrival group_x group_y
+      set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set group [lindex $groups $best]
+    lappend order $group
+    lassign $group arrival x y
+    set groups [lreplace $groups $best $best]
+  }
+  return $order
+}
+
 set chain_orders {}
 for {set index 0} {$index < $scan_chains} {incr index} {
   set flops {}
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set net [$port getNet]
   while {[set next [scan_successor $net]] ne ""} {
     lappend flops $next
     set net [[$next findITerm QN] getNet]
@@ -288,14 +396,25 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     set arrival [clock_arrival_ps [sta_pin [$inst findITerm CLK]] ff]
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $arrival $inst]
   }
-  set keyed {}
+  set bands [dict create]
   dict for {leaf members} $groups {
     set members [lsort -real -decreasing -index 0 $members]
-    lappend keyed [list [lindex $members end 0] [lmap member $members {lindex $member 1}]]
+    set insts [lmap member $members {lindex $member 1}]
+    set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+    set band [expr {int(floor([lindex $members end 0] / $scan_band_ps))}]
+    dict lappend bands $band [list [lindex $members end 0] \
+      [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}] $insts]
   }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
   set order {}
-  foreach item [lsort -real -decreasing -index 0 $keyed] {
-    lappend order {*}[lindex $item 1]
+  foreach band [lsort -integer -decreasing [dict keys $bands]] {
+    foreach group [band_order [dict get $bands $band] $x $y] {
+      lappend order {*}[lindex $group 3]
+      lassign $group arrival x y
+    }
   }
   lappend chain_orders $order
 }
@@ -311,6 +430,9 @@ foreach order $chain_orders {
   puts "cts: chain $index restitched in clock order, [llength $order] flops"
   incr index
 }
+estimate_parasitics -placement
+repair_design
+detailed_placement
 estimate_parasitics -placement
 
 # scheduled taps

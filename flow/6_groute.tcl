@@ -10,10 +10,12 @@ file mkdir $report_dir
 
 # layer adjustments
 # M2 and M3 carry the pin access of the dense cell rows, so they keep the most spare tracks
+# the upper layers keep only a few: at 0.15 the last overflow sat on M6 at 35% use and took
+# 33 rerouting rounds that added 8% of wire in detours (run 10, runs/13_global_route.rst)
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5-M7 0.15
+set_global_routing_layer_adjustment M5-M7 0.05
 set_macro_extension 2
 
 # global route

@@ -81,3 +81,10 @@ set repair_passes 10
 set port_buffer BUFx4_ASAP7_75t_L
 set derate 0.05
 set macro_derate 0.10
+
+# clock tree
+# gates are split only for an experiment, since splitting at 32 registers a gate gave a worse setup
+# and hold after repair than the whole gates (runs/12_clock_tree.rst)
+set gate_split_size [expr {[info exists ::env(GATE_SPLIT_SIZE)] ? $::env(GATE_SPLIT_SIZE) : 0}]
+set gate_split_master ICGx2_ASAP7_75t_R
+set scan_band_ps 10.0
