@@ -212,4 +212,4 @@ Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and an
 Scan and clock gating
 ---------------------
 
-Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. Each chain holds registers of one clock tree only, and the chains are balanced within 10%. ASAP7's scan flop ``SDFHx*`` has only an inverted output and no reset, so flops are swapped by a script after the floorplan and stitched by location after global placement, and the chains invert. Once the clock tree is built, each chain is stitched again over the same flops in order of falling clock arrival, leaf group by leaf group, so that a scan input is not captured later than its source is launched. The reset synchronizers and the first stage of every data synchronizer are kept off the chains. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``tce_clock_gate``, with ``test_mode`` on the test enable. In ``shift`` the SRAM chip enables are held low by ``scan_en``.
+Full scan uses 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. Each chain holds registers of one clock tree only, and the chains are balanced within 10%. ASAP7's scan flop ``SDFHx*`` has only an inverted output and no reset, so flops are swapped by a script after the floorplan and stitched by location after global placement, and the chains invert. Once the clock tree is built, each chain is stitched again over the same flops, leaf group by leaf group in 10 ps bands of falling clock arrival and by nearest neighbour within a band, so that a scan input is not captured much later than its source is launched, and the remaining long hops are buffered. The reset synchronizers and the first stage of every data synchronizer are kept off the chains. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``tce_clock_gate``, with ``test_mode`` on the test enable. In ``shift`` the SRAM chip enables are held low by ``scan_en``.

@@ -121,6 +121,36 @@ to reach global routing. No run has reached detailed routing, so DRC is not meas
      - not run
      - not read
      - 10_global_route.rst
+   * - 11
+     - placement, state registers in RTL encoding
+     - 128,422
+     - -22.3
+     - -118.7
+     - +4.0
+     - not run
+     - not run
+     - 32,650
+     - 11_placement.rst
+   * - 12
+     - clock tree, chains in arrival bands, repair (run 11 placement)
+     - 128,422
+     - -45.6
+     - -241.7
+     - +9.4
+     - not run
+     - not run
+     - 34,189
+     - 12_clock_tree.rst
+   * - 12 split
+     - as run 12 with the clock gates split at 32 registers
+     - 128,422
+     - -56.5
+     - -702.6
+     - +9.8
+     - not run
+     - not run
+     - 35,316
+     - 12_clock_tree.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008
