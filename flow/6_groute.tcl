@@ -21,23 +21,11 @@ set_macro_extension 2
 # global route
 # a route that leaves overflow stops the flow here, after the congestion report is written
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/6_congestion.rpt -verbose
-report_corners "global route before repair"
-
-# repair on global-route parasitics
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes 10
-# a hold repair that reaches its buffer budget stops with RSZ-0060, and what is left stays in the reports
-# the tree stage has spent most of the hold budget, so this pass only mends what routing estimates move
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2} message]} {
-  puts "global route: hold repair stopped: $message"
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repaired.rpt
-check_placement
 
 # reports
+# no repair here: on this route repair took over 45 minutes, left the worst setup at -464 ps from -277 ps
+# and had not finished its hold pass (runs/13_global_route.rst), so timing is repaired once on extracted
+# parasitics in the final stage
 estimate_parasitics -global_routing
 report_corners "global route"
 report_design_area

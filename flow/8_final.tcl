@@ -28,18 +28,20 @@ report_corners "route"
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
 set hold_slack [expr {min($hold_slack, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]])}]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-if {$hold_slack < 0 || $setup_slack < 0} {
+if {$final_eco && ($hold_slack < 0 || $setup_slack < 0)} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
   global_route -start_incremental
+  # long nets that global routing detoured leave slew and capacitance misses (runs/13_global_route.rst)
+  repair_design
   if {$setup_slack < 0} {
-    repair_timing -setup -setup_margin 0 -max_passes 4
+    repair_timing -setup -setup_margin 0 -max_passes 4 -max_iterations $eco_iterations
   }
   if {$hold_slack < 0} {
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -max_iterations $eco_iterations
   }
   detailed_placement
 

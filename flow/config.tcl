@@ -88,3 +88,8 @@ set macro_derate 0.10
 set gate_split_size [expr {[info exists ::env(GATE_SPLIT_SIZE)] ? $::env(GATE_SPLIT_SIZE) : 0}]
 set gate_split_master ICGx2_ASAP7_75t_R
 set scan_band_ps 10.0
+
+# final
+# the ECO on the routed database can be left out with FINAL_ECO=0, to judge a route before its repair
+set final_eco [expr {[info exists ::env(FINAL_ECO)] ? $::env(FINAL_ECO) : 1}]
+set eco_iterations 3000

@@ -40,7 +40,7 @@ Timing on the global-route parasitics, before the repair of this stage, is far w
      - not measured
      - 0
 
-A setup and hold miss of this size at both corners at once suggests the clock network as well as the data paths: the tree was built and trimmed on M5 estimates of its wires, and the routed clock nets, with their NDR on the root and whatever layers the router gave the leaves, now set the arrivals. After the stage's ``repair_design`` on these parasitics, setup repair started from -443.1 ps, with 1,632 violating endpoints and a clock gate enable again the worst:
+These two lines were timed before the stage had estimated any parasitics, with bare pin loads on every net, so they do not describe the route (runs/13_global_route.rst). A short route of the same tree timed on its global-route parasitics gave -138.8 ps setup and -69.0 ps hold. After the stage's ``repair_design`` on these parasitics, setup repair started from -443.1 ps, with 1,632 violating endpoints and a clock gate enable again the worst:
 
 .. code-block:: text
 

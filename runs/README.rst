@@ -112,7 +112,7 @@ to reach global routing. No run has reached detailed routing, so DRC is not meas
      - not read
      - 09_signoff_full.rst
    * - 10
-     - global route of run 08, before its repair
+     - global route of run 08, timed before parasitics were estimated
      - 128,545
      - -757.1
      - -142,604
