@@ -34,7 +34,7 @@ $(BUILD_DIR)/lib/%.lib:
 # content stamps
 # a stamp is rewritten only when the content of its inputs or settings changes, so make restarts
 # at the first stage whose inputs really changed and not at the one with the newest date
-config_section = awk '/^\# (libraries|synthesis|floorplan|power grid|scan|placement)$$/ {keep = ($$0 ~ /$(1)/)} NR < 5 || keep' flow/config.tcl
+config_section = awk '/^\# (libraries|synthesis|floorplan|power grid|scan|placement|clock tree|final)$$/ {keep = ($$0 ~ /$(1)/)} NR < 5 || keep' flow/config.tcl
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); $(call config_section,$(1)); echo "$(2)"; } > $@.new

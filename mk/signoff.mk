@@ -1,4 +1,6 @@
 SIGNOFF_OUT ?= build/signoff/$(DESIGN).full
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS ?= $(BUILD_DIR)/signoff
 SIGNOFF_CHECKS := check-utilization check-cells clock-report check-scan check-reset-x
 SIGNOFF_BAD_INPUTS := check-bad-utilization check-bad-cells check-bad-hold clock-report-bad check-bad-scan check-bad-reset
@@ -26,7 +28,7 @@ signoff:
 # judged on the wrong database
 signoff-run:
 	@test "$(BUILD_DIR)" = build/$(DESIGN) || { echo "signoff-run: $(SIGNOFF_CONFIG) reads build/$(DESIGN), not $(BUILD_DIR)"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff-bad-inputs: check-bad-inputs clock-report-bad
 
