@@ -2,11 +2,11 @@ Runs
 ====
 
 Every figure is at the SS corner (0.63 V, 100 C) in the ``func`` mode, with 5% derates and the
-setup uncertainty. Runs up to 07 use ideal clocks and placement estimates of the parasitics, run 08
-propagated clocks on placement estimates, and run 10 propagated clocks on global-route parasitics.
+setup uncertainty. Runs up to 07 use ideal clocks and placement estimates of the parasitics, runs 08 and 12
+propagated clocks on placement estimates, and runs 10 and 13 propagated clocks on global-route parasitics.
 Hold is the worst of SS and FF from run 08 on. The SRAM timing rests on
 the typical-only fakeram views with a 10% derate, so the macro paths are estimates. Run 10 is the first
-to reach global routing. No run has reached detailed routing, so DRC is not measured.
+to reach global routing. Detailed routing was first tried in run 14 and stopped, so DRC is not measured.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +151,26 @@ to reach global routing. No run has reached detailed routing, so DRC is not meas
      - not run
      - 35,316
      - 12_clock_tree.rst
+   * - 13
+     - global route of run 12, no repair
+     - 128,422
+     - -606.8
+     - -205,422
+     - -88.5
+     - 0
+     - not run
+     - 34,189
+     - 13_global_route.rst
+   * - 14
+     - detailed route of run 13, stopped on 41 SRAM pin nets
+     - 128,422
+     - not read
+     - not read
+     - not read
+     - 0
+     - not reached
+     - 34,189
+     - 14_detailed_route.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008

@@ -4,7 +4,7 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copi
 
 ![placed layout](runs/kaituna_tce_floorplan.png)
 
-The design is **not signed off**. The RTL is frozen at commit f8d68fb. Its netlist is placed at full size on the L-shaped floorplan (run 07) and has a clock tree with the scheduled SRAM taps (run 08), which misses the insertion limit and leaves setup misses at the clock gate enables and hold misses at the scan inputs. No routed layout, GDS or hand-off view has been built yet. The full sign-off run (run 09) ran without a routed database, and its gate-level simulation of the synthesized netlist fails from some initial states for a cause not yet found. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit f8d68fb. Synthesis keeps the RTL state encodings, after a one-hot recoding of the write-side sector arbiter was found to hang from some power-up states (`runs/gatesim_fsm.rst`), and the synthesized netlist now passes every gate-level run. The netlist is placed on the L-shaped floorplan (run 11), has a clock tree with the scheduled SRAM taps and the scan chains restitched in clock order (run 12, hold met, setup -45.6 ps on estimates) and is globally routed without overflow (run 13). Detailed routing stopped on 41 nets at SRAM pins (run 14), so no routed layout, GDS, extraction or hand-off view exists yet, and the full sign-off has not run on a routed database. The open items are listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -16,19 +16,19 @@ The RTL is frozen at commit f8d68fb. A later change to `rtl/` needs a reason fro
 |---|---|---|---|
 | Copy rate, 2:1 data, 64x16-tile box (`FIGURE copy_gbps`) | at least 67.0 GB/s | 67.66 GB/s | bench `test=workload`, `signoff run --only design,bench` at commit f8d68fb |
 | Bench runs passing | 12 of 12 | 12 of 12 | `make ci` at commit fcc4d70 |
-| Gate-level bench on the synthesized netlist | every run passes | fails from the `seed2` and all-ones initial states | `runs/09_signoff_full.rst` |
-| Coverage of RTL lines and branches | at least 90% | 99.1% of lines, 98.2% of branches | `make ci` at commit fcc4d70 |
-| Mutants caught, all modules and control logic | 85% and 70% | 93.3% (28 of 30) and 80% (16 of 20) | `make ci` at commit fcc4d70 |
-| Standard cells after synthesis | about 50,000 | 128,545 at `CODEC_PIPES` = 2 | `runs/07_placement.rst`, `runs/codec_pipes.rst` |
-| SLVT share | at most 35% | 14.9% of cells after synthesis | `runs/07_placement.rst` |
-| Starting utilization of the L | 54% | 53.6% | `runs/07_placement.rst` |
-| Setup at SS, `func`, placed, ideal clocks | trial: -47 ps | -2.9 ps, TNS -6.6 ps | `runs/07_placement.rst` |
-| Setup at SS, `func`, with the clock tree | 0 ps | -148.6 ps, TNS -695 ps, all at clock gate enables (placement estimates) | `runs/08_clock_tree.rst` |
-| Hold, both modes, SS and FF | 0 ps | -75.3 ps at SS, -74.9 ps at FF in `func`, on scan inputs (placement estimates); `shift` not timed | `runs/08_clock_tree.rst` |
-| `mclk` insertion delay, unscheduled sinks | at most 350 ps | about 415 ps mean at SS on estimates (missed) | `runs/08_clock_tree.rst`, `runs/cts_gates.rst` |
-| Skew among unscheduled flops | at most 80 ps | branch means 382 to 434 ps at SS on estimates | same |
-| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | within 10 ps of plan at SS and FF on estimates | same |
-| Hold buffers | under 10% of cell area | 17,552 buffers, 3.8% growth of design area after the tree stage, at the repair budget; share of cell area not measured on the routed database | `runs/08_clock_tree.rst` |
+| Gate-level bench on the synthesized netlist | every run passes | 12 of 12 runs from `seed1` to `seed3` and all ones; final netlist not built | `signoff run --only gatesim` at commit 85c8d34, `runs/gatesim_fsm.rst` |
+| Coverage of RTL lines and branches | at least 90% | 99.2% of lines, 98.3% of branches | `signoff run --only bench,mutants,coverage` at commit 7088df9 |
+| Mutants caught, all modules and control logic | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20) | `signoff run --only bench,mutants,coverage` at commit 7088df9 |
+| Standard cells after synthesis | about 50,000 | 128,422 at `CODEC_PIPES` = 2 | `runs/11_placement.rst`, `runs/codec_pipes.rst` |
+| SLVT share | at most 35% | 15.0% of cells after synthesis | `runs/11_placement.rst` |
+| Starting utilization of the L | 54% | 53.6% | `runs/11_placement.rst` |
+| Setup at SS, `func`, placed, ideal clocks | trial: -47 ps | -22.3 ps, TNS -118.7 ps (AXI strobe outputs) | `runs/11_placement.rst` |
+| Setup at SS, `func`, with the clock tree | 0 ps | -45.6 ps, TNS -241.7 ps, clock gate enables and strobe outputs (placement estimates); -606.8 ps on global-route parasitics before repair | `runs/12_clock_tree.rst`, `runs/13_global_route.rst` |
+| Hold, both modes, SS and FF | 0 ps | +12.1 ps at SS, +9.4 ps at FF in `func` (placement estimates); -88.5 ps on global-route parasitics; `shift` not timed | `runs/12_clock_tree.rst`, `runs/13_global_route.rst` |
+| `mclk` insertion delay, unscheduled sinks | at most 350 ps | 397.0 ps nominal at SS on estimates (missed) | `runs/12_clock_tree.rst` |
+| Skew among unscheduled flops | at most 80 ps | branch means 387 to 437 ps at SS on estimates, up to 254 ps from a free register to a clock gate | same |
+| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | within 4 ps of plan at SS on estimates | same |
+| Hold buffers | under 10% of cell area | 4,872 buffers, 1.0% growth of design area after the tree stage; not measured on a routed database | `runs/12_clock_tree.rst` |
 | Static IR drop per rail | at most 3% | not measured | |
 
 Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
@@ -68,5 +68,7 @@ It runs `signoff run signoff/kaituna_tce.toml --only lock,design,bench,mutants,c
 | `clock-report` | `mclk` insertion, skew, scheduled offsets at SS and FF, hold-buffer share; writes `signoff/skew_schedule.csv` | `clock-report-bad`, `check-bad-hold` |
 | `check-scan` | shift simulation through every chain of the final netlist | `check-bad-scan` |
 | `check-reset-x` | four-state Icarus simulation, no control output unknown after reset | `check-bad-reset` |
+
+The final stage repairs timing by ECO on the routed database and reroutes the nets it touched; `FINAL_ECO=0` leaves the ECO out, to judge a route before its repair.
 
 Other targets: `make place` (synthesis to detailed placement), `make cts`, `make groute`, `make route`, `make final`, `make gds` and `make views` (the back end and the hand-off views), `make pipes` (synthesis at one, two and three pipes) and `make model` (Murphi).
