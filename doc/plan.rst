@@ -205,7 +205,7 @@ The core of the L is ``(W - 2m)(0.75W - 2m) - 0.1875 W^2`` for a die width ``W``
    * - left edge
      - ``ahb_regs`` and ``desc_queue``
 
-The AXI read channels sit on the notch's horizontal inner edge and the write channels on its vertical inner edge, facing the router. AHB-Lite, the interrupt, ``hclk``, ``hresetn`` and the scan ports sit on the left edge. ``mclk`` sits on the notch's horizontal edge next to the inner corner, near the centroid of the L. Macro pins are all on one side edge on M4, so macros are placed N, FN, S or FS only and face the logic they serve.
+The AXI read channels sit on the notch's horizontal inner edge and the write channels on its vertical inner edge, facing the router. AHB-Lite, the interrupt, ``hclk``, ``hresetn`` and the scan ports sit on the left edge. ``mclk`` sits on the notch's horizontal edge next to the inner corner, near the centroid of the L. Macro pins are all on one side edge on M4, so macros are placed N, FN, S or FS only and face the logic they serve. Each pin is a small square inside the macro's obstruction and can only be reached along its own M4 track, so every macro is moved by less than one M4 pitch to put its pins on the tracks.
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh whose straps are the block's supply pins. Each SRAM is taken as drawing 1.5 mW at full rate for IR analysis, on top of the power that the kit's Liberty already gives its clock pin, and the static drop must stay within 3% per rail.
 

@@ -89,7 +89,35 @@ proc put_macro {inst x y orient} {
   set y [expr {round($y / $grid_y) * $grid_y}]
   $inst setOrient [dict get {N R0 FN MY S R180 FS MX} $orient]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  align_pins $inst
   $inst setPlacementStatus FIRM
+}
+
+# the pins are 24 nm squares on M4 inside an obstruction of the whole macro, so one that lies off the
+# M4 tracks can only be reached by an off-track jog, and the router failed on 41 of them (run 14);
+# the macro moves down until most of its pins lie on tracks, and any pin left off them is reported
+proc align_pins {inst} {
+  global macro_pin_layer
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $macro_pin_layer]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  set offsets {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend offsets [expr {(([$box yMin] + [$box yMax]) / 2 - $origin) % $step}]
+  }
+  set shift [lindex [lindex [lsort -integer -index 0 [lmap offset [lsort -unique $offsets] {
+    list [llength [lsearch -all -exact $offsets $offset]] $offset
+  }]] end] 1]
+  lassign [$inst getLocation] x y
+  $inst setLocation $x [expr {$y - $shift}]
+  set aligned [llength [lsearch -all -exact $offsets $shift]]
+  if {$aligned != [llength $offsets]} {
+    puts "floorplan: [$inst getName] has [expr {[llength $offsets] - $aligned}] of [llength $offsets] pins off the $macro_pin_layer tracks"
+  }
 }
 
 proc macro_size {inst} {

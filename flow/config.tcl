@@ -56,6 +56,7 @@ set edge_margin 5.0
 set pin_hor_layer M5
 set pin_ver_layer M4
 set pin_depth 0.5
+set macro_pin_layer M4
 
 # power grid
 set supply_net VDD

@@ -34,17 +34,14 @@ Every failing net ends at an SRAM pin, on eight of the twenty macros:
    * - ``u_merge_ctrl.g_pipe[0].u_merge_pipe.g_buffer[0]``, ``g_pipe[1]...g_buffer[0]`` (``fakeram7_64x256``)
      - 3 each
 
-The database has 1,000 units per micron and 0.57 um global-route cells, so every worker is 3.99 um square. The points that the router could not join to the pins lie on worker edges, and several lie over the macro itself. For ``u_meta_cache.g_way[0].u_tag``, which spans x = 32.778 to 41.708 um, the point (35.910, 32.208) is 3.1 um inside the macro on a layer above the pins. The global route therefore brings some pin nets in over the macro, and the detailed router must come down from there to an M4 pin at the macro's edge, under the macro grid's M5 straps at a 2.16 um pitch. That descent is the likely block. It was not confirmed, because no maze log was written and the area was not inspected closely. A view of the placed database from x = 30 to 35 um and y = 9 to 14 um shows no cell between the tap column and the macro, so crowded cells beside the macro are not the cause there.
+The database has 1,000 units per micron and 0.57 um global-route cells, so every worker is 3.99 um square, and the points that the router could not join to the pins lie on worker edges. The net ``u_meta_cache.g_way[0].u_tag.rdata[23]`` shows the geometry. Its global route runs on M4 from the pin at the macro's left edge (x = 32.778 um) to a cell at x = 30.5 um. The macro's LEF makes each signal pin a 24 nm square on M4 and covers the whole macro with an obstruction on M1 to M4, so a pin can only be reached by an M4 wire from outside along its own row. M4 tracks run every 48 nm from y = 12 nm, and the pin's centre at y = 18.414 um lies 18 nm off its nearest track. A count over the route database found every one of the 4,636 signal pins of the 20 macros off the M4 tracks, because the floorplan snapped the macros to the row grid (0.27 um) and nothing aligned their pins. The router reached most of them with off-track jogs and failed on 41. That off-track pins are the cause of those 41 failures is the likely reading, not a proven one, since no maze log was written. The route database was not written, so no GDS, views, extraction, IR analysis or sign-off run on a routed layout exist yet.
 
-The route database was not written, so no GDS, views, extraction, IR analysis or sign-off run on a routed layout exist yet.
+Fix
+---
+
+The floorplan now moves each macro down by less than one M4 pitch until its pins lie on the M4 tracks (``align_pins`` in ``flow/2_floorplan.tcl``), and reports any pin left off them. The floorplan stage at the fixed commit put all 4,636 pins on tracks and reported none off, with the same outline and utilization. The power grid, placement, clock tree and routes of runs 11 to 13 were made before the fix and must all be built again, since every later stage follows the macros. That rebuild and the detailed routing after it were not run.
 
 Next steps
 ----------
 
-The fix must keep pin nets from approaching SRAM pins over the macro, or give them a way down there. Three candidates, in order of cost:
-
-1. A maze log (``-output_maze``) and a close view of one failing worker, to see which shape blocks the descent.
-2. Less global-route capacity over the macros on M5 to M7 (``set_global_routing_region_adjustment``) or a larger macro extension, so that pin nets reach the pins along M4 from the side.
-3. Macro-grid M5 straps kept clear of the pin edge, which changes the power grid and needs the grid checks again.
-
-Each of them needs global routing again (47 minutes on 8 threads) before detailed routing can be tried.
+Rebuild from the floorplan with ``make``, then detailed routing. If pin nets still fail at the macros, a maze log (``-output_maze``) of one failing worker and less global-route capacity over the macros on M5 to M7 are the next things to try.
