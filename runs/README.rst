@@ -171,6 +171,16 @@ to reach global routing. Detailed routing was first tried in run 14 and stopped,
      - not reached
      - 34,189
      - 14_detailed_route.rst
+   * - 15
+     - clock tree on track-aligned macros (rebuild from the floorplan)
+     - 128,422
+     - -53.6
+     - -207.5
+     - +9.1
+     - not run
+     - not run
+     - 34,277
+     - 15_rebuild.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008
