@@ -4,7 +4,7 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copi
 
 ![placed layout](runs/kaituna_tce_floorplan.png)
 
-The design is **not signed off**. The RTL is frozen at commit f8d68fb. Synthesis keeps the RTL state encodings, after a one-hot recoding of the write-side sector arbiter was found to hang from some power-up states (`runs/gatesim_fsm.rst`), and the synthesized netlist now passes every gate-level run. The netlist is placed on the L-shaped floorplan (run 11), has a clock tree with the scheduled SRAM taps and the scan chains restitched in clock order (run 12, hold met, setup -45.6 ps on estimates) and is globally routed without overflow (run 13). Detailed routing stopped on 41 nets at SRAM pins (run 14), so no routed layout, GDS, extraction or hand-off view exists yet, and the full sign-off has not run on a routed database. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit f8d68fb. Synthesis keeps the RTL state encodings, after a one-hot recoding of the write-side sector arbiter was found to hang from some power-up states (`runs/gatesim_fsm.rst`), and the synthesized netlist now passes every gate-level run. The netlist is placed on the L-shaped floorplan (run 11), has a clock tree with the scheduled SRAM taps and the scan chains restitched in clock order (run 12, hold met, setup -45.6 ps on estimates) and is globally routed without overflow (run 13). Detailed routing stopped on 41 nets at SRAM pins (run 14). Every macro pin lay off the M4 tracks, so the floorplan now moves the macros onto them, and the flow was rebuilt through the clock tree on that floorplan (run 15, setup -53.6 ps and hold met on estimates). No routed layout, GDS, extraction or hand-off view exists yet, and the full sign-off has not run on a routed database. The open items are listed in `signoff/pending`.
 
 ## RTL freeze
 
