@@ -169,15 +169,15 @@ Floorplan
 
 The outline is a 4:3 rectangle with its top-right quarter notched out for the memory-side fabric router. Utilization is the standard-cell and macro area of the scan-inserted netlist over the L-shaped core, 54% at the start. The first estimate of 6,000 um2 of cells and 12,781 um2 of macros gave a core of 34,780 um2 and a die of about 250 x 187 um. The trial netlist is much larger, and the outline follows from it:
 
-.. list-table:: Outline from the frozen netlist (commit f8d68fb, run 07)
+.. list-table:: Outline from the frozen RTL (commit f8d68fb), synthesized with the state encodings kept (run 15 floorplan stage)
    :header-rows: 1
 
    * - Item
      - Value
    * - standard cells after synthesis
-     - 128,545 cells
-   * - cell area with scan flops (17,029.0 um2 and 1,936.2 um2 of scan growth) and macros (12,780.8 um2)
-     - 31,746.0 um2
+     - 128,422 cells
+   * - cell area with scan flops (17,038.9 um2 and 1,936.1 um2 of scan growth) and macros (12,780.8 um2)
+     - 31,755.8 um2
    * - core of the L
      - 59,240.1 um2
    * - die
@@ -187,7 +187,7 @@ The outline is a 4:3 rectangle with its top-right quarter notched out for the me
    * - starting utilization
      - 53.6%
 
-The core of the L is ``(W - 2m)(0.75W - 2m) - 0.1875 W^2`` for a die width ``W`` and a core margin ``m`` of 1.08 um, and the half width and half height are rounded to the placement grid. The floorplan stage derives the outline from the netlist on every run (``runs/die_size.rst``), and the outline above is the one that the frozen RTL gives. It is 54% rounded down to the placement grid. About 26,600 of the cells are flops, which is the main reason for the difference from the first estimate.
+The core of the L is ``(W - 2m)(0.75W - 2m) - 0.1875 W^2`` for a die width ``W`` and a core margin ``m`` of 1.08 um, and the half width and half height are rounded to the placement grid. The floorplan stage derives the outline from the netlist on every run (``runs/die_size.rst``), and the outline above is the one that the frozen RTL gives. It is 54% rounded down to the placement grid. About 26,500 of the cells are flops (26,540 swapped for scan flops in run 15), which is the main reason for the difference from the first estimate. The netlist of run 07 (128,545 cells, before synthesis kept the state encodings) gave the same outline.
 
 .. list-table:: Regions
    :header-rows: 1

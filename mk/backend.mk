@@ -1,24 +1,40 @@
 .PHONY: cts groute route final gds views clock-report clock-report-bad backend
 
-BACKEND_SETTINGS := flow/backend.tcl flow/config.tcl constraints/func.sdc
+FINAL_ECO ?= 1
+export FINAL_ECO
 define run_stage
 	mkdir -p $(LOG_DIR)
 	$(OPENROAD) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 30 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
-$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/5_cts.tcl $(BACKEND_SETTINGS)
+# content stamps, as for the front-end stages: each stage hashes its input database, its script and
+# the settings it reads, so a fresh checkout with new file dates does not rebuild a stage whose inputs
+# are unchanged
+$(BUILD_DIR)/5_cts.stamp: FORCE $(BUILD_DIR)/4_place.odb flow/5_cts.tcl flow/backend.tcl constraints/func.sdc
+	$(call stamp,libraries|synthesis|scan|placement|clock tree)
+
+$(BUILD_DIR)/6_groute.stamp: FORCE $(BUILD_DIR)/5_cts.odb flow/6_groute.tcl flow/backend.tcl constraints/func.sdc
+	$(call stamp,libraries|synthesis|placement)
+
+$(BUILD_DIR)/7_route.stamp: FORCE $(BUILD_DIR)/6_groute.odb flow/7_route.tcl flow/backend.tcl
+	$(call stamp,libraries|placement)
+
+$(BUILD_DIR)/final.stamp: FORCE $(BUILD_DIR)/7_route.odb flow/8_final.tcl flow/backend.tcl constraints/func.sdc
+	$(call stamp,libraries|synthesis|power grid|placement|final,FINAL_ECO=$(FINAL_ECO))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.stamp
 	$(call run_stage,5_cts)
 	grep -E "^cts( ss| ff|: tap|: mclk)" $(LOG_DIR)/5_cts.log
 
-$(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/5_cts.odb flow/6_groute.tcl $(BACKEND_SETTINGS)
+$(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/6_groute.stamp
 	$(call run_stage,6_groute)
 	grep -E "^global route|overflow" $(LOG_DIR)/6_groute.log | tail -n 6
 
-$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_groute.odb flow/7_route.tcl flow/backend.tcl
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.stamp
 	$(call run_stage,7_route)
 	grep "^route:" $(LOG_DIR)/7_route.log
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/7_route.odb flow/8_final.tcl $(BACKEND_SETTINGS)
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/final.stamp
 	$(call run_stage,8_final)
 	grep -E "^(route|eco|final) " $(LOG_DIR)/8_final.log
 
