@@ -177,6 +177,45 @@ foreach inst [$block getInsts] {
   }
 }
 
+# channels between the macros of a row
+# the macros block M1 to M4, so a net between cells in two channels of one macro row can cross the row
+# only on M6, where most of the global-route overflow sits; a gap up to channel_blockage_width between
+# two macros of the listed masters gets a soft blockage, which keeps global placement out and still
+# lets repair and hold buffers be legalized there. Blocking every gap doubled the overflow of a first
+# global route, and blocking the staging and merge rows only left it 4% higher (runs/16_route.rst),
+# so the setting is 0 and no gap is blocked
+set macro_insts [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set channel_blockages 0
+foreach left $macro_insts {
+  set a [$left getBBox]
+  set nearest ""
+  foreach right $macro_insts {
+    set b [$right getBBox]
+    set low [expr {max([$a yMin], [$b yMin])}]
+    set high [expr {min([$a yMax], [$b yMax])}]
+    if {$right eq $left || [$b xMin] < [$a xMax] || $high <= $low} {
+      continue
+    }
+    if {[[$left getMaster] getName] ni $channel_blockage_masters || [[$right getMaster] getName] ni $channel_blockage_masters} {
+      continue
+    }
+    set gap [expr {[$b xMin] - [$a xMax]}]
+    if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+      set nearest [list $gap $low $high]
+    }
+  }
+  if {$nearest eq ""} {
+    continue
+  }
+  lassign $nearest gap low high
+  if {$channel_blockage_width > 0 && $gap <= [ord::microns_to_dbu $channel_blockage_width]} {
+    set blockage [odb::dbBlockage_create $block [$a xMax] $low [expr {[$a xMax] + $gap}] $high]
+    $blockage setSoft
+    incr channel_blockages
+  }
+}
+puts "floorplan: $channel_blockages soft blockages in channels between macros"
+
 # clock gates
 # synthesis can leave a gate whose enable folded to a tie cell, which gates nothing and stops the
 # clock in OpenSTA, so its registers are moved back onto the gate's input clock

@@ -52,6 +52,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 2.0
 set macro_channel 10.0
+# gaps up to this width between two macros side by side, both of one of the masters listed, get a soft
+# placement blockage; 0 leaves every gap open (runs/16_route.rst)
+set channel_blockage_width [expr {[info exists ::env(CHANNEL_BLOCKAGE_WIDTH)] ? $::env(CHANNEL_BLOCKAGE_WIDTH) : 0}]
+set channel_blockage_masters [expr {[info exists ::env(CHANNEL_BLOCKAGE_MASTERS)] ? $::env(CHANNEL_BLOCKAGE_MASTERS) : {fakeregfile_128x64 fakeram7_64x256}}]
 set edge_margin 5.0
 set pin_hor_layer M5
 set pin_ver_layer M4

@@ -1,4 +1,4 @@
-.PHONY: cts groute route final gds views clock-report clock-report-bad backend
+.PHONY: cts groute route final gds views clock-report clock-report-bad backend route-image
 
 FINAL_ECO ?= 1
 export FINAL_ECO
@@ -84,3 +84,7 @@ route: $(BUILD_DIR)/7_route.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 backend: gds views clock-report
+
+# picture of the routed layout for the run records
+route-image: $(BUILD_DIR)/final.gds scripts/route_image.py
+	klayout -b -r scripts/route_image.py -rd gds_file=$< -rd image_file=runs/$(DESIGN)_route.png
