@@ -1,17 +1,21 @@
 source flow/config.tcl
 set_thread_count $threads
 
-# fast corner libraries
-set fast_libs {}
-foreach lib $slow_libs {
-  set name [string map {_SS_ _FF_} [file tail $lib]]
-  set found [lindex [glob -nocomplain $lib_dir/$name $platform_dir/lib/NLDM/$name $platform_dir/lib/NLDM/$name.gz] 0]
-  if {$found eq ""} {
-    error "backend: no fast corner library for $name"
+# fast and typical corner libraries, found by the slow corner's names
+set corner_libs [dict create ss $slow_libs]
+foreach {corner tag} {ff _FF_ tt _TT_} {
+  set libs {}
+  foreach lib $slow_libs {
+    set name [string map [list _SS_ $tag] [file tail $lib]]
+    set found [lindex [glob -nocomplain $lib_dir/$name $platform_dir/lib/NLDM/$name $platform_dir/lib/NLDM/$name.gz] 0]
+    if {$found eq ""} {
+      error "backend: no $corner corner library for $name"
+    }
+    lappend libs $found
   }
-  lappend fast_libs $found
+  dict set corner_libs $corner $libs
 }
-set corner_libs [dict create ss $slow_libs ff $fast_libs]
+set fast_libs [dict get $corner_libs ff]
 
 # the SRAM views are typical only and serve both corners, with the derate that the SDC puts on them
 proc read_corners {corners} {

@@ -58,6 +58,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
 views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/9_views.tcl
 	VIEW_CORNER=ss VIEW_MODE=func $(OPENROAD) flow/9_views.tcl > $(LOG_DIR)/9_views_ss_func.log 2>&1
 	VIEW_CORNER=ff VIEW_MODE=func $(OPENROAD) flow/9_views.tcl > $(LOG_DIR)/9_views_ff_func.log 2>&1
+	VIEW_CORNER=tt VIEW_MODE=func $(OPENROAD) flow/9_views.tcl > $(LOG_DIR)/9_views_tt_func.log 2>&1
 	VIEW_CORNER=ss VIEW_MODE=shift $(OPENROAD) flow/9_views.tcl > $(LOG_DIR)/9_views_ss_shift.log 2>&1
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/$(DESIGN).gds
 	ls $(BUILD_DIR)/views
