@@ -2,11 +2,13 @@ source flow/backend.tcl
 read_db $build_dir/6_groute.odb
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 set report_dir $build_dir/reports
+# DROUTE_END_ITER stops the router early, to reach a dirty routed layout for the later stages within a session
+set droute_end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 40}]
 file mkdir $report_dir
 
 # detailed route
 detailed_route -output_drc $report_dir/7_route_drc.rpt \
-  -droute_end_iter 40 -save_guide_updates -verbose 1
+  -droute_end_iter $droute_end_iter -save_guide_updates -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 
