@@ -18,16 +18,22 @@ proc extract {spef} {
   }
 }
 
-# routed timing
-extract $build_dir/7_route.spef
-report_corners "route"
+# routed timing, read only to decide on the ECO
+if {$final_eco} {
+  extract $build_dir/7_route.spef
+  report_corners "route"
+}
 
 # ECO on the routed database
 # hold and setup misses that extraction shows are repaired in place, and only the nets whose pins
 # changed lose their wires and are routed again
-set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-set hold_slack [expr {min($hold_slack, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]])}]
-set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+set hold_slack 0
+set setup_slack 0
+if {$final_eco} {
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+  set hold_slack [expr {min($hold_slack, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]])}]
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+}
 if {$final_eco && ($hold_slack < 0 || $setup_slack < 0)} {
   set before [dict create]
   foreach inst [$block getInsts] {
