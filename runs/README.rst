@@ -6,7 +6,9 @@ setup uncertainty. Runs up to 07 use ideal clocks and placement estimates of the
 propagated clocks on placement estimates, and runs 10 and 13 propagated clocks on global-route parasitics.
 Hold is the worst of SS and FF from run 08 on. The SRAM timing rests on
 the typical-only fakeram views with a 10% derate, so the macro paths are estimates. Run 10 is the first
-to reach global routing. Detailed routing was first tried in run 14 and stopped, so DRC is not measured.
+to reach global routing. Detailed routing was tried in runs 14 and 16 and stopped both times, so
+DRC is measured only as the router's marker count after its first iteration (run 16). Runs 16 fp0 to fp2
+are first global routes of placements with ideal clocks and no rerouting rounds, to compare overflow.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +183,56 @@ to reach global routing. Detailed routing was first tried in run 14 and stopped,
      - not run
      - 34,277
      - 15_rebuild.rst
+   * - 16
+     - global route of run 15, no repair
+     - 128,422
+     - -929.5
+     - -339,463
+     - -123.4
+     - 0 (39 rounds)
+     - not run
+     - 34,277
+     - 16_route.rst
+   * - 16 route
+     - detailed route of run 16, stopped in iteration 1 (57,411 markers after iteration 0)
+     - 128,422
+     - not read
+     - not read
+     - not read
+     - 0
+     - 57,411 after iteration 0
+     - 34,277
+     - 16_route.rst
+   * - 16 fp1
+     - first global route of a placement with soft blockages in all 17 macro gaps, ideal clocks
+     - 128,422
+     - -57.1
+     - -3,043
+     - -10.1
+     - 8,707 (no rounds)
+     - not run
+     - not read
+     - 16_route.rst
+   * - 16 fp2
+     - as 16 fp1, blockages in the 10 gaps of the staging and merge rows only
+     - 128,422
+     - -59.5
+     - -863.7
+     - -10.5
+     - 4,678 (no rounds)
+     - not run
+     - not read
+     - 16_route.rst
+   * - 16 fp0
+     - as 16 fp1 on the run 15 placement (no blockages), the reference for both
+     - 128,422
+     - -39.0
+     - -2,120
+     - -5.8
+     - 4,484 (no rounds)
+     - not run
+     - not read
+     - 16_route.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008

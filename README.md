@@ -4,7 +4,7 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copi
 
 ![placed layout](runs/kaituna_tce_floorplan.png)
 
-The design is **not signed off**. The RTL is frozen at commit f8d68fb. Synthesis keeps the RTL state encodings, after a one-hot recoding of the write-side sector arbiter was found to hang from some power-up states (`runs/gatesim_fsm.rst`), and the synthesized netlist now passes every gate-level run. The netlist is placed on the L-shaped floorplan (run 11), has a clock tree with the scheduled SRAM taps and the scan chains restitched in clock order (run 12, hold met, setup -45.6 ps on estimates) and is globally routed without overflow (run 13). Detailed routing stopped on 41 nets at SRAM pins (run 14). Every macro pin lay off the M4 tracks, so the floorplan now moves the macros onto them, and the flow was rebuilt through the clock tree on that floorplan (run 15, setup -53.6 ps and hold met on estimates). No routed layout, GDS, extraction or hand-off view exists yet, and the full sign-off has not run on a routed database. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit f8d68fb. Synthesis keeps the RTL state encodings, after a one-hot recoding of the write-side sector arbiter was found to hang from some power-up states (`runs/gatesim_fsm.rst`), and the synthesized netlist passes every gate-level run. The netlist is placed on the L-shaped floorplan with the macros on the M4 track grid, has a clock tree with the scheduled SRAM taps and the scan chains restitched in clock order (run 15, setup -53.6 ps and hold met on placement estimates), and is globally routed without overflow after 39 rerouting rounds (run 16). Those rounds detour nets around the three macro rows, where M6 is the only horizontal layer over the macros, and the global-route parasitics give -929.5 ps setup and -123.4 ps hold. Detailed routing left 57,411 markers after its first iteration and needed about 45 GB on 12 threads; it was stopped in its second iteration (run 16). No routed layout, GDS, extraction or hand-off view exists yet, and the full sign-off has not run on a routed database. The next step is a floorplan whose macro rows leave horizontal layers to their logic (`runs/16_route.rst`). The open items are listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -23,8 +23,9 @@ The RTL is frozen at commit f8d68fb. A later change to `rtl/` needs a reason fro
 | SLVT share | at most 35% | 15.0% of cells after synthesis | `runs/11_placement.rst` |
 | Starting utilization of the L | 54% | 53.6% | `runs/11_placement.rst` |
 | Setup at SS, `func`, placed, ideal clocks | trial: -47 ps | -22.3 ps, TNS -118.7 ps (AXI strobe outputs) | `runs/11_placement.rst` |
-| Setup at SS, `func`, with the clock tree | 0 ps | -45.6 ps, TNS -241.7 ps, clock gate enables and strobe outputs (placement estimates); -606.8 ps on global-route parasitics before repair | `runs/12_clock_tree.rst`, `runs/13_global_route.rst` |
-| Hold, both modes, SS and FF | 0 ps | +12.1 ps at SS, +9.4 ps at FF in `func` (placement estimates); -88.5 ps on global-route parasitics; `shift` not timed | `runs/12_clock_tree.rst`, `runs/13_global_route.rst` |
+| Setup at SS, `func`, with the clock tree | 0 ps | -53.6 ps, TNS -207.5 ps, clock gate enables and strobe outputs (placement estimates, run 15); -929.5 ps, TNS -339,463 ps on global-route parasitics before repair (run 16) | `runs/15_rebuild.rst`, `runs/16_route.rst` |
+| Hold, both modes, SS and FF | 0 ps | +10.0 ps at SS, +9.1 ps at FF in `func` (placement estimates, run 15); -95.2 ps at SS and -123.4 ps at FF on global-route parasitics (run 16); `shift` not timed | `runs/15_rebuild.rst`, `runs/16_route.rst` |
+| Detailed-route markers | 0 | 57,411 after the first iteration; the route was stopped in its second | `runs/16_route.rst` |
 | `mclk` insertion delay, unscheduled sinks | at most 350 ps | 397.0 ps nominal at SS on estimates (missed) | `runs/12_clock_tree.rst` |
 | Skew among unscheduled flops | at most 80 ps | branch means 387 to 437 ps at SS on estimates, up to 254 ps from a free register to a clock gate | same |
 | Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | within 4 ps of plan at SS on estimates | same |
@@ -69,6 +70,6 @@ It runs `signoff run signoff/kaituna_tce.toml --only lock,design,bench,mutants,c
 | `check-scan` | shift simulation through every chain of the final netlist | `check-bad-scan` |
 | `check-reset-x` | four-state Icarus simulation, no control output unknown after reset | `check-bad-reset` |
 
-The final stage repairs timing by ECO on the routed database and reroutes the nets it touched; `FINAL_ECO=0` leaves the ECO out, to judge a route before its repair.
+The final stage repairs timing by ECO on the routed database and reroutes the nets it touched; `FINAL_ECO=0` leaves the ECO out, to judge a route before its repair. `DROUTE_END_ITER=N` stops detailed routing after iteration N (the router counts from 0), for a dirty routed database. `make views` writes Liberty views at SS, TT and FF, each in a session with only that corner loaded, and `make route-image` draws M2 to M7 of the GDS for the run records.
 
 Other targets: `make place` (synthesis to detailed placement), `make cts`, `make groute`, `make route`, `make final`, `make gds` and `make views` (the back end and the hand-off views), `make pipes` (synthesis at one, two and three pipes) and `make model` (Murphi).
