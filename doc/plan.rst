@@ -207,6 +207,8 @@ The core of the L is ``(W - 2m)(0.75W - 2m) - 0.1875 W^2`` for a die width ``W``
 
 The AXI read channels sit on the notch's horizontal inner edge and the write channels on its vertical inner edge, facing the router. AHB-Lite, the interrupt, ``hclk``, ``hresetn`` and the scan ports sit on the left edge. ``mclk`` sits on the notch's horizontal edge next to the inner corner, near the centroid of the L. Macro pins are all on one side edge on M4, so macros are placed N, FN, S or FS only and face the logic they serve. Each pin is a small square inside the macro's obstruction and can only be reached along its own M4 track, so every macro is moved by less than one M4 pitch to put its pins on the tracks.
 
+The macros block M1 to M4, so over a macro row M6 is the only horizontal layer. The arrangement above does not route as it stands: a first global route of its placement puts 3,498 of 4,484 overflow tracks on M6 over the metadata row, the staging row and the lower merge buffers, and the rerouting rounds that clear it detour nets by up to 50 um out of those rows, which costs hundreds of picoseconds on the worst paths (``runs/16_route.rst``). Soft placement blockages in the gaps between macros did not help. The arrangement of the metadata ways and the merge buffers is open, and a new one is to be judged by that first global route before a clock tree is built.
+
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh whose straps are the block's supply pins. Each SRAM is taken as drawing 1.5 mW at full rate for IR analysis, on top of the power that the kit's Liberty already gives its clock pin, and the static drop must stay within 3% per rail.
 
 Scan and clock gating

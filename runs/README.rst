@@ -3,7 +3,7 @@ Runs
 
 Every figure is at the SS corner (0.63 V, 100 C) in the ``func`` mode, with 5% derates and the
 setup uncertainty. Runs up to 07 use ideal clocks and placement estimates of the parasitics, runs 08 and 12
-propagated clocks on placement estimates, and runs 10 and 13 propagated clocks on global-route parasitics.
+propagated clocks on placement estimates, and runs 10, 13 and 16 propagated clocks on global-route parasitics.
 Hold is the worst of SS and FF from run 08 on. The SRAM timing rests on
 the typical-only fakeram views with a 10% derate, so the macro paths are estimates. Run 10 is the first
 to reach global routing. Detailed routing was tried in runs 14 and 16 and stopped both times, so
