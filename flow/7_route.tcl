@@ -2,8 +2,8 @@ source flow/backend.tcl
 read_db $build_dir/6_groute.odb
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 set report_dir $build_dir/reports
-# DROUTE_END_ITER stops the router early, to reach a dirty routed layout for the later stages within a
-# session; the router still runs the iteration numbered DROUTE_END_ITER (1 ran iterations 0 and 1, run 16)
+# DROUTE_END_ITER stops the router early, to reach a dirty routed layout for the later stages in less
+# time; the router still runs the iteration numbered DROUTE_END_ITER (1 ran iterations 0 and 1, run 16)
 set droute_end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 40}]
 file mkdir $report_dir
 

@@ -161,12 +161,12 @@ iteration 0 in 64.6 minutes:
    Total number of vias = 1784962.
 
 Iteration 1 had come down to 32,779 markers at its midpoint after 47 minutes, with the process at
-46.5 GB of the machine's 47 GB. At that rate the route would not have ended within the session, so
+46.5 GB of the machine's 47 GB. At that rate the route would have needed several more hours, so
 it was stopped, and the route was started again with ``DROUTE_END_ITER=1`` to write a dirty
 database after the first iteration. Iteration 0 repeated exactly on the same 12 threads (57,411
 markers, 61.8 minutes, peak 45.5 GB), but the router then began iteration 1 as well, so the setting
-names the last iteration run, not the number of iterations. With about an hour left before the
-session had to close, that route was stopped too. No routed database was written in this run.
+names the last iteration run, not the number of iterations. Iteration 1 would again have taken
+about 90 minutes, more than the time left for the later stages, so that route was stopped too. No routed database was written in this run.
 
 Next steps, from what this run showed:
 

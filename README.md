@@ -58,7 +58,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/kaituna_tce.toml --only lock,design,bench,mutants,coverage`, then synthesis through global placement, the floorplan check with its failing case, and `signoff run --early` on the placed database. On a clean clone with an empty HOME it passed at commit 4763f59 in about 19 minutes while a placement and clock tree run shared the machine.
+It runs `signoff run signoff/kaituna_tce.toml --only lock,design,bench,mutants,coverage`, then synthesis through global placement, the floorplan check with its failing case, and `signoff run --early` on the placed database. On a clean clone with an empty HOME it passed at commit 8379408 in about 19 minutes (ci-flow 772 s) on an otherwise idle machine.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/kaituna_tce.toml` in full (both modes, every corner) and the project's own checks with their failing cases, and prints one line per item. It takes hours and runs outside CI. The own checks are:
 
