@@ -105,6 +105,12 @@ about 8 minutes) shows where the overflow starts. The run 15 placement:
      25    0   22   78  409  299  410  266    4    0    0    0    0    0    0
       0    0   32   70  220  131  142   98    0    0    0    0    0    0    0
 
+.. figure:: 16_congestion_fp0.png
+
+   First-route overflow of the run 15 placement per 5 um square (darker red for more, peak 127),
+   macros in grey, L outline in black. Drawn by ``scripts/congestion_map.py`` from the route's
+   congestion report and a DEF of the run 15 macros.
+
 Almost all of it is on M6, over the metadata row (bottom left) and along the staging banks and the
 lower merge buffers (y = 70 to 125 um), the three macro rows. The top of the L has none.
 
@@ -130,6 +136,10 @@ Two floorplan changes were judged the same way and neither helped, so neither is
      - -57.1 / -275.0
      - 4,678 (3,600)
      - 1,689,619
+
+.. figure:: 16_congestion_fp1.png
+
+   The same map with soft blockages in all 17 gaps (run 16 fp1, peak 504).
 
 With every gap blocked, the metadata logic packed into the strip above its row (1,682 in one square)
 and the merge logic beside its buffers; the staging row itself improved. Routability-driven global
