@@ -195,19 +195,21 @@ The core of the L is ``(W - 2m)(0.75W - 2m) - 0.1875 W^2`` for a die width ``W``
    * - Region
      - Contents
    * - bottom right, under the R and AR pins
-     - the eight staging banks in a row under the notch edge, and the decode pipes below them
+     - a 20 um band for the R registers and their fan-out, then the eight staging banks in a row, each pair holding bank b of both pipes, and the decode pipes below them
    * - around the inner corner
-     - the four merge buffers, two below and left of the corner and two above it, with ``merge_ctrl`` between
+     - the four merge buffers, one pair 25 um below and left of the corner and one pair 25 um above it, with ``merge_ctrl`` in each pair's channel
    * - top left, along the W pins
      - the encode pipes and ``write_ctrl``
-   * - bottom edge
-     - the metadata cache, each tag macro beside its data macro with their pins facing one channel, with ``read_ctrl`` and the walker above
-   * - left edge
-     - ``ahb_regs`` and ``desc_queue``
+   * - left edge, lower three quarters
+     - the metadata cache in a column, data macros against the edge and tag macros beside them, all pins on one 15 um channel
+   * - left edge, top
+     - ``ahb_regs`` and ``desc_queue``, beside the AHB-Lite pins above the metadata column
+   * - bottom left
+     - ``read_ctrl``, the walker and the cache logic that does not fit in the channel
 
-The AXI read channels sit on the notch's horizontal inner edge and the write channels on its vertical inner edge, facing the router. AHB-Lite, the interrupt, ``hclk``, ``hresetn`` and the scan ports sit on the left edge. ``mclk`` sits on the notch's horizontal edge next to the inner corner, near the centroid of the L. Macro pins are all on one side edge on M4, so macros are placed N, FN, S or FS only and face the logic they serve. Each pin is a small square inside the macro's obstruction and can only be reached along its own M4 track, so every macro is moved by less than one M4 pitch to put its pins on the tracks.
+The AXI read channels sit on the notch's horizontal inner edge and the write channels on its vertical inner edge, facing the router. AHB-Lite, the interrupt, ``hclk``, ``hresetn`` and the scan ports sit on the left edge, above the metadata column. ``mclk`` sits on the notch's horizontal edge next to the inner corner, near the centroid of the L. Macro pins are all on one side edge on M4, so macros are placed N, FN, S or FS only and face the logic they serve. Each pin is a small square inside the macro's obstruction and can only be reached along its own M4 track, so every macro is moved by less than one M4 pitch to put its pins on the tracks.
 
-The macros block M1 to M4, so over a macro row M6 is the only horizontal layer. The arrangement above does not route as it stands: a first global route of its placement puts 3,498 of 4,484 overflow tracks on M6 over the metadata row, the staging row and the lower merge buffers, and the rerouting rounds that clear it detour nets by up to 50 um out of those rows, which costs hundreds of picoseconds on the worst paths (``runs/16_route.rst``). Soft placement blockages in the gaps between macros did not help. The arrangement of the metadata ways and the merge buffers is open, and a new one is to be judged by that first global route before a clock tree is built.
+The macros block M1 to M4, so across a row of macros M6 is the only horizontal layer. A first arrangement with the metadata ways in a row along the bottom edge, the staging row right under the notch edge and the merge pairs at the corner did not route: its first global route overflowed by 4,484 tracks, 3,498 of them on M6 over those rows, and the rerouting rounds detoured nets by up to 50 um (``runs/16_route.rst``). The arrangement above was chosen by the same first global route (``runs/18_floorplan.rst``): 951 tracks of overflow, a global route in 8 minutes without overflow, and -176.7 ps of setup on its parasitics against -929.5 ps before. The metadata column keeps the cache logic on the vertical layers along its channel, the band under the notch edge gives the R fan-out every layer, the slice order puts each 64-bit slice of a read beat straight above the pair of banks that takes it, and the merge pairs stand back from the corner to leave a passage from the decode pipes to their channels.
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh whose straps are the block's supply pins. Each SRAM is taken as drawing 1.5 mW at full rate for IR analysis, on top of the power that the kit's Liberty already gives its clock pin, and the static drop must stay within 3% per rail.
 

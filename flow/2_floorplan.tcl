@@ -126,42 +126,57 @@ proc macro_size {inst} {
 }
 
 # staging banks in a row under the horizontal notch edge, near the R pins
-# banks go in pairs whose pins face a shared channel, pipe 0 nearest the corner
+# both pipes' bank b take the same 64 bits of a read beat, so each pair holds bank b of both pipes,
+# with their pins facing a shared channel under that slice of the R pins
 set banks [macros_like "g_stage*u_macro"]
+set pipes [expr {[llength $banks] / 4}]
+set by_slice {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  for {set pipe 0} {$pipe < $pipes} {incr pipe} {
+    lappend by_slice [lindex $banks [expr {4 * $pipe + $bank}]]
+  }
+}
+set banks $by_slice
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set pair_width [expr {2 * $bank_width + $macro_channel}]
 set pairs [expr {[llength $banks] / 2}]
 set row_left [expr {$notch_x + $edge_margin}]
 set row_right [expr {$die_width - $m - $edge_margin}]
 set pair_pitch [expr {($row_right - $row_left) / $pairs}]
-set bank_y [expr {$core_notch_y - $edge_margin - $bank_height}]
+# the band between the banks and the notch edge takes the R flops and their fan-out to the banks on
+# every layer, where a row right under the edge left only M6 for it
+set bank_y [expr {$core_notch_y - $edge_margin - $stage_band - $bank_height}]
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set x [expr {$row_left + $pair * $pair_pitch + ($pair_pitch - $pair_width) / 2.0}]
   put_macro [lindex $banks [expr {2 * $pair}]] $x $bank_y FN
   put_macro [lindex $banks [expr {2 * $pair + 1}]] [expr {$x + $bank_width + $macro_channel}] $bank_y N
 }
 
-# metadata ways along the bottom edge, data and tag of a way facing one channel
+# metadata ways in a column at the left edge
+# data macros against the edge and tag macros beside them, every pin on one vertical channel, so the
+# cache logic runs along the channel on the vertical layers; in a row along the bottom edge it had
+# only M6 across the macros (runs/17_floorplan.rst)
 set data_rams [macros_like "u_meta_cache*u_data*"]
 set tag_rams [macros_like "u_meta_cache*u_tag*"]
 lassign [macro_size [lindex $data_rams 0]] data_width meta_height
-lassign [macro_size [lindex $tag_rams 0]] tag_width
-set x [expr {$m + $edge_margin}]
-set meta_y [expr {$m + $edge_margin}]
+set data_x [expr {$m + $edge_margin}]
+set tag_x [expr {$data_x + $data_width + $meta_channel}]
+set y [expr {$m + $edge_margin}]
 foreach data $data_rams tag $tag_rams {
-  put_macro $data $x $meta_y FN
-  put_macro $tag [expr {$x + $data_width + $macro_channel}] $meta_y N
-  set x [expr {$x + $data_width + $macro_channel + $tag_width + $edge_margin}]
+  put_macro $data $data_x $y FN
+  put_macro $tag $tag_x $y N
+  set y [expr {$y + $meta_height + $meta_gap}]
 }
-set meta_top [expr {$meta_y + $meta_height}]
+set meta_top [expr {$y - $meta_gap}]
 
 # merge buffers around the inner corner, one pair for each pipe
-# pipe 0 sits just above the corner and pipe 1 just below it, with merge_ctrl in their channels
+# pipe 0 sits above the corner and pipe 1 below it, with merge_ctrl in their channels; the pairs stand
+# back from the corner to leave a passage from the decode pipes to those channels
 set buffers [macros_like "u_merge_ctrl*u_macro"]
 lassign [macro_size [lindex $buffers 0]] buffer_width buffer_height
 set merge_pair_width [expr {2 * $buffer_width + 2 * $macro_channel}]
-set upper_y [expr {$notch_y + $edge_margin}]
-set lower_y [expr {max($core_notch_y - $edge_margin - $buffer_height, $meta_top + 2 * $macro_channel)}]
+set upper_y [expr {$notch_y + $merge_offset}]
+set lower_y [expr {$core_notch_y - $merge_offset - $buffer_height}]
 set pair_right [expr {$core_notch_x - $edge_margin}]
 for {set pair 0} {$pair < [llength $buffers] / 2} {incr pair} {
   set right [expr {$pair_right - ($pair / 2) * ($merge_pair_width + $edge_margin)}]
@@ -344,7 +359,8 @@ set corner_gap 3.0
 spread_pins $clock_pins $pin_hor_layer [list y $notch_y] -1 [expr {$notch_x + $corner_gap}] [expr {$notch_x + $corner_gap + 2.0}]
 spread_pins $read_pins $pin_hor_layer [list y $notch_y] -1 [expr {$notch_x + $corner_gap + 4.0}] [expr {$die_width - $corner_gap}]
 spread_pins $write_pins $pin_ver_layer [list x $notch_x] -1 [expr {$notch_y + $corner_gap}] [expr {$die_height - $corner_gap}]
-spread_pins $left_pins $pin_ver_layer [list x 0] 1 $corner_gap [expr {$die_height - $corner_gap}]
+# the left pins take the stretch above the metadata column, so that they need not cross it on M6
+spread_pins $left_pins $pin_ver_layer [list x 0] 1 [expr {$meta_top + $edge_margin}] [expr {$die_height - $corner_gap}]
 
 set placed_pins [expr {[llength $clock_pins] + [llength $read_pins] + [llength $write_pins] + [llength $left_pins]}]
 if {$placed_pins != [llength [$block getBTerms]]} {

@@ -57,6 +57,10 @@ set macro_channel 10.0
 set channel_blockage_width [expr {[info exists ::env(CHANNEL_BLOCKAGE_WIDTH)] ? $::env(CHANNEL_BLOCKAGE_WIDTH) : 0}]
 set channel_blockage_masters [expr {[info exists ::env(CHANNEL_BLOCKAGE_MASTERS)] ? $::env(CHANNEL_BLOCKAGE_MASTERS) : {fakeregfile_128x64 fakeram7_64x256}}]
 set edge_margin 5.0
+set meta_channel 15.0
+set meta_gap 10.0
+set stage_band 20.0
+set merge_offset 25.0
 set pin_hor_layer M5
 set pin_ver_layer M4
 set pin_depth 0.5
