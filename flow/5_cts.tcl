@@ -253,7 +253,7 @@ proc pad_head {head count master} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block clock_pad_$pad_index]
+    set net [odb::dbNet_create $block clock_pad_${pad_index}_out]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
   }
@@ -524,7 +524,7 @@ proc build_tap {group iterms stages} {
     lassign [leaf_location $iterm] x y
     set leaf [place_new clock_tap_${group}_leaf$index $leaf_start $x $y]
     [$leaf findITerm A] connect $trunk
-    set net [new_clock_net clock_tap_${group}_leaf$index]
+    set net [new_clock_net clock_tap_${group}_leaf${index}_out]
     [$leaf findITerm Y] connect $net
     $iterm connect $net
     lappend leaves $leaf
@@ -614,7 +614,7 @@ proc mean {values} {
 lassign [$mclk_mux getLocation] mux_x mux_y
 set tap_root_inst [place_new clock_tap_root $drive_master $mux_x $mux_y]
 [$tap_root_inst findITerm A] connect $mclk_root
-set tap_root [new_clock_net clock_tap_root]
+set tap_root [new_clock_net clock_tap_root_out]
 [$tap_root_inst findITerm Y] connect $tap_root
 estimate_parasitics -placement
 

@@ -8,6 +8,21 @@ set_dont_use $dont_use
 set report_dir $build_dir/reports
 set block [ord::get_db_block]
 
+# net names
+# a net named like an instance, or like a port that it does not carry, makes the netlist and the SPEF
+# ambiguous: earlier versions of the clock tree stage named their pad and tap nets after the buffers,
+# and restitching a chain leaves its old scan_out net behind under the port's name
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {[$block findInst $name] ne "NULL" || ($port ne "NULL" && [$port getNet] ne $net)} {
+    $net rename "${name}_out"
+    incr renamed
+  }
+}
+puts "final names: $renamed nets renamed apart from instances and ports"
+
 proc extract {spef} {
   global rcx_rules
   define_process_corner -ext_model_index 0 X
@@ -82,6 +97,21 @@ if {$final_eco && ($hold_slack < 0 || $setup_slack < 0)} {
 # filler
 filler_placement $fill_masters
 global_connect
+
+# supply pins of the tap buffers
+# global_connect skips dont_touch instances, and the clock tree stage marks its tap buffers so, which
+# left their supply pins on no net (signoff grid check, run 17)
+set tied 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      $iterm connect [$block findNet [expr {$type eq "POWER" ? $supply_net : $ground_net}]]
+      incr tied
+    }
+  }
+}
+puts "final supplies: $tied supply pins tied to their nets"
 check_placement
 
 # final database, before extraction drops the router's patches
