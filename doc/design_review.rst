@@ -64,7 +64,7 @@ First review
      - An early SRAM offset planned only at SS shrinks to about 55% at FF and leaves the 55 ps macro hold uncovered. There are 28 SRAM clock pins, not 20.
      - medium
      - Offsets are planned at both corners for all 28 pins.
-     - the clock tree stage of run 08 (every pin within 9 ps of its plan at SS and FF on placement estimates, with the FF column planned at 0.8 of SS); ``scripts/clock_report.tcl`` on the routed database has not run yet
+     - the clock tree stage of run 08 (every pin within 9 ps of its plan at SS and FF on placement estimates, with the FF column planned at 0.8 of SS); ``scripts/clock_report.tcl`` on the first routed database (run 17) found all 28 pins, with 18 at SS and 16 at FF more than 15 ps from plan, and the miss is listed
    * - DR-11
      - The locked size lets 150,000 synthesized cells pass, and the locked 1.5 mW per SRAM adds to the clock-pin power that the kit's Liberty already gives.
      - medium

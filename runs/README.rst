@@ -6,9 +6,10 @@ setup uncertainty. Runs up to 07 use ideal clocks and placement estimates of the
 propagated clocks on placement estimates, and runs 10, 13 and 16 propagated clocks on global-route parasitics.
 Hold is the worst of SS and FF from run 08 on. The SRAM timing rests on
 the typical-only fakeram views with a 10% derate, so the macro paths are estimates. Run 10 is the first
-to reach global routing. Detailed routing was tried in runs 14 and 16 and stopped both times, so
-DRC is measured only as the router's marker count after its first iteration (run 16). Runs 16 fp0 to fp2
-are first global routes of placements with ideal clocks and no rerouting rounds, to compare overflow.
+to reach global routing. Detailed routing was tried in runs 14 and 16 and stopped both times. Run 17 is the first
+routed database: one router iteration, no ECO, dirty by design, with its DRC given as the router's
+marker count and its timing on extracted parasitics. Runs 16 fp0 to fp2 and 18 fp1 to fp9 are first
+global routes of placements with ideal clocks and no rerouting rounds, to compare overflow.
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +234,116 @@ are first global routes of placements with ideal clocks and no rerouting rounds,
      - not run
      - not read
      - 16_route.rst
+   * - 17
+     - detailed route of run 16 (iteration 0 only), final stage without ECO, GDS, views, full sign-off
+     - 128,422
+     - -1,101.6
+     - -416,215.5
+     - -119.9
+     - 0
+     - 57,411 router markers
+     - 34,277
+     - 17_route.rst
+   * - 18 fp1
+     - first global route of a placement, ideal clocks: metadata column, 10 um, no band, by pipe
+     - 128,422
+     - -22.9
+     - -330.2
+     - -12.2
+     - 5,676 (no rounds)
+     - not run
+     - not read
+     - 18_floorplan.rst
+   * - 18 fp2
+     - first global route of a placement, ideal clocks: metadata column, 15 um, no band, by pipe
+     - 128,422
+     - -57.6
+     - -206.1
+     - -13.1
+     - 5,487 (no rounds)
+     - not run
+     - not read
+     - 18_floorplan.rst
+   * - 18 fp3
+     - first global route of a placement, ideal clocks: metadata column, 10 um, no band, by slice
+     - 128,422
+     - -22.7
+     - -1,001.2
+     - -12.5
+     - 7,558 (no rounds)
+     - not run
+     - not read
+     - 18_floorplan.rst
+   * - 18 fp4
+     - first global route of a placement, ideal clocks: metadata column, 15 um, 20 um band, by pipe
+     - 128,422
+     - -29.7
+     - -471.4
+     - -13.0
+     - 2,805 (no rounds)
+     - not run
+     - not read
+     - 18_floorplan.rst
+   * - 18 fp5
+     - first global route of a placement, ideal clocks: metadata column, 15 um, no band, by slice
+     - 128,422
+     - -19.9
+     - -1,537.0
+     - -12.5
+     - 3,613 (no rounds)
+     - not run
+     - not read
+     - 18_floorplan.rst
+   * - 18 fp6
+     - first global route of a placement, ideal clocks: metadata column, 15 um, 20 um band, by slice
+     - 128,422
+     - -29.1
+     - -340.1
+     - -5.9
+     - 1,221 (no rounds)
+     - not run
+     - not read
+     - 18_floorplan.rst
+   * - 18 fp7
+     - first global route of a placement, ideal clocks: metadata column, 15 um, 30 um band, by pipe
+     - 128,422
+     - -28.5
+     - -1,154.9
+     - -12.9
+     - 1,716 (no rounds)
+     - not run
+     - not read
+     - 18_floorplan.rst
+   * - 18 fp8
+     - first global route of a placement, ideal clocks: metadata column, 15 um, 30 um band, by slice
+     - 128,422
+     - -25.2
+     - -746.0
+     - -1.5
+     - 1,230 (no rounds)
+     - not run
+     - not read
+     - 18_floorplan.rst
+   * - 18 fp9
+     - first global route of a placement, ideal clocks: metadata column, 15 um, 20 um band, by slice, merge pairs 25 um back
+     - 128,422
+     - -24.9
+     - -395.1
+     - -5.9
+     - 951 (no rounds)
+     - not run
+     - not read
+     - 18_floorplan.rst
+   * - 18
+     - fp9 floorplan through tree and global route, no repair
+     - 128,422
+     - -176.7
+     - -19,080.5
+     - -46.8
+     - 0 (7.8 min)
+     - not run (route killed at 28 GB)
+     - 34,121
+     - 18_floorplan.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008

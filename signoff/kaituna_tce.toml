@@ -29,3 +29,77 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and the chains are stitched at placement and restitched after the clock tree, so the synthesized netlist has neither the scan muxes nor the chain outputs"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]"]
+reason = "every burst starts on a 32-byte sector boundary, so the five low address bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_awburst", "m_axi_arsize", "m_axi_awsize", "m_axi_arcache", "m_axi_awcache", "m_axi_arprot", "m_axi_awprot"]
+reason = "every burst is INCR with 32-byte beats, AxCACHE 0011 and AxPROT 000, as the interface specification fixes them"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen", "m_axi_wlast"]
+reason = "a read burst carries at most the eight sectors of one tile and every write is a single beat, so the upper length bits are zero and every write beat is the last"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arid[2]", "m_axi_awid[1]", "m_axi_awid[2]", "m_axi_awid[3]"]
+reason = "a read ID is the pipe number or 8 for a metadata fill, and a write ID is 0 for tile sectors or 1 for metadata write-back, so these ID bits never rise"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hburst", "hprot", "htrans[0]"]
+reason = "the registers take word accesses only, and the AHB-Lite subordinate needs neither the burst type, the protection attributes nor the difference between NONSEQ and SEQ"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "the read controller counts the beats of every burst against the arlen that it issued, so it needs no rlast"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_hrst_h.u_first", "u_hrst_h.u_second", "u_hrst_m.u_first", "u_hrst_m.u_second"]
+reason = "asserted asynchronously and released through the reset synchronizers of both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["mresetn"]
+to = ["g_mrst[*].u_sync.u_first", "g_mrst[*].u_sync.u_second", "u_mrst_h.u_first", "u_mrst_h.u_second", "u_mrst_m.u_first", "u_mrst_m.u_second"]
+reason = "asserted asynchronously and released through the reset synchronizers of both domains and of each mclk unit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_desc_queue.u_cpl_rd_sync.g_bit[*].u_sync.d", "u_desc_queue.u_cpl_wr_sync.g_bit[*].u_sync.d", "u_desc_queue.u_desc_rd_sync.g_bit[*].u_sync.d", "u_desc_queue.u_desc_wr_sync.g_bit[*].u_sync.d"]
+reason = "Gray-coded pointers of the descriptor and completion queues, one two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_desc_queue.h_clear_q", "u_desc_queue.m_clear_q"]
+reason = "registered queue clears, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tile_walker.state", "u_tile_walker.aborted"]
+to = ["u_busy_sync.stage1", "u_drain_sync.stage1"]
+reason = "walker status for the status register, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_desc_queue.desc_mem"]
+reason = "descriptor queue words, read in mclk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_desc_queue.cpl_mem"]
+reason = "completion queue words, read in hclk only behind the synchronized write pointer"
