@@ -132,7 +132,20 @@ renamed database. Results as the command printed them (seconds from the start of
    FAIL  electrical   0 of 13 items passed, 4315 s
    OPEN  slack        32 of 45 items passed, 4326 s
    PASS  corners      11 of 11 items passed, 4326 s
-REMAINING_CHECKS
+   PASS  exceptions   3 of 3 items passed, 8221 s
+   PASS  constrained  19 of 19 items passed, 8223 s
+   FAIL  clocks       8 of 13 items passed, 8223 s
+   PASS  sdc          21 of 21 items passed, 8224 s
+   PASS  power        4 of 4 items passed, 8532 s
+   ERROR ir           0 of 1 items passed, 8534 s
+           error run: the current of clock_tap_root, clock_tap_merge_leaf3, clock_tap_merge_leaf2 and 80 more
+           cannot be counted, since their supply pins are on no supply net
+
+The run was still in its routing check (in tiles) after 2 hours 23 minutes when the session had to
+close, so ``routing``, ``macros``, ``levels``, ``goals``, ``faults`` and ``record`` gave no result
+and the run printed no verdict. With ``structure``, ``crossings``, ``lvs``, ``rtl``, ``drc``,
+``grid``, ``electrical``, ``clocks`` and ``ir`` failed, it could not have passed. ``--record`` wrote
+nothing, so ``runs/signoff.csv`` still holds the figures of the earlier record.
 
 What each miss is, and what follows from it:
 
@@ -165,12 +178,16 @@ What each miss is, and what follows from it:
   global-route report: those registers take a constant, and one ``TIEHIx1`` cell drives 573 pins
   across the die (one ``TIELOx1`` drives 53). The flow needs a tie cell for each group of nearby
   loads. The capacitance misses are nets detoured around the macro rows.
+- ``clocks``: port-register skew on ``mclk`` 93.9 ps at SS against 46.9 ps (3 of 646 port
+  registers, 221 at FF), and clock slew up to 417.6 ps at TT against 60 ps at 662 of 26,584 clock
+  pins, on clock nets that the route detoured and nothing repaired.
+- ``ir``: not measured, for the cause of the ``grid`` miss (83 tap buffers whose current has no
+  supply net). The flow's own analysis above is the only drop figure of this database.
 - ``slack``: setup -1,101.6 ps at SS in ``func`` (2,603 of 55,482 endpoints), hold -119.9 ps at FF in
   ``func`` (1,991 endpoints), and in ``shift`` hold -206.3 ps at SS across the synchronizers and
   removal -183.9 ps from ``mresetn``. The route had no repair.
 
-Every miss stands in ``signoff/pending`` with its figure. ``runs/signoff.csv`` was renewed by this
-run's ``--record``.
+Every miss stands in ``signoff/pending`` with its figure.
 
 Detailed route of the new floorplan
 -----------------------------------

@@ -4,7 +4,7 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copi
 
 ![routed layout, run 17](runs/kaituna_tce_route.png)
 
-The design is **not signed off**. The RTL is frozen at commit f8d68fb, and the synthesized netlist passes every gate-level run. Run 17 is the first routed database: the run 16 global route on the first floorplan, one iteration of detailed routing (57,411 router markers), the final stage without ECO, GDS and the hand-off views. The full `signoff run` ran on it once in both modes at every corner (`runs/17_route.rst`), as did the own checks: setup misses by 1,101.6 ps at SS and hold by 119.9 ps at FF, and DRC, LVS and the clock targets fail as a dirty route must. That floorplan's macro rows left M6 as the only horizontal layer across them, and the floorplan has been replaced (run 18, `runs/18_floorplan.rst`): the first-route overflow fell from 4,484 to 951 tracks, and its tree globally routes in 8 minutes without overflow with -176.7 ps of setup on global-route parasitics. Its detailed route has not run to an end. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit f8d68fb, and the synthesized netlist passes every gate-level run. Run 17 is the first routed database: the run 16 global route on the first floorplan, one iteration of detailed routing (57,411 router markers), the final stage without ECO, GDS and the hand-off views. The full `signoff run` ran on it in both modes at every corner until the session closed in its routing check, with every other check reported (`runs/17_route.rst`), and the own checks ran on it: setup misses by 1,101.6 ps at SS and hold by 119.9 ps at FF, and DRC, LVS and the clock targets fail as a dirty route must. That floorplan's macro rows left M6 as the only horizontal layer across them, and the floorplan has been replaced (run 18, `runs/18_floorplan.rst`): the first-route overflow fell from 4,484 to 951 tracks, and its tree globally routes in 8 minutes without overflow with -176.7 ps of setup on global-route parasitics. Its detailed route has not run to an end. The open items are listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -30,7 +30,7 @@ The RTL is frozen at commit f8d68fb. A later change to `rtl/` needs a reason fro
 | Skew among unscheduled flops | at most 80 ps | 196.3 ps at SS, 178.0 ps at FF (run 17, routed) | same |
 | Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | 18 of 28 sinks at SS and 16 at FF more than 15 ps from plan (run 17, routed) | same, `signoff/skew_schedule.csv` |
 | Hold buffers | under 10% of cell area | 6,134 cells, 447.2 um2, 2.11% of standard-cell area (run 17) | same |
-| Static IR drop per rail | at most 3% | not measured | |
+| Static IR drop per rail | at most 3% | sign-off check stopped on 83 tap buffers with no supply net (run 17); the flow's own analysis with every top strap a source gave 5.76% on VDD and 27.97% on VSS, cause of the VSS figure not found | `runs/17_route.rst` |
 
 Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
 
