@@ -40,8 +40,11 @@ if {$final_eco} {
 }
 
 # ECO on the routed database
-# hold and setup misses that extraction shows are repaired in place, and only the nets whose pins
-# changed lose their wires and are routed again
+# hold and setup misses that extraction shows are repaired in place, the single tie cells that
+# synthesis leaves (one TIEHI drove 573 pins across the die, slew 79.5 ns in run 17) are split into
+# one near each load, and buffers that drive nothing (left on the old scan_out nets by restitching and
+# on side paths by repair) are removed; only the nets whose pins changed lose their wires and are
+# routed again
 set hold_slack 0
 set setup_slack 0
 if {$final_eco} {
@@ -49,13 +52,104 @@ if {$final_eco} {
   set hold_slack [expr {min($hold_slack, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]])}]
   set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 }
-if {$final_eco && ($hold_slack < 0 || $setup_slack < 0)} {
+
+# the most pins that one tie cell drives
+proc tie_loads {} {
+  set most 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set most [expr {max($most, [llength [$net getITerms]] - 1)}]
+      }
+    }
+  }
+  return $most
+}
+
+# a buffer whose output reaches no pin and no port; removing one can leave its driver so, hence the loop
+proc remove_dangling_buffers {touched_var} {
+  upvar $touched_var touched
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set found {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} continue
+      set dangling 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+          set dangling 1
+        }
+      }
+      if {$dangling} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] == 0} break
+    foreach inst $found {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      foreach net $nets {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          dict unset touched [$net getName]
+          odb::dbNet_destroy $net
+        } else {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  return $removed
+}
+
+# detailed_route on a routed block can stop with DRT-1231 on a pin whose net kept its wire; that
+# net loses its wire and the router runs again, up to five times
+proc eco_route {report} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 6} {incr round} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter 40 -verbose 1} message]} {
+      return
+    }
+    if {$round == 6 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    puts "eco: DRT-1231 on $inst_name/$pin, its nets rerouted"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
+if {$final_eco} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  puts "eco: worst tie fanout [tie_loads] before"
 
   global_route -start_incremental
+  set touched [dict create]
+  puts "eco: [remove_dangling_buffers touched] buffers that drove nothing removed"
+  foreach {cell port} [concat $tie_high $tie_low] {
+    repair_tie_fanout -separation 1 [get_lib_pins */$cell/$port]
+  }
+  puts "eco: worst tie fanout [tie_loads] after"
   # long nets that global routing detoured leave slew and capacitance misses (runs/13_global_route.rst)
   repair_design
   if {$setup_slack < 0} {
@@ -64,9 +158,27 @@ if {$final_eco && ($hold_slack < 0 || $setup_slack < 0)} {
   if {$hold_slack < 0} {
     repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -max_iterations $eco_iterations
   }
-  detailed_placement
+  # unchanged cells stay where they are, so that only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[catch detailed_placement message]} {
+    puts "eco: legalization with the unchanged cells locked failed ($message), run again with them free"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-  set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -79,16 +191,24 @@ if {$final_eco && ($hold_slack < 0 || $setup_slack < 0)} {
       }
     }
   }
+  # nets left with no pin (the single tie cells' nets, if the repair kept them) go with their wires
+  set emptied 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      dict unset touched [$net getName]
+      odb::dbNet_destroy $net
+      incr emptied
+    }
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [dict size $touched] nets rerouted"
+  puts "eco: [dict size $touched] nets rerouted, $emptied nets without pins removed"
   global_route -end_incremental
-  detailed_route -output_drc $report_dir/8_eco_drc.rpt \
-    -droute_end_iter 40 -verbose 1
+  eco_route $report_dir/8_eco_drc.rpt
   puts "eco: [drt::detailed_route_num_drvs] violations after rerouting"
   extract $build_dir/8_eco.spef
   report_corners "eco"
