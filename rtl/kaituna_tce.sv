@@ -188,20 +188,36 @@ module kaituna_tce
   assign m_reset_unit = ~m_rstn_unit;
 
   // engine state seen from the configuration side
+  // the walker decodes busy and draining from its state, so each is registered in mclk before its
+  // synchronizer: a decode could glitch into the first stage (sign-off crossings check); the status
+  // lags the walker by one mclk cycle
   logic m_busy;
   logic m_draining;
+  logic m_busy_q;
+  logic m_draining_q;
   logic h_busy;
   logic h_draining;
 
+  always_ff @(posedge m_clk) begin
+    if (m_reset_unit[UNIT_WALKER]) begin
+      m_busy_q <= 1'b0;
+      m_draining_q <= 1'b0;
+    end
+    else begin
+      m_busy_q <= m_busy;
+      m_draining_q <= m_draining;
+    end
+  end
+
   tce_bit_sync u_busy_sync (
     .clk (h_clk),
-    .d   (m_busy),
+    .d   (m_busy_q),
     .q   (h_busy)
   );
 
   tce_bit_sync u_drain_sync (
     .clk (h_clk),
-    .d   (m_draining),
+    .d   (m_draining_q),
     .q   (h_draining)
   );
 

@@ -90,9 +90,9 @@ reason = "registered queue clears, each into a two-flop synchronizer of the othe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tile_walker.state", "u_tile_walker.aborted"]
+from = ["m_busy_q", "m_draining_q"]
 to = ["u_busy_sync.stage1", "u_drain_sync.stage1"]
-reason = "walker status for the status register, into two-flop synchronizers"
+reason = "walker status, registered in mclk, for the status register, into two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
