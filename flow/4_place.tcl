@@ -25,6 +25,14 @@ set block [ord::get_db_block]
 global_placement -timing_driven -density $place_density -skip_io
 report_design_area
 
+# constants
+# synthesis leaves one tie cell of each level (hilomap -singleton), whose net then spans the die: one
+# TIEHI drove 573 pins in run 17, with a slew of 79.5 ns; each load gets a tie cell of its own beside
+# it, which the legalization below places
+foreach {cell port} [concat $tie_high $tie_low] {
+  repair_tie_fanout -separation 1 [get_lib_pins */$cell/$port]
+}
+
 # scan chains
 # each chain takes registers of one clock tree, in a serpentine order through the placement
 proc clock_source {net} {
