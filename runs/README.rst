@@ -8,7 +8,8 @@ Hold is the worst of SS and FF from run 08 on. The SRAM timing rests on
 the typical-only fakeram views with a 10% derate, so the macro paths are estimates. Run 10 is the first
 to reach global routing. Detailed routing was tried in runs 14 and 16 and stopped both times. Run 17 is the first
 routed database: one router iteration, no ECO, dirty by design, with its DRC given as the router's
-marker count and its timing on extracted parasitics. Runs 16 fp0 to fp2 and 18 fp1 to fp9 are first
+marker count and its timing on extracted parasitics. Run 19 is the full detailed route of the fp9
+floorplan, recorded while the router was still in its iterations. Runs 16 fp0 to fp2 and 18 fp1 to fp9 are first
 global routes of placements with ideal clocks and no rerouting rounds, to compare overflow.
 
 .. list-table::
@@ -344,6 +345,16 @@ global routes of placements with ideal clocks and no rerouting rounds, to compar
      - not run (route killed at 28 GB)
      - 34,121
      - 18_floorplan.rst
+   * - 19
+     - detailed route of run 18 on 12 threads, not finished at the time of the record
+     - 128,422
+     - not measured
+     - not measured
+     - not measured
+     - 0 (run 18)
+     - 49,373 router markers after iteration 0, 488 after iteration 4 (471 on M5)
+     - 34,121
+     - 19_route.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008
