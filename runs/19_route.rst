@@ -50,6 +50,22 @@ assignment 1 min. The iterations, from the router's log (``DRT-0199`` and ``DRT-
      - 488
      - 15 min
      - 47.2
+   * - 5
+     - 481
+     - 8 min
+     - 47.2
+   * - 6
+     - 467
+     - 5 min
+     - 47.2
+   * - 7
+     - 456
+     - 2 min
+     - 47.2
+   * - 8
+     - 453
+     - 2 min
+     - 47.2
 
 Iteration 0 left 49,373 markers, against 57,411 on the row floorplan (run 17), although global
 routing had no overflow. The markers after iteration 2, by rule and layer:
@@ -84,8 +100,9 @@ M5 carries the lower supply straps of the core and, over the SRAMs, straps of th
 2.16 um pitch; it is also the layer whose resistance the clock tree's wire model takes, and clock
 nets route on M4 to M7 with the tree builder's rule on the root nets. 471 of 488 markers on that one
 layer point at something particular to M5, such as the SRAM straps, rather than at congestion; where
-they lie was not read, since the router writes its marker report only at the end. If they stay,
-the router runs all 40 iterations.
+they lie was not read, since the router writes its marker report only at the end. Iterations 5 to
+8 removed only 35 more, so the router is expected to run all 40 iterations and to end above the
+stage's limit of 200 markers; the stage writes ``7_route.odb`` before it stops on that limit.
 
 The router's memory reached 47.2 GB on this 48 GB machine in iteration 1. A swap file of 16 GB was
 added outside the project so that the kernel would not end the run; up to 2.9 GB of it was used

@@ -352,7 +352,7 @@ global routes of placements with ideal clocks and no rerouting rounds, to compar
      - not measured
      - not measured
      - 0 (run 18)
-     - 49,373 router markers after iteration 0, 488 after iteration 4 (471 on M5)
+     - 49,373 router markers after iteration 0, 488 after iteration 4 (471 on M5), 453 after iteration 8
      - 34,121
      - 19_route.rst
    * - cts 1

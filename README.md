@@ -4,7 +4,7 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copi
 
 ![routed layout, run 17](runs/kaituna_tce_route.png)
 
-The design is **not signed off**. The RTL was frozen at commit f8d68fb; one change has been made since, for a reason from the sign-off crossings report (below). Run 17 is the first routed database: the run 16 global route on the first floorplan, one iteration of detailed routing (57,411 router markers), the final stage without ECO, GDS and the hand-off views. The full `signoff run` ran on it in both modes at every corner until it was stopped in its routing check, with every other check reported (`runs/17_route.rst`), and the own checks ran on it: setup misses by 1,101.6 ps at SS and hold by 119.9 ps at FF, and DRC, LVS and the clock targets fail as a dirty route must. That floorplan was replaced (run 18, `runs/18_floorplan.rst`): its tree globally routes in 8 minutes without overflow with -176.7 ps of setup on global-route parasitics. Its detailed route (run 19, `runs/19_route.rst`) had brought the router's markers from 49,373 after its first iteration to 488 after its fifth (471 of them on M5) when this was written, after 4 h 40 min on 12 threads with a peak of 47.2 GB, and was still running; its final stage, GDS and checks have not run. No sign-off run has judged the new floorplan yet, and no run has recorded a full `signoff run` with a verdict. The open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL was frozen at commit f8d68fb; one change has been made since, for a reason from the sign-off crossings report (below). Run 17 is the first routed database: the run 16 global route on the first floorplan, one iteration of detailed routing (57,411 router markers), the final stage without ECO, GDS and the hand-off views. The full `signoff run` ran on it in both modes at every corner until it was stopped in its routing check, with every other check reported (`runs/17_route.rst`), and the own checks ran on it: setup misses by 1,101.6 ps at SS and hold by 119.9 ps at FF, and DRC, LVS and the clock targets fail as a dirty route must. That floorplan was replaced (run 18, `runs/18_floorplan.rst`): its tree globally routes in 8 minutes without overflow with -176.7 ps of setup on global-route parasitics. Its detailed route (run 19, `runs/19_route.rst`) had brought the router's markers from 49,373 after its first iteration to 488 after its fifth (471 of them on M5) and 453 after its ninth, which removed few, when this was written, after 5 h on 12 threads with a peak of 47.2 GB, and was still running; its final stage, GDS and checks have not run. No sign-off run has judged the new floorplan yet, and no run has recorded a full `signoff run` with a verdict. The open items are listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -33,7 +33,7 @@ The routed databases of runs 17 and 19 were built from the RTL of f8d68fb.
 | Setup at SS, `func`, placed, ideal clocks | trial: -47 ps | -22.3 ps, TNS -118.7 ps (AXI strobe outputs) | `runs/11_placement.rst` |
 | Setup at SS, `func`, with the clock tree | 0 ps | routed, no ECO: -1,101.6 ps, 2,603 of 55,482 endpoints (run 17, `signoff run`); fp9 floorplan: -1.7 ps after the tree on estimates, -176.7 ps on global-route parasitics (run 18) | `runs/17_route.rst`, `runs/18_floorplan.rst` |
 | Hold, both modes, SS and FF | 0 ps | routed, no ECO: -93.2 ps at SS, -119.9 ps at FF in `func`, -206.3 ps at SS in `shift` (run 17); fp9 floorplan: -33.3 ps at SS and -46.8 ps at FF on global-route parasitics (run 18) | same |
-| Detailed-route markers | 0 | 57,411 after iteration 0 (run 17, one iteration by design); the sign-off DRC reads 2,579 markers that stock blocks do not have, on 165 of 825 windows; fp9 floorplan: 49,373 after iteration 0 and 488 after iteration 4, route not finished (run 19) | `runs/17_route.rst`, `runs/19_route.rst` |
+| Detailed-route markers | 0 | 57,411 after iteration 0 (run 17, one iteration by design); the sign-off DRC reads 2,579 markers that stock blocks do not have, on 165 of 825 windows; fp9 floorplan: 49,373 after iteration 0, 488 after iteration 4 (471 on M5) and 453 after iteration 8, route not finished (run 19) | `runs/17_route.rst`, `runs/19_route.rst` |
 | `mclk` insertion delay, unscheduled sinks | at most 350 ps | 559.1 ps at SS and 414.6 ps at FF, nominal 417.0 ps at SS (run 17, routed); 460.0 ps nominal at SS after the tree on the fp9 floorplan (run 18) | `make clock-report` on run 17 |
 | Skew among unscheduled flops | at most 80 ps | 196.3 ps at SS, 178.0 ps at FF (run 17, routed) | same |
 | Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | 18 of 28 sinks at SS and 16 at FF more than 15 ps from plan (run 17, routed) | same, `signoff/skew_schedule.csv` |
