@@ -161,6 +161,16 @@ begin
   return frames[w].valid & frames[w].epoch = epoch & frames[w].dst;
 end;
 
+function renamed(v: value_t; memory_code: value_t): value_t;
+begin
+  if v = memory_code then
+    return 0;
+  elsif v = 0 then
+    return memory_code;
+  end;
+  return v;
+end;
+
 procedure clear_frame(w: way_t);
 begin
   frames[w].valid := false;
@@ -306,6 +316,22 @@ ruleset d00: boolean; d01: boolean; d10: boolean; d11: boolean; s0: boolean; s1:
     dst_tile[1][1] := d11;
     source_line[0] := s0;
     source_line[1] := s1;
+
+    -- codes are only compared for equality within a tile, so each tile's values are swapped to make memory zero
+    for w: way_t do
+      if frames[w].valid then
+        for s: slot_t do
+          if !isundefined(frames[w].codes[s]) then
+            frames[w].codes[s] := renamed(frames[w].codes[s], memory[frames[w].line][s]);
+          end;
+        end;
+      end;
+    end;
+    for l: line_t do
+      for s: slot_t do
+        memory[l][s] := 0;
+      end;
+    end;
     start := memory;
     expected := memory;
     for l: line_t do
