@@ -22,7 +22,7 @@ a message in a state that does not expect it stops the check with an error.
      - In the model
      - In the design
    * - Sector
-     - 2 lines of 2 codes, codes 0 or 1
+     - 2 lines of 2 codes, codes 0 or 1, renamed at each descriptor start
      - 4 lines of 16 codes, codes 0 to 15
    * - Cache
      - 2 ways, both lines in one set
@@ -56,6 +56,13 @@ it leaves the sector and flushes. Each issued tile comes back from
 fill and the write-back in either order, and any R or B may carry an error
 response. The walk can be aborted at any time, and between descriptors other
 engines write any code in memory.
+
+Codes are compared only for equality, and only with codes of the same tile. At
+each descriptor start the two values of every tile whose code in memory is 1
+are therefore swapped, in memory and in every cached copy, so that memory reads
+0. This merges states that differ only by such a renaming and leaves no
+behaviour out. A clean line that has fallen behind memory still holds a code
+that differs from memory after the swap.
 
 Properties
 ----------
@@ -129,7 +136,9 @@ of ``meta_cache`` must state each of them.
 Results
 -------
 
-Run with Rumur 2025.02.02 and four threads:
+Run with Rumur 2025.02.02 and four threads by ``time make model`` on commit
+5bff875, from an empty ``build/model/`` on a machine with a load average of
+about 13:
 
 .. list-table::
    :header-rows: 1
@@ -140,9 +149,9 @@ Run with Rumur 2025.02.02 and four threads:
      - Time
      - Result
    * - ``meta_cache``
-     - 9,097,872
-     - 30,498,576
-     - 235 s (about 56 s search, the rest liveness)
+     - 571,287
+     - 2,041,647
+     - 18 s
      - No error found
 
 The checker's last lines::
@@ -153,13 +162,11 @@ The checker's last lines::
 
    State Space Explored:
 
-           9097872 states, 30498576 rules fired in 235s.
+           571287 states, 2041647 rules fired in 18s.
 
-The whole target, with translation and compilation, took 3 min 59 s.
-
-An earlier version with three roles per tile reached 17,426,672 states in 452 s
-and was cut down to the present box choice, which gives each line a source flag
-instead of each tile. No property was dropped in that change.
+The whole target, with translation, compilation and both models, took 52 s
+(``real 0m52.218s``). In a trial at two threads the checker peaked at 33 MB,
+so Rumur's default seen-state set is kept.
 
 Counterexamples found on the way and the checks that caught them:
 
@@ -171,21 +178,49 @@ Counterexamples found on the way and the checks that caught them:
      - States
    * - Write-back error, then a source lookup of the written line
      - data (lookup code)
-     - 1,750,652
+     - 141,679
    * - Lines pinned only while the sector count is nonzero
      - messages (code update for an absent line)
-     - 30,858
+     - 3,172
    * - No tag sweep when the epoch wraps
      - data (lookup code)
-     - 1,643,185
+     - 136,701
    * - Seeded bug, fill not held while a write-back is in flight
      - order (fill overtakes an issued write-back)
-     - 321,512
+     - 30,335
 
-The first led to rule 8. The next two were run as copies of the model under
-``build/model/`` to confirm rules 1 and 9. The last was seeded on purpose in a
-copy under ``build/model/`` to see the checker fail once, and it failed at the
-order check as expected.
+The first led to rule 8. The next two confirm rules 1 and 9, and the last was
+seeded on purpose to see the checker fail once.
+
+Each row is a copy of the model of commit 5bff875 under ``build/model/`` with
+one change: the lookup check without the write-back error allowance of rule 8,
+the release of a clean destination line without waiting for the walk to leave,
+no sweep when the epoch wraps, and a fill on a miss without waiting for an
+in-flight write-back. The copies were run with one thread, so that the state
+counts repeat. With two threads the counts vary from run to run, and the
+second copy once stopped first at the code update for a line that is not
+pinned, which is also a message check. The earlier model without renaming had
+stopped these versions at the same checks after 1,750,652, 30,858, 1,643,185
+and 321,512 states.
+
+Earlier versions
+----------------
+
+An earlier version with three roles per tile reached 17,426,672 states in 452 s
+and was cut down to a box choice that gives each line a source flag instead of
+each tile. No property was dropped in that change.
+
+That version did not rename codes. It reached 9,097,872 states and 30,498,576
+rules fired in 235 s at four threads on its own, about 56 s of it in the search
+and the rest in the liveness check. With it the whole target took 310 to 336 s
+at eight and four threads (commit 0a8835a), over the five-minute limit for
+``make model``.
+
+The renaming is the only change since. It leaves out no box, message order,
+error response or write by another engine, and every property and every
+deadlock and liveness check is kept. The present count is close to one
+sixteenth of the earlier one (568,617), as expected when each of the four tiles
+has two values and only the states between descriptors are not renamed.
 
 What is left out
 ----------------
@@ -404,14 +439,8 @@ MODEL_THREADS=2``):
      - 22 s (31 s for the whole target)
      - No error found, all covers reached
 
-The whole target with both models (``make model MODEL_THREADS=2``) took
-6 min 50 s. ``meta_cache`` took 374 s of it with two threads (9,097,872 states,
-no error) and ``meta_pipeline`` 20 s, so at two threads the first model alone
-runs past five minutes. At the default four threads the whole target took 336 s on commit 0a8835a
-beside a views build (``meta_cache`` 302 s, ``meta_pipeline`` 17 s), and at eight threads 310 s
-(277 s and 16 s), because most of the first model's time is its liveness check, which more threads
-do not shorten. The first model is therefore at the five-minute limit on its own and has to be cut
-down; the second takes under 20 s.
+In the 52 s run of the whole target at four threads (commit 5bff875),
+``meta_pipeline`` took 16 s with the same states and rules.
 
 Copies under ``build/`` were run to see the checks fail:
 
