@@ -73,7 +73,6 @@ These are not sign-off items, and each stays until a run or a test removes it.
 | The ECO that adds cells has not yet rerouted to its end: extraction in its own session kept the router on the touched nets, and the run stopped on a pin without access point | runs 24 and 26 |
 | Detailed routing peaks at about 46 GB whatever its thread count, and the route target stops on a machine with under 50 GB of memory and swap | runs 26 and 29 |
 | The tree stage holds every branch that launches a clock gate enable with under 60 ps of slack at the mean arrival, which widens the spread of branch arrivals (250.1 to 373.2 ps in run 29); skew after routing is not yet measured | run 29 |
-| `make model` takes 310 to 336 s, nearly all in the first model's liveness check (`meta_cache`, 277 to 302 s at four and eight threads), so that model is at the five-minute limit and must be cut down; the tag pipeline model takes 17 s | `make model` on commit 0a8835a |
 | Removing the synthesis buffers before placement made placement timing much worse (-247.6 and -361.7 ps against -2.5 ps), so abc's buffer trees stay on nets other than the read-control select | run 28 |
 
 ## Layout of the repository
