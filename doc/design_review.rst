@@ -49,7 +49,7 @@ First review
      - A fill for line 0 installs all four lines while line 1's write-back is in flight, so old line 1 comes back as clean. A fill can also duplicate a dirty line or install data after SLVERR.
      - high
      - Fills install only absent lines and never overwrite a set code, are held while the sector has a write-back in flight, and install nothing on an error response.
-     - ``make model`` (``doc/model_check.rst``), ``test=errors``
+     - ``make model`` (Metadata cache model check), ``test=errors``
    * - DR-8
      - Single-line write-backs and fills of whole destination lines give 66.96 GB/s for a box at tile x = 8.
      - high
@@ -147,7 +147,7 @@ These come from the synthesized netlist and the timing reports of the routed dat
      - The tag read pipeline of the metadata cache reads a set's tags and state and writes them cycles later, and no model covered it: back-to-back lookups to one set, a fill installing into a set that a lookup reads, and the epoch sweep meeting a lookup.
      - medium
      - A second Murphi model takes that pipeline cycle by cycle with its tag, data, sector and line-register tables at 2 lines, 2 ways and 1 table entry, and finds no error in 994,708 states. Seeded faults (one way, no sweep at the epoch wrap, no line-register write-back before a lookup or an install) each fail it. The collision cases run in the bench's ``cache`` run.
-     - ``make model`` (meta_cache 235 s at four threads and meta_pipeline 20 s at two, each measured alone), ``signoff run --only lock,design,bench`` at commit 5862a17
+     - ``make model`` (meta_pipeline 20 s at two threads at commit 5862a17, 16 s at four in the whole target of 52 s at commit 5bff875), ``signoff run --only lock,design,bench`` at commit 5862a17
    * - F-6
      - A lookup that misses in a set whose four ways are all pinned should stall the walker, as the plan says, but the RTL issues the fill, the install finds no way and drops the line, and the lookup fetches again: 55 metadata reads for the bench's pinned-set case against 6.
      - low
