@@ -1507,12 +1507,11 @@ module kaituna_tce_tb;
     end
   endtask
 
-  task automatic mid_traffic(bit memory_side, bit configuration_side);
+  task automatic mid_traffic(bit memory_side, bit configuration_side, bit on_edge);
     surface_t source;
     surface_t destination;
     descriptor_t descriptor;
     longint target;
-    real delay_ns;
     source = make_surface(40'hA1_0000_0000, 16, 8, 1'b1);
     destination = make_surface(40'hA2_0000_0000, 16, 8, 1'b1);
     board.fill_surface(source, KIND_MIXED, 1'b1);
@@ -1529,8 +1528,8 @@ module kaituna_tce_tb;
     end
     while (axi_memory.b_count < target)
       @(posedge mclk);
-    delay_ns = 0.1 * random_range(0, 39);
-    #(delay_ns);
+    if (!on_edge)
+      #(0.1 * random_range(0, 39));
     reset_pulse(memory_side, configuration_side, 1'b1);
     after_reset_checks(configuration_side);
     configure_memory(100, 160, 100, 100, 100, 0, 0);
@@ -1594,7 +1593,12 @@ module kaituna_tce_tb;
   task automatic test_reset(bit memory_side, bit configuration_side);
     if (configuration_side && !memory_side)
       test_mode_reset();
-    mid_traffic(memory_side, configuration_side);
+    mid_traffic(memory_side, configuration_side, 1'b0);
+
+    // mresetn falling on a rising mclk edge
+    if (memory_side)
+      mid_traffic(memory_side, configuration_side, 1'b1);
+
     sweep(memory_side, configuration_side, 1'b0);
     sweep(memory_side, configuration_side, 1'b1);
   endtask
