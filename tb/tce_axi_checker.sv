@@ -125,8 +125,14 @@ module tce_axi_checker (
     fence_check(next, address);
   endfunction
 
+  // Sample mresetn as it was before the edge, as the synchronously reset port registers see it. A fall
+  // in the same time step as the edge would otherwise count that edge as in reset, one edge before the outputs clear.
+  logic in_reset;
+
   always @(posedge mclk) begin
-    if (!mresetn) begin
+    in_reset = !$sampled(mresetn);
+
+    if (in_reset) begin
       reset_cycles <= 0;
       reads_outstanding <= 0;
       writes_outstanding <= 0;
@@ -143,13 +149,13 @@ module tce_axi_checker (
 
     // Idle in reset and through the two release flops of the synchronizer.
     // The first edge in reset is skipped because the outputs clear on it.
-    if ((!mresetn && reset_seen) || (mresetn && reset_cycles < 2)) begin
+    if ((in_reset && reset_seen) || (!in_reset && reset_cycles < 2)) begin
       if (arvalid || awvalid || wvalid || rready || bready)
         report($sformatf("valid or ready while the mclk side is in reset (ar %b aw %b w %b r %b b %b)",
                          arvalid, awvalid, wvalid, rready, bready));
     end
 
-    if (mresetn) begin
+    if (!in_reset) begin
 
       // held until ready, with a stable payload
       if (ar_held && (!arvalid || ar_payload != {arid, araddr, arlen, arsize, arburst}))
@@ -256,7 +262,7 @@ module tce_axi_checker (
   end
 
   always @(posedge mclk)
-    reset_seen <= !mresetn;
+    reset_seen <= !$sampled(mresetn);
 
   initial begin
     reset_cycles = 0;
