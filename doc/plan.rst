@@ -242,12 +242,12 @@ The table maps each required test to the run or check that performs it. The resu
      - pass
    * - ``mresetn`` alone in mid-traffic
      - ``reset_m``
-     - as for ``hresetn``
-     - pass
+     - as for ``hresetn``, then once more with ``mresetn`` falling in the same time step as a rising ``mclk`` edge. The AXI valid outputs, ``rready`` and ``bready`` must be low from the first ``mclk`` edge after the fall, and an edge at the time of the fall does not count, because the port registers still take the old reset on it. The AXI checker therefore samples ``mresetn`` as it was before each edge
+     - pass at commit 3193d98. The checker of the commit before it sampled ``mresetn`` after the edge and reported ``rready`` and ``bready`` in reset on this pulse
    * - both resets together in mid-traffic
      - ``reset_both``
-     - as for ``hresetn``
-     - pass
+     - as for ``mresetn`` alone, the second pulse also falling on a rising ``mclk`` edge
+     - pass at commit 3193d98
    * - an access in the first ``hclk`` cycle after ``hresetn`` ends
      - ``reset_h``
      - a ``CTRL`` write is driven as the reset rises and read back after every pulse. With ``test_mode`` high the first access may take no more wait states than later ones
@@ -270,7 +270,7 @@ The table maps each required test to the run or check that performs it. The resu
      - pass
    * - each reset in each cycle of a transfer between the clocks
      - ``reset_h``, ``reset_m``, ``reset_both``
-     - two crossings are timed at the ports on one descriptor: from the ``hclk`` edge that takes the doorbell to the first read address (23.9 ns), and from the last write response to ``irq`` (11.1 to 11.8 ns). Each window is extended by one ``hclk`` cycle, and a reset is started in steps of 0.91 ns across it, shorter than an ``mclk`` cycle, which gives 32 and 18 reset points per run
+     - two crossings are timed at the ports on one descriptor: from the ``hclk`` edge that takes the doorbell to the first read address (23.4 to 23.9 ns), and from the last write response to ``irq`` (11.8 to 14.8 ns). Each run measures both windows, extends each by one ``hclk`` cycle and starts a reset in steps of 0.91 ns across it, shorter than an ``mclk`` cycle, which gives 31 or 32 and 18 to 22 reset points per run (commit 3193d98)
      - pass
    * - copy rate of at least 67.0 GB/s (``FIGURE copy_gbps``)
      - ``workload``
