@@ -325,7 +325,7 @@ Resets
      - reset
      - reset
 
-After either reset the queues restart only once both domains are out of reset, and ``ENGINE_RESET`` reads 1 until then, also for a few ``hclk`` cycles after ``hresetn`` alone. From the first ``hclk`` edge after ``hresetn`` falls, ``hreadyout`` is high and no transfer is accepted. An address phase in the first ``hclk`` cycle after ``hresetn`` rises is taken, and ``hreadyout`` holds its data phase until the configuration side is released. While the memory side is in reset, every AXI valid output and ``rready`` and ``bready`` are low. A doorbell while the memory side is in reset or draining gets ERROR.
+After either reset the queues restart only once both domains are out of reset, and ``ENGINE_RESET`` reads 1 until then, also for a few ``hclk`` cycles after ``hresetn`` alone. From the first ``hclk`` edge after ``hresetn`` falls, ``hreadyout`` is high and no transfer is accepted. An address phase in the first ``hclk`` cycle after ``hresetn`` rises is taken, and ``hreadyout`` holds its data phase until the configuration side is released. From the first ``mclk`` edge after ``mresetn`` falls until the memory side is released, every AXI valid output and ``rready`` and ``bready`` are low, since each comes from a register with a synchronous reset. A doorbell while the memory side is in reset or draining gets ERROR.
 
 With ``test_mode`` high the reset ports reach the logic without synchronizers. A reset then acts from the next clock edge whatever its length, and an access in the first ``hclk`` cycle after ``hresetn`` rises takes no more wait states than any other access.
 
