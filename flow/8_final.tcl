@@ -147,19 +147,22 @@ proc eco_route {report} {
     if {$round == 6 || [llength $pins] == 0} {
       error $message
     }
-    lassign [lrange $pins end-2 end] -> inst_name pin
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names $inst_name, which is not in the database"
-    }
-    puts "eco: DRT-1231 on $inst_name/$pin, its nets rerouted"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    # one round of the run 30 ECO named three pins, so every pin in the log is taken at once rather
+    # than one a round
+    foreach {-> inst_name pin} $pins {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names $inst_name, which is not in the database"
+      }
+      puts "eco: DRT-1231 on $inst_name/$pin, its nets rerouted"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
   }
@@ -182,7 +185,15 @@ if {$final_eco eq "1"} {
   }
   puts "eco: worst tie fanout [tie_loads] after"
   # long nets that global routing detoured leave slew and capacitance misses (runs/13_global_route.rst)
+  # the scan enables of the split clock gates and flops are constant under case analysis, and repair
+  # did not see them (242 of 596 slew pins in run 30), so the case analysis is lifted for repair
+  foreach port {scan_en test_mode} {
+    unset_case_analysis [get_ports $port]
+  }
   repair_design
+  foreach port {scan_en test_mode} {
+    set_case_analysis 0 [get_ports $port]
+  }
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin 0 -max_passes 4 -max_iterations $eco_iterations
   }
