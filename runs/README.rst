@@ -458,6 +458,16 @@ global routes of placements with ideal clocks and no rerouting rounds, to compar
      - not run; region trial 5 markers
      - 34,230
      - 29_rebuild.rst
+   * - 30
+     - detailed route of run 29 (0 markers), threshold-voltage final stage; full ECO stopped in its reroute
+     - 130,240
+     - -1.8 (final, extracted)
+     - -1.8
+     - -14.4 (FF)
+     - 0
+     - 0 router markers
+     - 34,230
+     - 30_release.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008

@@ -2,11 +2,11 @@
 
 Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copies a box of 32-bit pixels between two tiled surfaces in memory and keeps either surface lossless-compressed, with a 4-bit code per 8x8 tile in a metadata surface. Descriptors arrive over a 32-bit AHB-Lite port on `hclk` (250 MHz). Tiles move over one AXI4 manager port with 256-bit data and 40-bit addresses on `mclk` (1,066.7 MHz), through a four-way metadata cache, eight staging banks, two decode pipes, four merge buffers and two encode pipes. The block, `kaituna_tce`, is implemented flat in ASAP7 with 20 SRAM macros, on an L-shaped outline whose notch faces the memory-side fabric router.
 
-![layout of run 26](runs/kaituna_tce_layout.png)
+![layout of run 30](runs/kaituna_tce_layout.png)
 
-*Run 26, final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
+*Run 30, final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
 
-The design is **not signed off**. The last routed database is that of run 26 (flow of commit 867d75d), whose sign-off run did not reach its verdict; the last verdict on record is SIGNOFF OPEN on the run 25 database. Since then the RTL, the power grid and the flow have changed where the run 26 reports pointed, and run 29 rebuilt the block with all of it from an empty build folder up to global routing (commit 72e95f8 for the tree, 6b57a23 for the global route). It reached the start condition of detailed routing (setup +11.5 ps at SS, hold met at SS and FF in both modes, no slew miss, no overflow). Its figures below are the flow's own, on placement or global-route parasitics, and are not sign-off figures. Detailed routing, the final stage and `make signoff` of run 29 have not been run; a route of one window of it left five router markers.
+The design is **not signed off**. Run 30 routed the run 29 rebuild (RTL, grid and flow of commit 9710ec8 and later for stages 1 to 7) in detail to no router marker, and the threshold-voltage final stage brought setup to -1.8 ps at SS on extracted parasitics. The full ECO, which alone can add the hold buffers and slew repair that remain, stopped in its reroute on scan enable pins without an access point. On the routed tree, `mclk` insertion (376.4 ps at SS against 350 ps) and skew (109.2 ps against 80 ps) miss because one subtree of the tree is late. The sign-off command ran on the run 30 database for the physical groups only (listed below with their results); the last full `make signoff` verdict is SIGNOFF OPEN on the run 25 database. No release has been cut.
 
 Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is implemented flat, with no hardened partition, so the sign-off command times every path in one netlist.
 
@@ -23,15 +23,15 @@ Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is im
 | Standard cells after synthesis | about 128,000 (plan) | 130,240 at `CODEC_PIPES` = 2 | run 29, commit a834d8c |
 | Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | run 29 |
 | Starting utilization of the L | 54% | 54.1% | run 29 |
-| SLVT share | at most 35% | 8.4% after synthesis (run 29); 11.9% of 139,171 cells after the threshold-voltage ECO (run 26, `check-cells`) | runs 29 and 26 |
+| SLVT share | at most 35% | 12.0% of 141,647 cells after the threshold-voltage final stage (`check-cells`); 8.4% after synthesis | run 30; run 29 |
 | Setup at SS, `func` | 0 ps | run 29 global route: +11.5 ps, TNS 0 (flow, global-route parasitics); run 26 route after its ECO: -58.5 ps, TNS -2.58 ns (sign-off) | runs 29 and 26 |
 | Hold at SS and FF, `func` | 0 ps | run 29 global route: +19.2 and +5.1 ps (flow); run 26 route: -2.2 ps at FF (sign-off) | runs 29 and 26 |
 | Hold at SS and FF, `shift` | 0 ps | run 29 global route: +10.1 and +6.2 ps (flow, shift constraints); run 26 route: -143.5 ps at SS, output hold on `hrdata` -26.1 ps at FF (sign-off) | runs 29 and 26 |
-| Detailed-route markers | 0 | run 26: 900 after iteration 3, 460 of them at the notch edge (grid moved since); run 29 not routed, one window of it (19,719 cells with the notch corner and two staging banks) 5 after five iterations | runs 26 and 29 |
-| `mclk` insertion delay, unscheduled sinks | at most 350 ps | run 26: 348.2 ps at SS, 255.6 ps at FF; run 29 tree: nominal latency 298.5 ps at SS on placement estimates (run 26: 309.9 ps at the same point) | `make clock-report` in run 26; run 29 tree stage |
-| Skew among unscheduled flops | at most 80 ps | 59.2 ps at SS, 63.9 ps at FF | run 26 |
-| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 15 ps of plan at SS and FF (run 26); within 10.3 ps on placement estimates (run 29 tree) | runs 26 and 29 |
-| Hold buffers | under 10% of cell area | 3,837 cells, 1.36% of standard-cell area (run 26); run 29: 1,392 from the tree, 167 from the shift session and 11 at global route | runs 26 and 29 |
+| Detailed-route markers | 0 | 0 after iteration 8 (47,823 after iteration 0, 318 after 3); run 26: 900 after iteration 3 | run 30 |
+| `mclk` insertion delay, unscheduled sinks | at most 350 ps | **376.4 ps at SS**, 286.2 ps at FF; 1,555 of 25,603 sinks over 350 ps at SS, 1,405 of them under one level-4 tree buffer; nominal latency 307.3 and 210.1 ps | `make clock-report` on run 30 |
+| Skew among unscheduled flops | at most 80 ps | **109.2 ps at SS, 107.1 ps at FF** (run 26: 59.2 and 63.9 ps) | run 30 |
+| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 15 ps of plan at SS and FF | run 30 |
+| Hold buffers | under 10% of cell area | 2,899 cells, 211.3 um2, 1.00% of standard-cell area | run 30 |
 | Static IR drop per rail | at most 3% | sign-off check on the run 26 route: 3.48% on VDD, 2.43% on VSS; the run 27 grid on the same placement and loads: 1.71% and 2.27% (estimate, not routed) | run 27 |
 
 Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
