@@ -185,3 +185,73 @@ The earliest sinks are the ``u_tile_skid`` registers behind ``_224094__split4``,
 launches a clock gate enable and is held below the mean. The fix belongs in the tree stage: split or
 re-drive the level-4 net of that subtree before the balancing, and judge the tree by its latest
 branch, not only its mean. It needs the tree stage and every later stage again.
+
+Sign-off command on the run 30 database
+---------------------------------------
+
+With the full ECO stopped, the sign-off command ran on the threshold-voltage database for its
+physical groups only, in a scratch checkout of commit 51acd8a whose build folder pointed at that
+database (``signoff run signoff/kaituna_tce.toml -j 6 --only
+slack,electrical,clocks,ir,grid,lvs,drc,routing,parasitics,corners,macros``). It is therefore no
+sign-off run and gives no verdict. The GDS was streamed from the final DEF by the flow's ``gds``
+recipe (38 s). Results as each group finished:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 690 s
+           fail pending/*: nothing fails under the pending row kaituna_tce:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 2142 s
+           fail pending/*: nothing fails under the pending row kaituna_tce:drc: remove the row
+           note: the deck ran on 165 of the die's 825 windows; --seed draws others
+           note: 129497 markers lie in 17 rules that stock blocks break too, and are not judged
+   OPEN  electrical   7 of 13 items passed, 2906 s
+           fail slew/func/SS: 522 pins over; worst _224045__split5/SE 0.4635 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 2910 s
+   OPEN  slack        33 of 39 items passed, 2916 s
+           fail setup/func/SS: -0.001762 ns, ...c_buffer$_DFF_P_/QN to ...w1_widths[1]$_DFF_P_/D; 1 of 57557 endpoints
+           fail hold/func/TT: -0.000961 ns, scan_in[6] to u_meta_cache.update_data[31]$_DFF_P_/SI; 1 endpoint
+           fail hold/func/FF: -0.007819 ns, scan_in[6] to u_meta_cache.update_data[31]$_DFF_P_/SI; 1 endpoint
+           fail hold/shift/SS: -0.009748 ns, scan_in[6] to u_meta_cache.update_data[31]$_DFF_P_/SI; 1 endpoint
+           fail hold/shift/TT: -0.013307 ns; 40 of 57523 endpoints miss
+           fail hold/shift/FF: -0.024926 ns, u_desc_queue.desc_mem[1][159]$_DFF_P_/QN to u_tile_walker.d[159]$_DFF_P_/D; 163 endpoints
+   PASS  corners      11 of 11 items passed, 2916 s
+
+LVS and DRC pass for the first time: the router left no marker, the notch edge carries no strap and
+the stack form of run 27 adds no DRC class beyond a stock block. Their pending rows are removed.
+The DRC group checks a sample of 165 of 825 windows, as on every run.
+
+.. list-table:: Sign-off figures, run 26 against run 30
+   :header-rows: 1
+
+   * - Figure
+     - Run 26 (threshold-voltage ECO)
+     - Run 30 (threshold-voltage final stage)
+   * - Setup at SS, ``func``
+     - -58.5 ps, 260 endpoints
+     - -1.8 ps, 1 endpoint
+   * - Hold at FF, ``func``
+     - -2.2 ps
+     - -7.8 ps, 1 endpoint (``scan_in[6]``)
+   * - Hold at SS / TT / FF, ``shift``
+     - -143.5 / -126.7 / -119.5 ps
+     - -9.7 / -13.3 / -24.9 ps
+   * - Slew pins over 320 ps at SS
+     - 1,226
+     - 522
+   * - Router markers
+     - 900
+     - 0
+   * - LVS shorts
+     - 13
+     - 0
+   * - DRC markers beyond a stock block
+     - 148
+     - 0
+
+The one hold endpoint in ``func`` at TT and FF and in ``shift`` at SS is
+``u_meta_cache.update_data[31]/SI``, the first flop of chain 6, from the ``scan_in[6]`` port. It is
+timed in ``func`` as well, because the flop's hold check on its scan input holds whatever the
+value of ``scan_en``. The shift misses at FF run from ``hclk`` registers of the descriptor queue
+into ``mclk`` registers of the walker, which the scan clock reaches 69.6 ps later through the
+``mclk`` tree than the ``hclk`` register through the ``hclk`` delay chain. No stage after the tree
+repairs hold in ``shift``; the full ECO repairs ``func`` only.

@@ -24,10 +24,11 @@ Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is im
 | Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | run 29 |
 | Starting utilization of the L | 54% | 54.1% | run 29 |
 | SLVT share | at most 35% | 12.0% of 141,647 cells after the threshold-voltage final stage (`check-cells`); 8.4% after synthesis | run 30; run 29 |
-| Setup at SS, `func` | 0 ps | run 29 global route: +11.5 ps, TNS 0 (flow, global-route parasitics); run 26 route after its ECO: -58.5 ps, TNS -2.58 ns (sign-off) | runs 29 and 26 |
-| Hold at SS and FF, `func` | 0 ps | run 29 global route: +19.2 and +5.1 ps (flow); run 26 route: -2.2 ps at FF (sign-off) | runs 29 and 26 |
-| Hold at SS and FF, `shift` | 0 ps | run 29 global route: +10.1 and +6.2 ps (flow, shift constraints); run 26 route: -143.5 ps at SS, output hold on `hrdata` -26.1 ps at FF (sign-off) | runs 29 and 26 |
-| Detailed-route markers | 0 | 0 after iteration 8 (47,823 after iteration 0, 318 after 3); run 26: 900 after iteration 3 | run 30 |
+| Setup at SS, `func` | 0 ps | **-1.8 ps** on one merge-pipe endpoint (sign-off command, physical groups); run 26: -58.5 ps on 260 | run 30, commit 51acd8a |
+| Hold at SS and FF, `func` | 0 ps | **-7.8 ps at FF**, -1.0 ps at TT, on one endpoint (`scan_in[6]` into the first flop of chain 6); met at SS | run 30, commit 51acd8a |
+| Hold at SS and FF, `shift` | 0 ps | **-9.7, -13.3 and -24.9 ps** at SS, TT and FF (1, 40 and 163 endpoints, `hclk` descriptor registers into `mclk` walker registers); run 26: -143.5 ps at SS | run 30, commit 51acd8a |
+| Slew at SS, TT and FF | at most 320 ps | **522, 162 and 244 pins over**, worst 463.5 ps at SS on split clock gates' scan enables; run 26: 1,226 at SS | run 30, commit 51acd8a |
+| Detailed-route markers, LVS, DRC | 0 markers, no LVS error, no DRC class beyond a stock block | 0 router markers after iteration 8 (318 after 3; run 26: 900); LVS and DRC pass in the sign-off command (run 26: 13 shorts, 148 markers) | run 30, commit 51acd8a |
 | `mclk` insertion delay, unscheduled sinks | at most 350 ps | **376.4 ps at SS**, 286.2 ps at FF; 1,555 of 25,603 sinks over 350 ps at SS, 1,405 of them under one level-4 tree buffer; nominal latency 307.3 and 210.1 ps | `make clock-report` on run 30 |
 | Skew among unscheduled flops | at most 80 ps | **109.2 ps at SS, 107.1 ps at FF** (run 26: 59.2 and 63.9 ps) | run 30 |
 | Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 15 ps of plan at SS and FF | run 30 |
@@ -38,9 +39,9 @@ Figures that rest on the fakeram and fakeregfile timing views are estimates, sin
 
 ## Closed and open
 
-Closed since run 26: the scan balance criterion (the longest chain within 5% of the mean, 1.2% on run 26), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers (three buffers and +126.0 ps at placement in run 29), the constant flops and the unused clock gate wrapper, the shift-mode hold between the two trees (+10.1 ps at global route in run 29), and the unbuffered ports (`buffer_ports`). The flow's drop analysis now reads within 0.04 points of the sign-off check on VDD (run 27).
+Closed since run 26: router markers, LVS and DRC (run 30 routes to no marker, and the sign-off command passes LVS and DRC on it), the scan balance criterion (the longest chain within 5% of the mean, 1.2% on run 30), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers, the constant flops and the unused clock gate wrapper, and the unbuffered ports (`buffer_ports`). Setup at SS went from -58.5 to -1.8 ps and the shift hold misses from -143.5 to -24.9 ps.
 
-Open, in `signoff/pending` with their figures: setup, hold and slew on a routed database, router markers, DRC, LVS, port skew and clock slew, and the static drop on VDD. Each needs run 29 taken through detailed routing, the final ECO and `make signoff`.
+Open, in `signoff/pending` with their figures: setup, hold and slew on the run 30 route, which the full ECO would repair but whose reroute has not converged; `mclk` insertion and skew, missed because one subtree of the tree arrives 60 to 70 ps after the rest; the sign-off clock, drop and routing groups as listed there. The clock fix needs the tree stage and every later stage again.
 
 ## RTL freeze
 
@@ -70,9 +71,10 @@ These are not sign-off items, and each stays until a run or a test removes it.
 | Synthesis keeps every RTL register, so the write strobes of `meta_cache` and `write_ctrl` take one flop a byte where run 21 merged them (112 flops) | synthesized netlist of `make ci-flow` with registers kept, against run 21 |
 | The clock gates are inserted by synthesis as bare `ICGx1_ASAP7_75t_R` cells and sit behind no wrapper of the RTL | synthesized netlist |
 | No port shows a metadata hit, so the bench checks the port count between two tile reads at a line change (at most 10 cycles), not the 6 cycles from the hit itself; those were measured once with a debug build that read the cache's response (70 line changes, 6 cycles each) | bench run `test=hit_latency` |
-| The ECO that adds cells has not yet rerouted to its end: extraction in its own session kept the router on the touched nets, and the run stopped on a pin without access point | runs 24 and 26 |
+| The ECO that adds cells has not yet rerouted to its end: its reroute stops on scan enable pins without an access point (DRT-1231) beside its new slew buffers, and each retry round finds another and raises the marker count (1,573, 4,949, 7,400) | runs 24, 26 and 30 |
 | Detailed routing peaks at about 46 GB whatever its thread count, and the route target stops on a machine with under 50 GB of memory and swap | runs 26 and 29 |
-| The tree stage holds every branch that launches a clock gate enable with under 60 ps of slack at the mean arrival, which widens the spread of branch arrivals (250.1 to 373.2 ps in run 29); skew after routing is not yet measured | run 29 |
+| The tree stage pads early branches toward the mean but never shortens a late one: one level-4 subtree of `mclk` (13 leaf buffers across the first encode pipe) arrived at 373.2 ps on placement estimates and 376.4 ps after routing, and sets both the insertion and the skew miss | runs 29 and 30 |
+| A lookup that misses in a set whose four ways are all pinned issues a fill whose install finds no way, so the line is fetched again (55 metadata reads against 6 in the bench case); the RTL fix, a wait in `LOOKUP_CHECK`, is not applied because it restarts the physical build (design review, F-6) | bench `test=cache` |
 | Removing the synthesis buffers before placement made placement timing much worse (-247.6 and -361.7 ps against -2.5 ps), so abc's buffer trees stay on nets other than the read-control select | run 28 |
 
 ## Layout of the repository
@@ -112,6 +114,6 @@ It runs `signoff run signoff/kaituna_tce.toml --only lock,design,bench,mutants,c
 | `check-reset-x` | four-state Icarus simulation, no control output unknown after reset | `check-bad-reset` |
 | `views-check` (inside `make views`) | each hand-off view read back: LEF and Liberty in a fresh session, the netlist linked, the SPEF read onto it, each SDC read with no unmatched object and no procedure | `check-bad-views` |
 
-The final stage repairs setup on the routed database by swapping cells between LVT, RVT and SLVT, which moves no cell and no wire (`FINAL_ECO=vt`, the default). `FINAL_ECO=1` runs the ECO that also resizes, buffers, splits tie cells that drive more than one pin, removes buffers that drive nothing and reroutes the touched nets; its reroute did not converge at this size (run 24). `FINAL_ECO=0` leaves the ECO out, to judge a route before its repair. `DROUTE_END_ITER=N` stops detailed routing after iteration N (the router counts from 0), for a dirty routed database; run 17 used 0. `make views` writes the GDS, the LEF, Liberty views at SS, TT and FF (each in a session with only that corner loaded), the netlist, the SPEF and resolved SDCs for `func` and `shift` that name only ports, clocks and leaf pins, and reads each back, and `make route-image` draws M2 to M7 of the GDS for the run records.
+The final stage repairs setup on the routed database by swapping cells between LVT, RVT and SLVT, which moves no cell and no wire (`FINAL_ECO=vt`, the default). `FINAL_ECO=1` runs the ECO that also resizes, buffers (slew with `scan_en` and `test_mode` lifted, and hold), splits tie cells that drive more than one pin, removes buffers that drive nothing and reroutes the touched nets; its reroute has not converged at this size (runs 24 and 30). `FINAL_ECO=0` leaves the ECO out, to judge a route before its repair. `DROUTE_END_ITER=N` stops detailed routing after iteration N (the router counts from 0), for a dirty routed database; run 17 used 0. `make views` writes the GDS, the LEF, Liberty views at SS, TT and FF (each in a session with only that corner loaded), the netlist, the SPEF and resolved SDCs for `func` and `shift` that name only ports, clocks and leaf pins, and reads each back, and `make route-image` draws M2 to M7 of the GDS for the run records.
 
 Other targets: `make place` (synthesis to detailed placement), `make cts`, `make groute`, `make route`, `make final`, `make gds` and `make views` (the back end and the hand-off views), `make pipes` (synthesis at one, two and three pipes), `make readme-image` (the picture above, from the final database) and `make model` (Murphi).
