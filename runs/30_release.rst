@@ -255,3 +255,58 @@ value of ``scan_en``. The shift misses at FF run from ``hclk`` registers of the 
 into ``mclk`` registers of the walker, which the scan clock reaches 69.6 ps later through the
 ``mclk`` tree than the ``hclk`` register through the ``hclk`` delay chain. No stage after the tree
 repairs hold in ``shift``; the full ECO repairs ``func`` only.
+
+Other checks on the run 30 database
+-----------------------------------
+
+On the threshold-voltage database, with the project's targets pointed at its folder:
+
+.. code-block:: text
+
+   kaituna_tce: 26956 scan flops, 44 flops off the chains
+   balance: longest 1705 flops, 1.2% over the mean of 1684.8, limit 5% (shortest 1383)
+   chain  0: ok   1704 flops, mclk, true, 97 bits shifted
+   chain 15: ok   1383 flops, hclk, inverted, 418 bits shifted
+   cell_mix: 141647 standard cells, 17031 SLVT, share 12.0% (limit 35.0%)
+
+All 16 chains shift in the gate-level simulation of the final netlist (``make check-scan``).
+``make views`` wrote every hand-off view and ``views-check`` printed 34 PASS lines and no FAIL,
+among them 829 port bits in the LEF, each Liberty view and the netlist, 141,667 instances linked,
+the SPEF read with every driver annotated, and 2,501 and 2,493 plain SDC commands for ``func`` and
+``shift``. These views are of a database that is not signed off and are not a hand-off.
+``make route-image`` and ``make readme-image`` drew ``kaituna_tce_route.png`` and
+``kaituna_tce_layout.png`` from this database.
+
+Threads and times
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time
+   * - Detailed route
+     - 12
+     - 2 h 0 min
+   * - Final stage, threshold voltage (copy)
+     - 6 cores
+     - 31 min
+   * - Final stage, full ECO, first attempt
+     - 8
+     - 35 min, stopped
+   * - Final stage, full ECO, second attempt
+     - 8
+     - 1 h 48 min, stopped
+   * - Sign-off command, physical groups
+     - 6
+     - over 1 h 15 min, stopped before its last groups
+
+Not run
+-------
+
+The full ``make signoff`` and its own checks in one run, the gate-level bench on the final netlist
+(``gatesim``), the sign-off groups outside the list above, the release and its skew schedule
+(``signoff/skew_schedule.csv`` is still that of run 26). The sign-off groups ``clocks``, ``ir``,
+``grid``, ``macros`` and ``routing`` had not reported when this record was written, and the run was
+stopped there: the clocks group's audit of ``func`` at SS had run for over 20 minutes on one thread.

@@ -33,7 +33,7 @@ Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is im
 | Skew among unscheduled flops | at most 80 ps | **109.2 ps at SS, 107.1 ps at FF** (run 26: 59.2 and 63.9 ps) | run 30 |
 | Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 15 ps of plan at SS and FF | run 30 |
 | Hold buffers | under 10% of cell area | 2,899 cells, 211.3 um2, 1.00% of standard-cell area | run 30 |
-| Static IR drop per rail | at most 3% | sign-off check on the run 26 route: 3.48% on VDD, 2.43% on VSS; the run 27 grid on the same placement and loads: 1.71% and 2.27% (estimate, not routed) | run 27 |
+| Static IR drop per rail | at most 3% | run 30 route, flow analysis: 1.42% on VDD, 1.32% on VSS (not yet the sign-off check, which read 3.48% and 2.43% on the run 26 route and agreed with the flow to 0.04 points there) | run 30; run 27 |
 
 Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
 
