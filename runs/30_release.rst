@@ -3,10 +3,10 @@ Run 30: detailed route, final ECO and sign-off of run 29
 
 This run takes the run 29 database from global routing to the sign-off command. The stamps of
 stages 1 to 6 in the build folder equal those of commit 9710ec8, where the route started, and of every later commit, so ``make route`` started
-at detailed routing on the run 29 global route, which was built from an empty build folder in the
-session before (``runs/29_rebuild.rst``). Detailed routing ran on 12 threads with
-``DROUTE_END_ITER=10``, the final stage with ``FINAL_ECO=1`` on 8 threads (commit 51acd8a), beside
-a threshold-voltage final stage on a copy of the routed database on 6 threads.
+at detailed routing on the run 29 global route, which was built from an empty build folder
+(``runs/29_rebuild.rst``). Detailed routing ran on 12 threads with
+``DROUTE_END_ITER=10``, the final stage with ``FINAL_ECO=1`` on 8 threads (commits 6d15189 and 51acd8a), beside
+a threshold-voltage final stage on a copy of the routed database on 6 cores.
 
 Detailed route
 --------------
@@ -115,7 +115,8 @@ Threshold-voltage final stage
 -----------------------------
 
 The default final stage (``FINAL_ECO=vt``) ran on a copy of ``7_route.odb`` in a separate build
-folder at the same commit and finished in 31 minutes. Its 25 swaps close setup to within 1.8 ps,
+folder at commit 6d15189 and finished in 31 minutes. The changes of commit 51acd8a lie inside the
+full ECO, so this stage is the same at that commit. Its 25 swaps close setup to within 1.8 ps,
 but it cannot buffer, so the hold misses at FF (scan inputs in ``func``) and the slew misses stay:
 
 .. code-block:: text
