@@ -301,7 +301,7 @@ Threads and times
      - 1 h 48 min, stopped
    * - Sign-off command, physical groups
      - 6
-     - over 1 h 15 min, stopped before its last groups
+     - 1 h 28 min, stopped before its last groups
 
 Not run
 -------
@@ -310,4 +310,4 @@ The full ``make signoff`` and its own checks in one run, the gate-level bench on
 (``gatesim``), the sign-off groups outside the list above, the release and its skew schedule
 (``signoff/skew_schedule.csv`` is still that of run 26). The sign-off groups ``clocks``, ``ir``,
 ``grid``, ``macros`` and ``routing`` had not reported when this record was written, and the run was
-stopped there: the clocks group's audit of ``func`` at SS had run for over 20 minutes on one thread.
+stopped there: the clocks group's audit of ``func`` at SS had run for about 40 minutes on one thread, 1 h 28 min after the start.
