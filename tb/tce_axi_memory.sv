@@ -124,9 +124,11 @@ module tce_axi_memory (
     image.beats[response.beat] = line;
   endtask
 
+  // mresetn is taken as it was before the edge, as the engine's synchronously reset port registers
+  // take it: a fall in the same time step as the edge leaves that edge out of reset in both
   always @(posedge mclk) begin
     cycle <= cycle + 1;
-    if (!mresetn) begin
+    if (!$sampled(mresetn)) begin
       read_queue.delete();
       address_queue.delete();
       data_queue.delete();
