@@ -184,6 +184,69 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -clocks mclk -digits 1
 
+# builder buffers far from their loads
+# the builder places a level's buffers at the branch points of its own topology, and one level-4
+# buffer stood beside its sibling at (61, 158) um while its 13 leaf buffers lay 30 to 100 um away;
+# its wire took 75 to 98 ps where every other level-4 net took at most 24 ps, and its 1,623 sinks
+# ended 35 to 80 ps after the mean and set both the insertion delay and the skew of run 30 (376.4
+# and 109.2 ps at SS, runs/30_release.rst); a builder buffer whose wire to its loads takes more
+# than the limit below is moved to the middle of its loads, which lengthens only its input wire,
+# a net of one or two loads, and the rounds repeat for the parents that the moves slow down
+set recentre_wire_ps 35.0
+proc wire_delay_ps {inst} {
+  set output [$inst findITerm Y]
+  set out_arrival [clock_arrival_ps [sta_pin $output] ss]
+  set worst 0.0
+  foreach iterm [load_iterms [$output getNet]] {
+    set worst [expr {max($worst, [clock_arrival_ps [sta_pin $iterm] ss] - $out_arrival)}]
+  }
+  return $worst
+}
+proc load_iterms {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set before [wire_delay_ps $inst]
+    if {$before <= $recentre_wire_ps} {
+      continue
+    }
+    set loads {}
+    foreach iterm [load_iterms [[$inst findITerm Y] getNet]] {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    lassign [$inst getLocation] old_x old_y
+    place_at_centre $inst $loads
+    lassign [$inst getLocation] new_x new_y
+    puts [format "cts: %s wire %.1f ps, moved from (%.1f, %.1f) to (%.1f, %.1f) um, the middle of its %d loads" \
+      [$inst getName] $before [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
+      [ord::dbu_to_microns $new_x] [ord::dbu_to_microns $new_y] [llength $loads]]
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set worst_wire 0.0
+set worst_name ""
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set delay [wire_delay_ps $inst]
+    if {$delay > $worst_wire} {
+      set worst_wire $delay
+      set worst_name [$inst getName]
+    }
+  }
+}
+puts [format "cts: slowest builder buffer wire %.1f ps, at %s" $worst_wire $worst_name]
+report_clock_latency -clocks mclk -digits 1
+
 # gated branches
 # the tree builder gives the free registers a tree of their own and pads it and the gated branches
 # with chains of delay buffers toward its own latency estimate; on this netlist that left the free
@@ -199,10 +262,6 @@ proc driver_iterm {net} {
     }
   }
   return NULL
-}
-
-proc load_iterms {net} {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
 proc is_buffer {inst} {
