@@ -9,15 +9,8 @@ set_dont_use $dont_use
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# layer adjustments
-# M2 and M3 carry the pin access of the dense cell rows, so they keep the most spare tracks
-# the upper layers keep only a few: at 0.15 the last overflow sat on M6 at 35% use and took
-# 33 rerouting rounds that added 8% of wire in detours (run 10, runs/13_global_route.rst)
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5-M7 0.05
-set_macro_extension 2
+# layer adjustments (flow/config.tcl)
+groute_layer_adjustments
 
 # global route
 # a route that leaves overflow stops the flow here, after the congestion report is written
@@ -42,13 +35,21 @@ proc legalize_and_reroute {label} {
 
 # scan_en and test_mode reach the split clock gates' enables, which the tree stage added after the
 # placement repair, so their case analysis is lifted while repair_design sees their slews
-foreach port {scan_en test_mode} {
-  unset_case_analysis [get_ports $port]
+# the repair aims below the limits by a margin, because routed wires load the long nets more than
+# the global route's estimate: run 30 left no slew miss here and 522 pins over 320 ps at SS after
+# routing, the worst a scan enable net of 124 loads at 463.5 ps
+set_max_fanout $groute_max_fanout [current_design]
+proc repair_design_all {} {
+  global groute_slew_margin groute_cap_margin
+  foreach port {scan_en test_mode} {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
+  foreach port {scan_en test_mode} {
+    set_case_analysis 0 [get_ports $port]
+  }
 }
-repair_design
-foreach port {scan_en test_mode} {
-  set_case_analysis 0 [get_ports $port]
-}
+repair_design_all
 legalize_and_reroute design
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -68,8 +69,9 @@ if {[catch {repair_timing -hold -hold_margin $groute_hold_margin_ps -max_buffer_
 }
 legalize_and_reroute hold
 
-# hold buffers and legalization left five slew misses in run 29, so slew is repaired once more
-repair_design
+# hold buffers and legalization left five slew misses in run 29, so slew is repaired once more,
+# scan enables included
+repair_design_all
 legalize_and_reroute slew
 
 # reports
@@ -78,7 +80,17 @@ report_corners "global route"
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
+# slew and capacitance are counted with scan_en and test_mode free, since a net that case analysis
+# holds constant has no slew and the scan enables were not counted in run 30
+foreach port {scan_en test_mode} {
+  unset_case_analysis [get_ports $port]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+foreach port {scan_en test_mode} {
+  set_case_analysis 0 [get_ports $port]
+}
 
 # readiness for detailed routing
 # the route starts from no overflow, setup within 10 ps at SS, hold met at both corners and no slew
@@ -86,8 +98,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set setup_ss [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold_ss [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]]
 set hold_ff [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-set slews [sta::max_slew_violation_count]
-set caps [sta::max_capacitance_violation_count]
 set unready {}
 if {$setup_ss < -10.0} {
   lappend unready [format "setup %.1f ps at SS" $setup_ss]

@@ -103,15 +103,39 @@ set derate 0.05
 set macro_derate 0.10
 
 # global route
-# setup is repaired to a margin on global-route parasitics, because detailed routing lost 32 ps against
-# them in run 26 (-106.1 ps at global route, -138.3 ps routed)
-set groute_setup_margin_ps 20
-set groute_hold_margin_ps 10
+# setup and hold are repaired to margins on global-route parasitics that cover what detailed routing
+# then lost: 32 ps of setup in run 26 (-106.1 ps at global route, -138.3 ps routed), and in run 30
+# 39 ps of setup (+11.5 to -27.8 ps at SS) and 19.5 ps of hold at FF (+5.1 to -14.4 ps)
+set groute_setup_margin_ps 35
+set groute_hold_margin_ps 30
+# slew and capacitance are repaired below their limits, and no net keeps more loads than the fanout
+# below: the routed wires are more resistive than the estimate, and in run 30 a scan enable net of
+# 124 loads estimated at 213 ps of slew had 463 ps once extracted; 385 signal nets had more than 32
+# loads (neither Liberty nor the SDC limits fanout, so the limit is the flow's own)
+set groute_slew_margin 20
+set groute_cap_margin 20
+set groute_max_fanout 32
 # each repair move costs a timing update of both corners on the global-route parasitics, about 8 s at
 # this size (run 28), so the setup repair takes the worst fifth of the endpoints and a bounded number
 # of moves
 set groute_repair_share 20
 set groute_repair_moves 300
+# shift hold is repaired after the functional repairs, on a global route of its own, to the margin
+# that detailed routing then took from it in run 30 (+6.2 ps at global route, -24.9 ps at FF in
+# sign-off); the tree stage's repair on placement estimates leaves the larger part to this one
+set groute_shift_hold_margin_ps 30
+
+# layer adjustments
+# M2 and M3 carry the pin access of the dense cell rows, so they keep the most spare tracks
+# the upper layers keep only a few: at 0.15 the last overflow sat on M6 at 35% use and took
+# 33 rerouting rounds that added 8% of wire in detours (run 10, runs/13_global_route.rst)
+proc groute_layer_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4 0.20
+  set_global_routing_layer_adjustment M5-M7 0.05
+  set_macro_extension 2
+}
 
 # clock tree
 set clock_cluster_size 24
