@@ -33,7 +33,10 @@ Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is im
 | Skew among unscheduled flops | at most 80 ps | **109.2 ps at SS, 107.1 ps at FF** (run 26: 59.2 and 63.9 ps) | run 30 |
 | Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 15 ps of plan at SS and FF | run 30 |
 | Hold buffers | under 10% of cell area | 2,899 cells, 211.3 um2, 1.00% of standard-cell area | run 30 |
-| Static IR drop per rail | at most 3% | run 30 route, flow analysis: 1.42% on VDD, 1.32% on VSS (not yet the sign-off check, which read 3.48% and 2.43% on the run 26 route and agreed with the flow to 0.04 points there) | run 30; run 27 |
+| Static IR drop per rail | at most 3% | 1.65% on VDD, 1.71% on VSS (sign-off command, `ir` group; the flow's analysis read 1.42% and 1.32%); run 26: 3.48% and 2.43% | run 30, grid of run 27 |
+| Port-register skew on `mclk` (sign-off, `clocks` group) | at most 46.9 ps | **64.5, 67.3 and 71.8 ps** at SS, TT and FF, 2 of 674 port registers, the worst in the late subtree | run 30 |
+| Clock slew at TT (sign-off, `clocks` group) | at most 60 ps | **82.5 ps**, 60 of 27,000 clock pins, behind a gate copy that one BUFx4 pad drives | run 30 |
+| Power grid and macros (sign-off, `grid` and `macros` groups) | pass | pass (7 of 7 and 19 of 19 items) | run 30 |
 
 Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
 
