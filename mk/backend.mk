@@ -35,13 +35,23 @@ $(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/6_groute.stamp
 	grep -E "^shift" $(LOG_DIR)/6_shift.log
 
 # detailed routing peaked at 46.0 GB on 12 threads in run 26 and at 45.2 GB on 5 threads in an ECO
-# trial, so the thread count does not bound it; a machine with less memory and swap stops here at once
-# rather than hours later
+# trial, so the thread count does not bound it; on a machine with less memory and swap than that the
+# target adds a swap file of the shortfall (as root, with fallocate, mkswap and swapon), and where it
+# cannot it stops at once rather than hours later
 ROUTE_MEMORY_GB ?= 50
+ROUTE_SWAP_FILE ?= /var/cache/kaituna_route.swap
+memory_and_swap_gb = awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {print int(sum / 1048576)}' /proc/meminfo
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.stamp
-	@available=$$(awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {print int(sum / 1048576)}' /proc/meminfo); \
+	@available=$$($(memory_and_swap_gb)); \
 	if [ $$available -lt $(ROUTE_MEMORY_GB) ]; then \
-		echo "route: $$available GB of memory and swap, detailed routing needs $(ROUTE_MEMORY_GB) GB (add swap, see runs/29_rebuild.rst)"; exit 1; fi
+		size=$$(( $(ROUTE_MEMORY_GB) - available + 2 )); \
+		echo "route: $$available GB of memory and swap, detailed routing needs $(ROUTE_MEMORY_GB) GB: adding a $$size GB swap file $(ROUTE_SWAP_FILE)"; \
+		{ [ ! -e $(ROUTE_SWAP_FILE) ] && fallocate -l $${size}G $(ROUTE_SWAP_FILE) && chmod 600 $(ROUTE_SWAP_FILE) && \
+			mkswap $(ROUTE_SWAP_FILE) > /dev/null && swapon $(ROUTE_SWAP_FILE); } || \
+			{ echo "route: the swap file could not be added; add $$size GB of swap by hand"; exit 1; }; \
+		available=$$($(memory_and_swap_gb)); \
+		[ $$available -ge $(ROUTE_MEMORY_GB) ] || { echo "route: still $$available GB of memory and swap"; exit 1; }; \
+	fi
 	$(call run_stage,7_route)
 	grep "^route:" $(LOG_DIR)/7_route.log
 

@@ -75,7 +75,7 @@ These are not sign-off items, and each stays until a run or a test removes it.
 | The clock gates are inserted by synthesis as bare `ICGx1_ASAP7_75t_R` cells and sit behind no wrapper of the RTL | synthesized netlist |
 | No port shows a metadata hit, so the bench checks the port count between two tile reads at a line change (at most 10 cycles), not the 6 cycles from the hit itself; those were measured once with a debug build that read the cache's response (70 line changes, 6 cycles each) | bench run `test=hit_latency` |
 | The ECO that adds cells has not yet rerouted to its end: its reroute stops on scan enable pins without an access point (DRT-1231) beside its new slew buffers, and each retry round finds another and raises the marker count (1,573, 4,949, 7,400) | runs 24, 26 and 30 |
-| Detailed routing peaks at about 46 GB whatever its thread count, and the route target stops on a machine with under 50 GB of memory and swap | runs 26 and 29 |
+| Detailed routing peaks at about 46 GB whatever its thread count. On a machine with under 50 GB of memory and swap the route target adds a swap file of the shortfall (`ROUTE_SWAP_FILE`, as root), and stops at once where it cannot; swap in use slows the router, which has not been timed | runs 26 and 29; the swap step was tried with a 75 GB need (6 GB file added) and with a file in the way (stops) |
 | The tree stage pads early branches toward the mean but never shortens a late one: one level-4 subtree of `mclk` (13 leaf buffers across the first encode pipe) arrived at 373.2 ps on placement estimates and 376.4 ps after routing, and sets both the insertion and the skew miss | runs 29 and 30 |
 | A lookup that misses in a set whose four ways are all pinned issues a fill whose install finds no way, so the line is fetched again (55 metadata reads against 6 in the bench case); the RTL fix, a wait in `LOOKUP_CHECK`, is not applied because it restarts the physical build (design review, F-6) | bench `test=cache` |
 | Removing the synthesis buffers before placement made placement timing much worse (-247.6 and -361.7 ps against -2.5 ps), so abc's buffer trees stay on nets other than the read-control select | run 28 |
