@@ -106,8 +106,12 @@ set macro_derate 0.10
 # setup and hold are repaired to margins on global-route parasitics that cover what detailed routing
 # then lost: 32 ps of setup in run 26 (-106.1 ps at global route, -138.3 ps routed), and in run 30
 # 39 ps of setup (+11.5 to -27.8 ps at SS) and 19.5 ps of hold at FF (+5.1 to -14.4 ps)
+# hold takes 10 ps, as in runs 29 and 30: at 30 ps the repair had 29,954 endpoints (most of them scan
+# inputs, which the tree stage leaves at 10 to 30 ps at FF), rerouted after each of its 6,111 buffers,
+# ran 2 hours into its 4% budget and left -12.7 ps at FF (run 31); the hold that the route then takes
+# stays for the repair after routing
 set groute_setup_margin_ps 35
-set groute_hold_margin_ps 30
+set groute_hold_margin_ps 10
 # slew and capacitance are repaired below their limits, and no net keeps more loads than the fanout
 # below: the routed wires are more resistive than the estimate, and in run 30 a scan enable net of
 # 124 loads estimated at 213 ps of slew had 463 ps once extracted; 385 signal nets had more than 32
@@ -120,10 +124,10 @@ set groute_max_fanout 32
 # of moves
 set groute_repair_share 20
 set groute_repair_moves 300
-# shift hold is repaired after the functional repairs, on a global route of its own, to the margin
-# that detailed routing then took from it in run 30 (+6.2 ps at global route, -24.9 ps at FF in
-# sign-off); the tree stage's repair on placement estimates leaves the larger part to this one
-set groute_shift_hold_margin_ps 30
+# shift hold is repaired after the functional repairs, on a global route of its own; detailed routing
+# took 31 ps from it in run 30 (+6.2 ps at global route, -24.9 ps at FF in sign-off), but in shift every
+# scan input is a hold endpoint, so the margin is that of the functional repair, for the reason above
+set groute_shift_hold_margin_ps 10
 
 # layer adjustments
 # M2 and M3 carry the pin access of the dense cell rows, so they keep the most spare tracks

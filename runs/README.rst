@@ -468,6 +468,16 @@ global routes of placements with ideal clocks and no rerouting rounds, to compar
      - 0 router markers
      - 34,230
      - 30_release.rst
+   * - 31
+     - global route of a rebuild with the recentred tree, stopped in its last slew repair after a 2 h hold repair; not routed
+     - 130,240
+     - +2.6 (global route)
+     - 0
+     - -12.7 (FF, after 6,111 hold buffers)
+     - 0
+     - not run
+     - not reported
+     - 31_rebuild.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008

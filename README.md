@@ -8,6 +8,8 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copi
 
 The design is **not signed off**. Run 30 routed the run 29 rebuild (RTL, grid and flow of commit 9710ec8 and later for stages 1 to 7) in detail to no router marker, and the threshold-voltage final stage brought setup to -1.8 ps at SS on extracted parasitics. The full ECO, which alone can add the hold buffers and slew repair that remain, stopped in its reroute on scan enable pins without an access point. On the routed tree, `mclk` insertion (376.4 ps at SS against 350 ps) and skew (109.2 ps against 80 ps) miss because one subtree of the tree is late. The sign-off command ran on the run 30 database for the physical groups only (listed below with their results); the last full `make signoff` verdict is SIGNOFF OPEN on the run 25 database. No release has been cut.
 
+Run 31 rebuilt the block from an empty build folder on a new machine with the tree stage that moves far builder buffers to their loads and the global-route margins of commit a0e4083. Its global route reached +2.6 ps of setup at SS, but the hold repair to a 30 ps margin on global-route parasitics took 2 hours, stopped at its 4% buffer budget (6,111 buffers) with -12.7 ps at FF, and the run was stopped before detailed routing (`runs/31_rebuild.rst`). On that global route the latest `mclk` register still arrives at 377.4 ps at SS, so the recentred buffer alone does not bring the insertion under 350 ps.
+
 Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is implemented flat, with no hardened partition, so the sign-off command times every path in one netlist.
 
 ## Targets and results
@@ -76,8 +78,9 @@ These are not sign-off items, and each stays until a run or a test removes it.
 | No port shows a metadata hit, so the bench checks the port count between two tile reads at a line change (at most 10 cycles), not the 6 cycles from the hit itself; those were measured once with a debug build that read the cache's response (70 line changes, 6 cycles each) | bench run `test=hit_latency` |
 | The ECO that adds cells has not yet rerouted to its end: its reroute stops on scan enable pins without an access point (DRT-1231) beside its new slew buffers, and each retry round finds another and raises the marker count (1,573, 4,949, 7,400) | runs 24, 26 and 30 |
 | Detailed routing peaks at about 46 GB whatever its thread count. On a machine with under 50 GB of memory and swap the route target adds a swap file of the shortfall (`ROUTE_SWAP_FILE`, as root), and stops at once where it cannot; swap in use slows the router, which has not been timed | runs 26 and 29; the swap step was tried with a 75 GB need (6 GB file added) and with a file in the way (stops) |
-| The tree stage pads early branches toward the mean but never shortens a late one: one level-4 subtree of `mclk` (13 leaf buffers across the first encode pipe) arrived at 373.2 ps on placement estimates and 376.4 ps after routing, and sets both the insertion and the skew miss | runs 29 and 30 |
+| The tree stage pads early branches toward the mean but never shortens a late one. Since commit cada42a it moves a builder buffer whose wire exceeds 35 ps to the middle of its loads, which took the latest branch of the run 31 tree from 373.2 to 319.7 ps on placement estimates, but on the global route of that tree the latest register arrives at 377.4 ps at SS (mean 314.1 ps against 295.4 ps estimated): the tree stage estimates clock wires with the M5 resistance, 19.3 ohm/um, and a level-4 net with 7.1 ps of wire delay on that estimate had 30.6 ps on the global route | runs 29, 30 and 31 |
 | A lookup that misses in a set whose four ways are all pinned issues a fill whose install finds no way, so the line is fetched again (55 metadata reads against 6 in the bench case); the RTL fix, a wait in `LOOKUP_CHECK`, is not applied because it restarts the physical build (design review, F-6) | bench `test=cache` |
+| The hold repair of the global-route stage reroutes the touched nets in the incremental global route after every buffer, and with its 30 ps margin it had 29,954 endpoints to take, since the tree stage repairs hold only to 10 ps: it ran 2 hours, inserted 6,111 buffers up to its budget and left -12.7 ps at FF. The margin is back at 10 ps (as in runs 29 and 30), so the hold that detailed routing takes (19.5 ps at FF in `func` and 31 ps in `shift` in run 30) is left to a repair after routing, which only the full ECO can do and which has not converged | run 31 |
 | Removing the synthesis buffers before placement made placement timing much worse (-247.6 and -361.7 ps against -2.5 ps), so abc's buffer trees stay on nets other than the read-control select | run 28 |
 
 ## Layout of the repository
@@ -89,7 +92,7 @@ These are not sign-off items, and each stays until a run or a test removes it.
 | `model/` | Murphi models of the metadata cache protocol and of its tag read pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with settings in `flow/config.tcl` |
-| `scripts/` | floorplan, scan, reset, utilization, cell-mix and clock checks |
+| `scripts/` | floorplan, scan, reset, utilization, cell-mix and clock checks, layout pictures, and a report of a tree database against its global route |
 | `signoff/` | sign-off configuration, locked limits, open items, skew schedule |
 | `doc/` | plan, interface specification, integration notes, design review, model check |
 | `runs/` | run table and run records |
