@@ -183,8 +183,24 @@ and the hold misses on the global route halve. But the stage then builds a deepe
 not move, since it is set by the 10 ps hold margin of the tree stage.
 
 Trials 2 and 3 repair hold in the tree stage to 30 ps instead of 10 ps, with the platform's and with
-the M5 clock estimate. Their results are given below where they finished before this record was
-written.
+the M5 clock estimate. Trial 2 found 32,716 endpoints under the margin on placement estimates and had
+not finished its hold repair after 40 minutes (the 10 ps repair of trial 1 took about 4 minutes); it
+was stopped to free its cores for the global route of the changed settings. Trial 3, with the M5 estimate of the
+run 31 tree, found 30,417 endpoints under the margin, took about 50 minutes, inserted 13,692 hold
+buffers (6.5% of the area) and still ended at -26.2 ps, worst on a scan input of the descriptor queue
+(``u_desc_queue.desc_mem[3][46]/SI``), where the stage's own repair to 10 ps ends at +14.1 / +9.9 ps
+at SS / FF:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 30417 endpoints with hold violations.
+       final |       0 |   13692 |            0 |    +6.5% | -26.243 | -187.227 | u_desc_queue.desc_mem[3][46]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   cts ss: setup wns -0.3 tns -0.5, hold wns -26.3
+   cts ff: setup wns 196.3 tns 0.0, hold wns -25.8
+
+A wider hold margin in the tree stage is therefore no way round the cost either, and it was not
+taken to a global route.
 
 What changes for the next run
 -----------------------------
