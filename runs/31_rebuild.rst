@@ -216,6 +216,24 @@ platform's estimate predicts the global route far better but builds a deeper and
 changing it needs the balancing target of the tree stage changed with it (padding toward a lower
 arrival than the ninetieth percentile), which has not been tried.
 
+The changed stage was started again on the run 31 tree at 17:46 (``make groute``, 8 threads).
+Its global route, slew repair and setup rounds repeat the lines above exactly, and the hold repair to
+10 ps then took about 14 minutes:
+
+.. code-block:: text
+
+   global route after setup_again ss: setup wns 2.6 tns 0.0, hold wns -34.5
+   global route after setup_again ff: setup wns 250.1 tns 0.0, hold wns -37.5
+   [INFO RSZ-0046] Found 616 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 680 hold buffers.
+   global route after hold ss: setup wns 2.6 tns 0.0, hold wns 17.5
+   global route after hold ff: setup wns 250.1 tns 0.0, hold wns 9.2
+
+Hold is met at both corners on global-route parasitics with 680 buffers where the 30 ps margin
+spent 6,111 and left -12.7 ps. The last slew repair, the readiness check and the shift session of
+this second start had not finished when this record was written, and the run was stopped with the
+session, so neither start wrote a global-route database.
+
 The slew repair with the fanout limit did not split the 84-load scan-enable net of ``_224014_``
 (459.4 ps after the first repair); why is not known, because the stage was stopped before it wrote a
 database on which the net could be read.
@@ -250,6 +268,9 @@ Threads and times
    * - Global route: last slew repair
      - 8
      - stopped after 2 min
+   * - Global route at the 10 ps margin, to the end of its hold repair
+     - 8
+     - 1 h 4 min (hold repair about 14 min), then stopped
    * - CI run of commit 01ccd18 (``.ci/run``, empty HOME)
      - 4
      - 910 s, passed

@@ -8,7 +8,7 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copi
 
 The design is **not signed off**. Run 30 routed the run 29 rebuild (RTL, grid and flow of commit 9710ec8 and later for stages 1 to 7) in detail to no router marker, and the threshold-voltage final stage brought setup to -1.8 ps at SS on extracted parasitics. The full ECO, which alone can add the hold buffers and slew repair that remain, stopped in its reroute on scan enable pins without an access point. On the routed tree, `mclk` insertion (376.4 ps at SS against 350 ps) and skew (109.2 ps against 80 ps) miss because one subtree of the tree is late. The sign-off command ran on the run 30 database for the physical groups only (listed below with their results); the last full `make signoff` verdict is SIGNOFF OPEN on the run 25 database. No release has been cut.
 
-Run 31 rebuilt the block from an empty build folder on a new machine with the tree stage that moves far builder buffers to their loads and the global-route margins of commit a0e4083. Its global route reached +2.6 ps of setup at SS, but the hold repair to a 30 ps margin on global-route parasitics took 2 hours, stopped at its 4% buffer budget (6,111 buffers) with -12.7 ps at FF, and the run was stopped before detailed routing (`runs/31_rebuild.rst`). On that global route the latest `mclk` register still arrives at 377.4 ps at SS, so the recentred buffer alone does not bring the insertion under 350 ps.
+Run 31 rebuilt the block from an empty build folder on a new machine with the tree stage that moves far builder buffers to their loads and the global-route margins of commit a0e4083. Its global route reached +2.6 ps of setup at SS, but the hold repair to a 30 ps margin on global-route parasitics took 2 hours, stopped at its 4% buffer budget (6,111 buffers) with -12.7 ps at FF, and the run was stopped before detailed routing (`runs/31_rebuild.rst`). With the hold margin back at 10 ps the same global route met hold at SS and FF (+17.5 / +9.2 ps) with 680 buffers in about 14 minutes; that start too was stopped before its shift session, so no global-route database of run 31 exists. On that global route the latest `mclk` register still arrives at 377.4 ps at SS, so the recentred buffer alone does not bring the insertion under 350 ps.
 
 Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is implemented flat, with no hardened partition, so the sign-off command times every path in one netlist.
 
