@@ -478,6 +478,16 @@ global routes of placements with ideal clocks and no rerouting rounds, to compar
      - not run
      - not reported
      - 31_rebuild.rst
+   * - 32
+     - global route of the run 31 tree at the 10 ps hold margin (ready for routing), detailed route and final stage
+     - 130,240
+     - +8.4 (global route)
+     - 0
+     - +3.4 (FF, global route)
+     - 0
+     - detailed route running
+     - 34,674 (global route)
+     - 32_route.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008
