@@ -141,6 +141,51 @@ repeaters on its long legs (buffers every few tens of um from the root toward ea
 balancing judged on the platform's estimate and padding toward a target under the limit rather
 than toward the ninetieth percentile.
 
+Clock nets on M6 and M7
+-----------------------
+
+The same analysis of the run 31 tree (``5_1_tree.odb``) was repeated with the clock nets of the
+global route limited to M6 and M7 (``CLOCK_LAYERS=M6-M7`` for ``runs/trials/tree_stats.tcl``, which sets
+``set_routing_layers -clock M6-M7`` before its global route; 3 threads, beside the detailed route); the stage routes them on M4 to M7. The global route finished
+with no overflow (it stops on overflow otherwise).
+
+.. list-table:: Run 31 tree on the global route, ``mclk`` registers
+   :header-rows: 1
+
+   * - Figure
+     - Tree stage's estimate (M5)
+     - Clock nets on M4 to M7
+     - Clock nets on M6 and M7
+   * - SS: min / mean / p99 / max
+     - 255.9 / 293.9 / 316.3 / 326.2 ps
+     - 270.3 / 310.3 / 341.4 / 365.7 ps
+     - 258.9 / 298.2 / 322.4 / 337.0 ps
+   * - registers over 350 ps at SS
+     - 0
+     - 103
+     - 0
+   * - FF: min / mean / max
+     - 171.2 / 198.2 / 226.1 ps
+     - 182.1 / 211.1 / 258.7 ps
+     - 172.0 / 199.7 / 232.1 ps
+   * - hold endpoints below 0 ps at FF (tree before its hold repair)
+     - 384
+     - 546
+     - 396
+   * - setup WNS at SS (tree before its repair)
+     - -196.4 ps
+     - -305.5 ps
+     - -268.4 ps
+
+On M6 and M7 the late level-4 net of ``clkbuf_4_13_0`` takes 24.5 ps instead of 39.0 ps, and the
+latest register arrives at 337.0 ps, through the same three pads. The tree stage's M5 estimate then
+lies 4.3 ps under the global route on average and 10.8 ps under it at the latest register, where
+on M4 to M7 it lay 16.4 and 39.5 ps under. M7 carries 5.9% of the signal demand and M6 24.7% in this
+run's global route, so the clock nets take little from the signal routing there. It is the first
+change tried that brings the latest register of a tree under 350 ps on a global route. It needs the
+global-route stage and every later stage again (the tree stage routes nothing, so its database
+stands), and was not taken into run 32, whose detailed route had started.
+
 Detailed route
 --------------
 

@@ -1,6 +1,7 @@
 # tree trial analysis of run 32, not part of the flow: mclk register arrivals at SS and FF of a tree
 # database (TREE_DB) on placement estimates and after a global route, the stages of the latest arrival,
-# and the hold endpoints below 0 ps at FF
+# and the hold endpoints below 0 ps at FF; run from the project's root:
+#   TREE_DB=build/kaituna_tce/5_1_tree.odb [CLOCK_LAYERS=M6-M7] openroad -no_init -exit runs/trials/tree_stats.tcl
 source flow/backend.tcl
 set_thread_count 4
 read_corners {ss ff}
@@ -76,6 +77,11 @@ proc stats {label} {
 estimate_parasitics -placement
 stats placement
 groute_layer_adjustments
+# CLOCK_LAYERS, where given, replaces the clock nets' layer range of the flow (M4-M7) for this global route
+if {[info exists ::env(CLOCK_LAYERS)]} {
+  set_routing_layers -signal $min_layer-$max_layer -clock $::env(CLOCK_LAYERS)
+  puts "clock layers $::env(CLOCK_LAYERS)"
+}
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
 stats groute
