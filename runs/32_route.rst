@@ -189,5 +189,45 @@ stands), and was not taken into run 32, whose detailed route had started.
 Detailed route
 --------------
 
-Detailed routing started at 20:45 on 12 threads (``flow/7_route.tcl``). Its figures follow when it
-ends.
+Detailed routing (``flow/7_route.tcl``, 12 threads) started at 20:40 and wrote its database at
+21:47: 1 h 1 min in the router (pin access 4 min, 10 h 0 min of CPU), peak 45.3 GB, with the
+analysis of the clock layers and then the global route of run 33 running beside it, and up to 4 GB
+of swap in use. It converged to no marker at iteration 9, with no antenna violation:
+
+.. code-block:: text
+
+   iteration   0      1      2     3    4   5   6   7   8   9
+   markers     45572  7294   5466  189  25  5   5   1   1   0
+
+Run 30, from the same kind of start, took 1 h 50 min in the router and needed its eighth iteration
+(318 markers after the third).
+
+Final stage
+-----------
+
+The final stage (``FINAL_ECO=vt``, 8 threads) took 6 minutes on the routed database: extraction,
+then 19 cells swapped to a faster threshold voltage, which took setup at SS from -54.2 to +0.1 ps.
+Its own figures on extracted parasitics, before the sign-off command:
+
+.. code-block:: text
+
+   route ss: setup wns -54.2 tns -130.2, hold wns 21.3
+   route ff: setup wns 245.7 tns 0.0, hold wns -3.1
+   eco: 19 cells swapped to a faster threshold voltage
+   final ss: setup wns 0.1 tns 0.0, hold wns 21.3
+   final ff: setup wns 245.7 tns 0.0, hold wns -3.1
+   Design area 34679 um^2 44% utilization.
+
+   mclk  0.1 ps  u_merge_ctrl.g_pipe[0].u_merge_pipe.c_buffer -> ...u_merge_pipe.w1_widths[5]   (setup, SS)
+   mclk -3.1 ps  u_read_ctrl.r_data[115] -> u_read_ctrl.g_pipe[1].flight_mem[22][92]              (hold, FF)
+
+Detailed routing took 54.2 ps of setup at SS from the global route's +8.4 ps (run 30: 39 ps) and
+6.5 ps of hold at FF (+3.4 to -3.1 ps; run 30: 19.5 ps). The stage's slew report lists 36 pins over
+320 ps at SS with ``scan_en`` held, the worst 378.2 ps at
+``g_decode[0].u_decode_pipe.row_data[158]/D`` (run 30: 522 pins in the sign-off command, worst
+463.5 ps). The GDS was streamed at 22:02 (30 s).
+
+.. figure:: 32_layout.png
+
+   Run 32, final database: macros by group, unit areas by register placement, pin edges
+   (``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py`` on ``final.odb``).
