@@ -18,6 +18,8 @@ if {[regexp {WARNING|ERROR} $messages]} {
   error "shift: constraints/shift.sdc does not read cleanly"
 }
 set_parasitic_estimates
+# clock nets on the global route's layers (flow/config.tcl)
+set_routing_layers -signal $min_layer-$max_layer -clock $groute_clock_layers
 
 # a global route of this session, with the functional stage's layer adjustments, so that the repair
 # is timed on its parasitics and its cells are routed again before detailed routing

@@ -1,7 +1,7 @@
 source flow/backend.tcl
 set_thread_count [dict get $stage_threads route]
 read_db $build_dir/6_groute.odb
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+set_routing_layers -signal $min_layer-$max_layer -clock $groute_clock_layers
 set report_dir $build_dir/reports
 # DROUTE_END_ITER stops the router early, to reach a dirty routed layout for the later stages in less
 # time; the router still runs the iteration numbered DROUTE_END_ITER (1 ran iterations 0 and 1, run 16)

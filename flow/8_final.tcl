@@ -5,6 +5,8 @@ read_db $build_dir/7_route.odb
 set ::clock_tree_built 1
 read_func_sdc
 set_parasitic_estimates
+# clock nets on the global route's layers (flow/config.tcl)
+set_routing_layers -signal $min_layer-$max_layer -clock $groute_clock_layers
 set_dont_use $dont_use
 set report_dir $build_dir/reports
 set block [ord::get_db_block]

@@ -111,6 +111,13 @@ set macro_derate 0.10
 # ran 2 hours into its 4% budget and left -12.7 ps at FF (run 31); the hold that the route then takes
 # stays for the repair after routing
 set groute_setup_margin_ps 35
+# clock nets are routed on M6 and M7 from the global route on (the tree stage routes nothing); on M4 to
+# M7 a level-4 net of the run 31 tree with 7.1 ps of wire delay on the tree stage's M5 estimate took
+# 30.6 ps on the global route, and the latest register arrived at 365.7 ps at SS against 326.2 ps
+# estimated; with the same tree routed on M6 and M7 (M7 carries 6% of the signal wiring) the registers
+# arrive at 298.2 ps on average and at most 337.0 ps, within 4.3 and 10.8 ps of the estimate
+# (runs/32_route.rst)
+set groute_clock_layers M6-M7
 set groute_hold_margin_ps 10
 # slew and capacitance are repaired below their limits, and no net keeps more loads than the fanout
 # below: the routed wires are more resistive than the estimate, and in run 30 a scan enable net of
