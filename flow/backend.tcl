@@ -42,7 +42,8 @@ foreach vt $vts {
 proc set_parasitic_estimates {} {
   global platform_dir clock_layer min_layer max_layer clock_layers
   source $platform_dir/setRC.tcl
-  # the platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 at 19 ohm/um
+  # the platform estimates clock wires at 51 ohm/um; the tree stage estimates them on M5 at 19 ohm/um,
+  # and from the global route on the stages route clock nets on $groute_clock_layers (flow/config.tcl)
   set_wire_rc -clock -layer $clock_layer
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
 }
