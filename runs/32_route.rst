@@ -231,3 +231,20 @@ Detailed routing took 54.2 ps of setup at SS from the global route's +8.4 ps (ru
 
    Run 32, final database: macros by group, unit areas by register placement, pin edges
    (``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py`` on ``final.odb``).
+
+Sign-off run
+------------
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` started on this database at 22:04. The machine
+was restarted at about 22:50, which ended it, so it has no verdict and ``runs/signoff.csv`` was not
+renewed. Its log showed these groups of the sign-off command passed by 22:41: lock, size, structure,
+design, bench (16 of 16), equiv, coverage, crossings, rtl, lvs (7 of 7), gatesim (24 of 24),
+placement, drc (3 of 3) and mutants. The slack, electrical, clocks, routing, ir and remaining
+groups had not reported, and none of the project's own checks had run. The restart also removed
+the build folder, so no database of this run remains.
+
+Not run
+-------
+
+The sign-off command's slack, electrical, clocks, routing and ir groups; ``make views``;
+``make clock-report``; the own checks of ``make signoff``; the full ECO (``FINAL_ECO=1``).

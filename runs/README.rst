@@ -479,15 +479,25 @@ global routes of placements with ideal clocks and no rerouting rounds, to compar
      - not reported
      - 31_rebuild.rst
    * - 32
-     - global route of the run 31 tree at the 10 ps hold margin (ready for routing), detailed route and final stage
+     - global route of the run 31 tree at the 10 ps hold margin, detailed route (0 markers at iteration 9), threshold-voltage final stage; sign-off run stopped by a machine restart
      - 130,240
-     - +8.4 (global route)
+     - +0.1 (final, extracted; +8.4 at global route)
      - 0
-     - +3.4 (FF, global route)
+     - -3.1 (FF, final)
      - 0
-     - detailed route running
-     - 34,674 (global route)
+     - 0 router markers; LVS and DRC pass in the sign-off command
+     - 34,679
      - 32_route.rst
+   * - 33
+     - global route of the run 31 tree with clock nets on M6 and M7; its detailed route was stopped by a machine restart
+     - 130,240
+     - +21.6 (global route)
+     - 0
+     - +4.1 (FF, global route)
+     - 0
+     - not run
+     - 34,658 (global route)
+     - 33_clock_layers.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008
