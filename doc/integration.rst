@@ -3,7 +3,7 @@ Kaituna-TCE integration notes
 
 Kaituna-TCE is delivered as one hard block, ``kaituna_tce``, and the accelerator carries four copies. The block is 327.456 x 246.240 um with its top-right quarter (163.728 x 123.120 um) notched out for the memory-side fabric router. Signals are routed on M1 to M7, and the supply mesh on M8 and M9 carries the only supply pins. This note gives what the chip level must provide around each copy and what the hand-off views contain.
 
-Every figure here comes from run 26, the routed database built with the flow of commit 867d75d, unless another source is named. That database is not signed off. Its open items (setup at SS, hold in ``shift``, LVS, DRC and routing markers) are listed in the README under Targets and results, and they are carried by every view below.
+Every figure here comes from run 34, the release 1.0 database built from an empty build folder with the flow of commit 9227947, unless another source is named. That database is not signed off. Its open items are listed in the README under Targets and results and in the release section, and they are carried by every view below.
 
 Pins
 ----
@@ -14,14 +14,14 @@ Every signal pin is a 0.024 um wide, 0.5 um deep shape at the outline. Pins on a
 - The horizontal edge of the notch holds ``mclk`` and ``mresetn`` next to the inner corner, then the AXI read address and read data channels.
 - The vertical edge of the notch holds the AXI write address, write data and write response channels.
 
-The tables below are generated from the run 26 database by ``scripts/pin_table.tcl`` (``PIN_TABLE_DB=build/kaituna_tce/final.odb openroad -exit -no_init scripts/pin_table.tcl``). Coordinates are pin centres in um from the block origin. Within a stretch the pins are evenly spaced. Bits of a bus whose order is "by name" follow the character order of their names, so ``haddr[1]`` follows ``haddr[11]``. The LEF view holds the exact shapes.
+The tables below are generated from the run 34 database by ``scripts/pin_table.tcl`` (``PIN_TABLE_DB=build/kaituna_tce/final.odb openroad -exit -no_init scripts/pin_table.tcl``). Coordinates are pin centres in um from the block origin. Within a stretch the pins are evenly spaced. Bits of a bus whose order is "by name" follow the character order of their names, so ``haddr[1]`` follows ``haddr[11]``. The LEF view holds the exact shapes.
 
 .. include:: integration_pins.rst
 
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on the M8 straps (horizontal) and the M9 straps (vertical), each 1.6 um wide. The straps stop at the notch, and a search of the run 26 GDS with KLayout found no shape of any layer inside the notch. The supply table above is what run 26 holds. The power grid script of run 29 (commit 6dfc9b2 on) differs from it at the top in one point, and below M8 only in the width of the M5 straps (0.216 um) and in one via array per M5-to-M8 stack, which the chip grid does not see. It runs M9 at half pitch, so each net has an M9 strap every 10.8 um instead of 21.6 um, while the first strap of each net stays where the table gives it and ``VDD`` stays 3.2 um from ``VSS``. The M8 straps keep their pitch of 21.6 um for each net, with the two nets 10.8 um apart. A database built from that script will carry twice the M9 straps of the table above, and the chip grid must then be matched to the new view.
+``VDD`` and ``VSS`` are pins on the M8 straps (horizontal) and the M9 straps (vertical), each 1.6 um wide. Each net has an M8 strap every 21.6 um, the two nets 10.8 um apart, and an M9 strap every 10.8 um, with ``VDD`` 3.2 um from ``VSS``. The straps stop at the notch. The LEF check of ``make views`` found no shape of the LEF view inside the notch; a search of the run 26 GDS with KLayout found no shape of any layer there, and that search was not repeated on run 34.
 
 The chip grid connects to these straps, and the LEF obstructs the rest of M8, M9 and the Pad layer over the L. The static drop inside the block is at most 3% of the supply at its pins. The chip's own drop adds to it, so the chip must share out its limit between the two levels.
 
@@ -44,9 +44,9 @@ Clocks
      - 100 MHz (10 ns)
      - both clock trees in scan shift only
 
-The insertion delay of ``mclk`` from the pin to the unscheduled sinks must be at most 350 ps, so that the top can balance the block with the memory-side fabric router and the memory controller. The ``mclk`` figures below come from ``make clock-report`` in the ``make signoff`` of run 26. The ``hclk`` figures were measured on a copy of the run 26 database in ``func``, one corner a session, with the mean arrival procedure that the SDC sources, which gives the same ``mclk`` figures.
+The insertion delay of ``mclk`` from the pin to the unscheduled sinks must be at most 350 ps, so that the top can balance the block with the memory-side fabric router and the memory controller. The figures below come from ``make clock-report`` in the ``make signoff`` of run 34, one corner a session on the extracted parasitics of the final database, with the mean arrival procedure that the SDC sources.
 
-.. list-table:: Clock arrival at the registers, from the clock pin (run 26)
+.. list-table:: Clock arrival at the registers, from the clock pin (run 34)
    :header-rows: 1
 
    * - Clock
@@ -56,31 +56,33 @@ The insertion delay of ``mclk`` from the pin to the unscheduled sinks must be at
      - Latest
    * - ``mclk``, unscheduled sinks
      - SS
-     - 317.6 ps
-     - 289.0 ps
-     - 348.2 ps
+     - 291.5 ps
+     - 246.6 ps
+     - 339.2 ps
    * - ``mclk``, unscheduled sinks
      - FF
-     - 215.5 ps
-     - 191.8 ps
-     - 255.6 ps
+     - 195.1 ps
+     - 163.6 ps
+     - 235.1 ps
    * - ``hclk``
      - SS
-     - 325.0 ps
-     - 285.2 ps
-     - 350.0 ps
+     - 305.0 ps
+     - 268.7 ps
+     - 324.0 ps
    * - ``hclk``
      - FF
-     - 206.8 ps
-     - 180.4 ps
-     - 225.3 ps
+     - 194.5 ps
+     - 170.2 ps
+     - 209.1 ps
 
-The AXI port budgets count from the mean arrival at the block's registers. The top therefore balances ``mclk`` so that the registers of the router and the memory controller on the far side of each AXI path see the clock at the block's mean arrival (317.6 ps after the block's pin at SS, 215.5 ps at FF). Any difference comes out of the 375 ps on one side of the path. The AHB-Lite budgets count from the mean ``hclk`` arrival in the same way. The Liberty views carry the block's tree as clock tree paths on ``mclk`` and ``hclk`` and give every port arc from the clock pin, so a top timed with the views and propagated clocks sees the same balance.
+The latest ``mclk`` register arrives within the 350 ps at both corners, but the spread among the unscheduled sinks is 92.6 ps at SS against the block's own limit of 80 ps (71.5 ps at FF), because one level-4 branch of the tree arrives late (README, Known weaknesses).
+
+The AXI port budgets count from the mean arrival at the block's registers. The top therefore balances ``mclk`` so that the registers of the router and the memory controller on the far side of each AXI path see the clock at the block's mean arrival (291.5 ps after the block's pin at SS, 195.1 ps at FF). Any difference comes out of the 375 ps on one side of the path. The AHB-Lite budgets count from the mean ``hclk`` arrival in the same way. The Liberty views carry the block's tree as clock tree paths on ``mclk`` and ``hclk`` and give every port arc from the clock pin, so a top timed with the views and propagated clocks sees the same balance.
 
 Scheduled skew
 ~~~~~~~~~~~~~~
 
-The 28 SRAM clock pins are clocked early on purpose, relative to the mean ``mclk`` arrival. The planned offsets are -90 ps at SS (-72 ps at FF) on the staging read clocks and on every metadata and merge macro, and -60 ps at SS (-48 ps at FF) on the staging write clocks. The achieved offsets of run 26 are listed in the skew schedule (``signoff/skew_schedule.csv``). The offsets stay inside the block: every AXI and AHB output that is not a constant leaves from a register, every input is registered before it reaches an SRAM, and the port registers are unscheduled sinks. A search of the run 26 database at SS in ``func`` (``find_timing_paths`` from every input port to the SRAM pins, and through every SRAM output to the output ports) found no path. A boundary path therefore sees only the spread of the unscheduled sinks, which lie between 28.6 ps before and 30.6 ps after the mean at SS. The minimum clock tree path of the Liberty views (205.5 ps at SS for a rising ``mclk``, with the 5% early derate) lies below the earliest register, because it includes the early SRAM pins. The top must balance to the mean in the table above and not to that figure.
+The 28 SRAM clock pins are clocked early on purpose, relative to the mean ``mclk`` arrival. The planned offsets are -90 ps at SS (-72 ps at FF) on the staging read clocks and on every metadata and merge macro, and -60 ps at SS (-48 ps at FF) on the staging write clocks. The achieved offsets of run 34 are listed in the skew schedule (``signoff/skew_schedule.csv``, written by ``make clock-report``), with the nominal latency and the hold buffers. In run 34 every offset lies within the 120 ps bound, but 18 at SS and 6 at FF miss their plan by more than the 15 ps tolerance: the 16 staging clocks arrive 21.6 to 31.1 ps later than planned at SS (-58.9 to -66.9 ps on the read clocks, -33.0 to -38.4 ps on the write clocks), and two metadata data macros 16.4 and 16.9 ps earlier. Setup and hold inside the block are timed with the achieved offsets, so these misses matter to the block's own closure and not to the top. The offsets stay inside the block: every AXI and AHB output that is not a constant leaves from a register, every input is registered before it reaches an SRAM, and the port registers are unscheduled sinks. A search of the run 26 database at SS in ``func`` (``find_timing_paths`` from every input port to the SRAM pins, and through every SRAM output to the output ports) found no path; the search was not repeated on run 34, whose RTL has the same ports and port registers. A boundary path therefore sees only the spread of the unscheduled sinks, which lie between 44.9 ps before and 47.7 ps after the mean at SS in run 34. The minimum clock tree path of the SS Liberty view (173.7 ps for a rising ``mclk``, with the 5% early derate) lies below the earliest register, because it includes the early SRAM pins. The top must balance to the mean in the table above and not to that figure.
 
 Port budgets
 ------------
@@ -228,9 +230,9 @@ Views
    * - ``kaituna_tce_func.sdc``, ``kaituna_tce_shift.sdc``
      - the constraints of each mode, resolved on the routed tree at SS
 
-The constraints in ``constraints/`` source the sign-off command's procedures for the port budgets, which integration does not have. The hand-off SDC is therefore what OpenROAD's ``write_sdc`` gives after the mode's SDC is read on the final database. It contains no procedure, variable or ``source``, and it names only ports, clocks, library cells and the leaf clock pins of the registers that stand for the mean arrival. Those reference pins were chosen at SS on the run 26 tree. At FF the register nearest the mean is a different one, so the budgets there count from a register near, but not at, the mean.
+The constraints in ``constraints/`` source the sign-off command's procedures for the port budgets, which integration does not have. The hand-off SDC is therefore what OpenROAD's ``write_sdc`` gives after the mode's SDC is read on the final database. It contains no procedure, variable or ``source``, and it names only ports, clocks, library cells and the leaf clock pins of the registers that stand for the mean arrival. Those reference pins were chosen at SS on the run 34 tree. At FF the register nearest the mean is a different one, so the budgets there count from a register near, but not at, the mean.
 
-.. list-table:: Reference pins of the port budgets (run 26, SS)
+.. list-table:: Reference pins of the port budgets (run 34, SS)
    :header-rows: 1
 
    * - Mode
@@ -238,15 +240,15 @@ The constraints in ``constraints/`` source the sign-off command's procedures for
      - Reference pin
    * - ``func``
      - ``mclk``
-     - ``u_read_ctrl.g_pipe[0].u_flight.entries[23][94]$_DFF_P_/CLK``
+     - ``g_encode[0].u_encode_pipe.skid_data[199]$_DFF_P_/CLK``
    * - ``func``
      - ``hclk``
-     - ``u_desc_queue.desc_mem[1][264]$_DFF_P_/CLK``
+     - ``u_desc_queue.desc_mem[2][96]$_DFF_P_/CLK``
    * - ``shift``
      - ``scan_clk``
-     - ``u_meta_cache.entry_nofill[1][1]$_DFFE_PP_/CLK``
+     - ``u_meta_cache.entry_set[0][25]$_DFFE_PP_/CLK``
 
-On a copy of the run 26 database at SS, each hand-off SDC gives the same timing as its mode's own SDC: setup WNS -58.5 ps, TNS -2,581.7 ps and hold WNS 6.3 ps in ``func``, and hold WNS -143.5 ps in ``shift``.
+On a copy of the run 26 database at SS, each hand-off SDC gave the same timing as its mode's own SDC (setup WNS -58.5 ps, TNS -2,581.7 ps and hold WNS 6.3 ps in ``func``, and hold WNS -143.5 ps in ``shift``). That comparison was not repeated on run 34.
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
@@ -275,27 +277,27 @@ Read-back checks
      - the netlist, linked as above
      - a command other than an SDC command or object query (a procedure, a variable, a loop or a ``source``), any warning or error while the SDC is read on the linked netlist (an object that matches nothing among them), a pin that is not a leaf pin
 
-On the views of run 26, written by ``make -o build/kaituna_tce/final.odb -o build/kaituna_tce/final.def -o build/kaituna_tce/final.spef BUILD_DIR=build/kaituna_tce THREADS=2 views`` from a copy of the run 26 database, every check passed:
+On the views of run 34, written by ``make views`` inside ``make signoff`` from the release database, every check passed:
 
-.. list-table:: Read-back of the run 26 views
+.. list-table:: Read-back of the run 34 views
    :header-rows: 1
 
    * - Check
      - Result
    * - ``lef``
-     - 829 port bits match the netlist, ``VDD`` with 26 and ``VSS`` with 27 strap shapes on M8 and M9, none of 922 shapes in the notch
+     - 829 port bits match the netlist, ``VDD`` with 41 and ``VSS`` with 42 strap shapes on M8 and M9, none of 952 shapes in the notch
    * - ``liberty_ss``, ``_tt``, ``_ff``
-     - 829 port bits match, 0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C as in the kit, 290 setup, 288 hold and 404 clock-to-output arcs on ``mclk`` and 52, 50 and 36 on ``hclk``
+     - 829 port bits match, 0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C as in the kit, 290 setup, 288 hold and 386 clock-to-output arcs on ``mclk`` and 52, 50 and 36 on ``hclk``
    * - ``netlist``
-     - 139,191 instances of 165 masters linked without a warning
+     - 143,642 instances of 168 masters linked without a warning
    * - ``spef``
-     - read without a warning, every driver with loads annotated, 224 drivers without a load (unread inputs, spare tie cells, clock load cells) left out
+     - read without a warning, every driver with loads annotated, 228 drivers without a load (unread inputs, spare tie cells, clock load cells) left out
    * - ``sdc_func``
      - 2,501 commands, read without a warning, clocks ``mclk`` and ``hclk``, two leaf pins
    * - ``sdc_shift``
      - 2,493 commands, read without a warning, clock ``scan_clk``, one leaf pin
 
-The 47 port bits without an arc are the outputs tied to constants, the inputs that the logic does not read (``haddr[1:0]``, ``hburst``, ``hprot``, ``htrans[0]``, ``m_axi_rlast``), ``scan_clk``, ``scan_en`` and ``test_mode``. ``make BUILD_DIR=build/kaituna_tce check-bad-views`` caught every bad input for its own reason:
+The 65 port bits without an arc are the outputs tied to constants (since commit 0cb93c9 also ``m_axi_araddr[4:0]``, ``m_axi_arlen[7:4]``, ``m_axi_arid[2]``, ``m_axi_awaddr[4:0]`` and ``m_axi_awid[3:1]``, 18 more than in run 26), the inputs that the logic does not read (``haddr[1:0]``, ``hburst``, ``hprot``, ``htrans[0]``, ``m_axi_rlast``), ``scan_clk``, ``scan_en`` and ``test_mode``, as listed by a search of the SS view for pins without a timing group. ``make check-bad-views`` in the ``make signoff`` of run 34 caught every bad input for its own reason:
 
 .. list-table:: Bad inputs
    :header-rows: 1

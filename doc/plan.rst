@@ -227,7 +227,7 @@ Test plan
 
 The testbench is self-checking and written from the interface specification. Its reference model computes every destination tile and code from the memory image, and its AXI checker holds the engine to the protocol, to the order of descriptors and to the addresses that a descriptor may access. The AXI memory model returns read data after a random latency and in any order between IDs, and answers DECERR above its mapped end. Each entry of the bench's plusargs is one run, which ends in ``BENCH PASS`` or ``BENCH FAIL``.
 
-The table maps each required test to the run or check that performs it. The results are those of ``signoff run signoff/kaituna_tce.toml --only lock,design,bench`` on the RTL and bench of commit 89f34f4.
+The table maps each required test to the run or check that performs it. The results are those of the release run of release 1.0 (``runs/34_release.rst``): the bench group of the sign-off command in ``make signoff`` at commit c471a3e (16 of 16 items passed), and the project's own checks in the same ``make signoff``.
 
 .. list-table:: Required tests
    :header-rows: 1
@@ -243,11 +243,11 @@ The table maps each required test to the run or check that performs it. The resu
    * - ``mresetn`` alone in mid-traffic
      - ``reset_m``
      - as for ``hresetn``, then once more with ``mresetn`` falling in the same time step as a rising ``mclk`` edge. The AXI valid outputs, ``rready`` and ``bready`` must be low from the first ``mclk`` edge after the fall, and an edge at the time of the fall does not count, because the port registers still take the old reset on it. The AXI checker therefore samples ``mresetn`` as it was before each edge
-     - pass at commit 3193d98. The checker of the commit before it sampled ``mresetn`` after the edge and reported ``rready`` and ``bready`` in reset on this pulse
+     - pass. The checker before commit 3193d98 sampled ``mresetn`` after the edge and reported ``rready`` and ``bready`` in reset on this pulse
    * - both resets together in mid-traffic
      - ``reset_both``
      - as for ``mresetn`` alone, the second pulse also falling on a rising ``mclk`` edge
-     - pass at commit 3193d98
+     - pass
    * - an access in the first ``hclk`` cycle after ``hresetn`` ends
      - ``reset_h``
      - a ``CTRL`` write is driven as the reset rises and read back after every pulse. With ``test_mode`` high the first access may take no more wait states than later ones

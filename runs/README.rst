@@ -498,6 +498,16 @@ global routes of placements with ideal clocks and no rerouting rounds, to compar
      - not run
      - 34,658 (global route)
      - 33_clock_layers.rst
+   * - 34
+     - release 1.0: rebuild from an empty build folder with clock nets on M6 and M7, detailed route (0 markers at iteration 16), threshold-voltage final stage, full ``make signoff``
+     - 130,240
+     - +0.6 (final, extracted; +21.6 at global route)
+     - 0
+     - -15.0 (FF, final)
+     - 0
+     - 0 router markers; LVS and DRC pass in the sign-off command
+     - 34,660
+     - 34_release.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008

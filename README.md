@@ -2,13 +2,11 @@
 
 Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copies a box of 32-bit pixels between two tiled surfaces in memory and keeps either surface lossless-compressed, with a 4-bit code per 8x8 tile in a metadata surface. Descriptors arrive over a 32-bit AHB-Lite port on `hclk` (250 MHz). Tiles move over one AXI4 manager port with 256-bit data and 40-bit addresses on `mclk` (1,066.7 MHz), through a four-way metadata cache, eight staging banks, two decode pipes, four merge buffers and two encode pipes. The block, `kaituna_tce`, is implemented flat in ASAP7 with 20 SRAM macros, on an L-shaped outline whose notch faces the memory-side fabric router.
 
-![layout of run 30](runs/kaituna_tce_layout.png)
+![layout of run 34](runs/kaituna_tce_layout.png)
 
-*Run 30, final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
+*Run 34 (release 1.0), final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
 
-The design is **not signed off**. Run 30 routed the run 29 rebuild (RTL, grid and flow of commit 9710ec8 and later for stages 1 to 7) in detail to no router marker, and the threshold-voltage final stage brought setup to -1.8 ps at SS on extracted parasitics. The full ECO, which alone can add the hold buffers and slew repair that remain, stopped in its reroute on scan enable pins without an access point. On the routed tree, `mclk` insertion (376.4 ps at SS against 350 ps) and skew (109.2 ps against 80 ps) miss because one subtree of the tree is late. The sign-off command ran on the run 30 database for the physical groups only (listed below with their results); the last full `make signoff` verdict is SIGNOFF OPEN on the run 25 database. No release has been cut.
-
-Run 31 rebuilt the block from an empty build folder on a new machine with the tree stage that moves far builder buffers to their loads and the global-route margins of commit a0e4083. Its global route reached +2.6 ps of setup at SS, but the hold repair to a 30 ps margin on global-route parasitics took 2 hours, stopped at its 4% buffer budget (6,111 buffers) with -12.7 ps at FF, and the run was stopped before detailed routing (`runs/31_rebuild.rst`). With the hold margin back at 10 ps the same global route met hold at SS and FF (+17.5 / +9.2 ps) with 680 buffers in about 14 minutes; that start too was stopped before its shift session, so no global-route database of run 31 exists. On that global route the latest `mclk` register still arrives at 377.4 ps at SS, so the recentred buffer alone does not bring the insertion under 350 ps.
+The design is **not signed off**. Release 1.0 (below) is run 34: commit 9227947 built from an empty build folder on a new machine to a routed block with no router marker, and `make signoff` ran on it at commit c471a3e, which changes no stage input. The sign-off command passes LVS, DRC, the gate-level bench and every functional group on it. What stays open is listed in `signoff/pending` and under Closed and open: hold at FF and slew after detailed routing, which only the full ECO could repair and whose reroute has not converged, and the late branch of the `mclk` tree, which sets the skew among the registers and at the ports.
 
 Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is implemented flat, with no hardened partition, so the sign-off command times every path in one netlist.
 
@@ -16,37 +14,50 @@ Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is im
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Copy rate, 2:1 data, 64x16-tile box (`FIGURE copy_gbps`) | at least 67.0 GB/s | 67.66 GB/s | bench `test=workload`, CI run of commit 8d0c1d7 |
-| Bench runs passing | 12 of 12 | 12 of 12 | same |
-| Metadata hit to `m_axi_arvalid`, no contention | at most 6 `mclk` cycles | 6 cycles at each of 70 line changes (debug build of the bench that read the cache's response); at the ports at most 10 cycles from the previous tile read is checked, 4 to 8 seen (`FIGURE line_change_ar_cycles`) | `test=hit_latency`, CI run of commit 8d0c1d7 |
-| Gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 on run 26, whose RTL predates the changes listed below; not run on the RTL of run 29 | full `signoff run` in run 26 |
-| Coverage of RTL lines and branches | at least 90% | 99.53% of lines, 98.82% of branches | CI run of commit 8d0c1d7 |
-| Mutants caught, all modules and control logic | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20); survivors 17 and 104 are listed below | same |
-| Standard cells after synthesis | about 128,000 (plan) | 130,240 at `CODEC_PIPES` = 2 | run 29, commit a834d8c |
-| Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | run 29 |
-| Starting utilization of the L | 54% | 54.1% | run 29 |
-| SLVT share | at most 35% | 12.0% of 141,647 cells after the threshold-voltage final stage (`check-cells`); 8.4% after synthesis | run 30; run 29 |
-| Setup at SS, `func` | 0 ps | **-1.8 ps** on one merge-pipe endpoint (sign-off command, physical groups); run 26: -58.5 ps on 260 | run 30, commit 51acd8a |
-| Hold at SS and FF, `func` | 0 ps | **-7.8 ps at FF**, -1.0 ps at TT, on one endpoint (`scan_in[6]` into the first flop of chain 6); met at SS | run 30, commit 51acd8a |
-| Hold at SS and FF, `shift` | 0 ps | **-9.7, -13.3 and -24.9 ps** at SS, TT and FF (1, 40 and 163 endpoints, `hclk` descriptor registers into `mclk` walker registers); run 26: -143.5 ps at SS | run 30, commit 51acd8a |
-| Slew at SS, TT and FF | at most 320 ps | **522, 162 and 244 pins over**, worst 463.5 ps at SS on split clock gates' scan enables; run 26: 1,226 at SS | run 30, commit 51acd8a |
-| Detailed-route markers, LVS, DRC | 0 markers, no LVS error, no DRC class beyond a stock block | 0 router markers after iteration 8 (318 after 3; run 26: 900); LVS and DRC pass in the sign-off command (run 26: 13 shorts, 148 markers) | run 30, commit 51acd8a |
-| `mclk` insertion delay, unscheduled sinks | at most 350 ps | **376.4 ps at SS**, 286.2 ps at FF; 1,555 of 25,603 sinks over 350 ps at SS, 1,405 of them under one level-4 tree buffer; nominal latency 307.3 and 210.1 ps | `make clock-report` on run 30 |
-| Skew among unscheduled flops | at most 80 ps | **109.2 ps at SS, 107.1 ps at FF** (run 26: 59.2 and 63.9 ps) | run 30 |
-| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 15 ps of plan at SS and FF | run 30 |
-| Hold buffers | under 10% of cell area | 2,899 cells, 211.3 um2, 1.00% of standard-cell area | run 30 |
-| Static IR drop per rail | at most 3% | 1.65% on VDD, 1.71% on VSS (sign-off command, `ir` group; the flow's analysis read 1.42% and 1.32%); run 26: 3.48% and 2.43% | run 30, grid of run 27 |
-| Port-register skew on `mclk` (sign-off, `clocks` group) | at most 46.9 ps | **64.5, 67.3 and 71.8 ps** at SS, TT and FF, 2 of 674 port registers, the worst in the late subtree | run 30 |
-| Clock slew at TT (sign-off, `clocks` group) | at most 60 ps | **82.5 ps**, 60 of 27,000 clock pins, behind a gate copy that one BUFx4 pad drives | run 30 |
-| Power grid and macros (sign-off, `grid` and `macros` groups) | pass | pass (7 of 7 and 19 of 19 items) | run 30 |
+| Copy rate, 2:1 data, 64x16-tile box (`FIGURE copy_gbps`) | at least 67.0 GB/s | 67.66 GB/s in the CI run of commit 9227947 (same RTL and bench); the `bench` group of run 34 passed | bench `test=workload` in the sign-off command, run 34 |
+| Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items of the `bench` group) | run 34 |
+| Metadata hit to `m_axi_arvalid`, no contention | at most 6 `mclk` cycles | 6 cycles at each of 70 line changes (debug build of the bench that read the cache's response, commit 805d482); at the ports the bench checks at most 10 cycles from the previous tile read, the slowest of 8 cycles (`FIGURE line_change_ar_cycles`, CI run of commit 9227947) | `test=hit_latency`, run 34 |
+| Gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | run 34 |
+| Coverage of RTL lines and branches | at least 90% | 99.53% of lines, 98.82% of branches (CI run of commit 9227947); the `coverage` group of run 34 passed 3 of 3 | run 34 |
+| Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 95% (CI run of commit 9227947); the `mutants` group of run 34 passed 2 of 2; survivors 17 and 104 are listed below | run 34 |
+| Standard cells after synthesis | about 128,000 (plan) | 130,240 at `CODEC_PIPES` = 2 | run 34 |
+| Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | run 34 |
+| Starting utilization of the L | 54% | 54.1% (`check-utilization`) | run 34 |
+| SLVT share | at most 35% | 12.3% of 143,622 cells after the threshold-voltage final stage (`check-cells`); 8.4% after synthesis | run 34 |
+| Setup at SS, `func` | 0 ps | +0.6 ps in the flow's final stage on extracted parasitics (`c_buffer` to `w1_widths[6]` in merge pipe 0); sign-off `slack` group: not reported when this was written | run 34 |
+| Hold at SS and FF, `func` | 0 ps | **-15.0 ps at FF** in the flow's final stage, on a scan input (`job_q[70]` to `flight_mem[19][24]/SI` in read-control pipe 1) whose capturing register hangs on the late tree branch; +15.6 ps at SS; sign-off `slack` group: not reported when this was written | run 34 |
+| Hold at SS and FF, `shift` | 0 ps | +14.2 / +10.1 ps at SS / FF at global route (flow); sign-off `slack` group on the route: not reported when this was written | run 34 |
+| Slew at SS, TT and FF | at most 320 ps | **50 pins over at SS** in the flow's final report, worst 389.8 ps (run 32: 36, worst 378.2 ps); sign-off `electrical` group: not reported when this was written | run 34 |
+| Detailed-route markers, LVS, DRC | 0 markers, no LVS error, no DRC class beyond a stock block | 0 router markers at iteration 16; LVS (7 of 7) and DRC (3 of 3) pass in the sign-off command | run 34 |
+| `mclk` insertion delay, unscheduled sinks | at most 350 ps | 339.2 ps at SS, 235.1 ps at FF (`make clock-report`); nominal latency 291.5 and 195.1 ps; run 30: 376.4 ps at SS | run 34 |
+| Skew among unscheduled flops | at most 80 ps | **92.6 ps at SS**, 71.5 ps at FF (run 30: 109.2 and 107.1 ps) | run 34 |
+| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 120 ps; **18 at SS and 6 at FF miss their plan**, the staging clocks by 21.6 to 31.1 ps late at SS (run 30: all within 15 ps) | run 34 |
+| Hold buffers | under 10% of cell area | 2,278 cells, 166.1 um2, 0.77% of standard-cell area | run 34 |
+| Static IR drop per rail | at most 3% | 1.46% on VDD, 1.37% on VSS (flow's analysis); sign-off `ir` group: not reported when this was written | run 34 |
+| Port-register skew on `mclk` (sign-off, `clocks` group) | at most 46.9 ps | not reported when this was written | run 34 |
+| Clock slew at TT (sign-off, `clocks` group) | at most 60 ps | not reported when this was written | run 34 |
+| Power grid, macros and power (sign-off, `grid`, `macros` and `power` groups) | pass | `grid` 7 of 7 and `power` 4 of 4 pass; `macros` not reported when this was written | run 34 |
 
-Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
+Run 34's figures come from the flow's logs, the project's own checks in `make signoff`, and the sign-off command's report in `build/signoff/kaituna_tce.full/report.json` (`runs/34_release.rst`). Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
 
 ## Closed and open
 
-Closed since run 26: router markers, LVS and DRC (run 30 routes to no marker, and the sign-off command passes LVS and DRC on it), the scan balance criterion (the longest chain within 5% of the mean, 1.2% on run 30), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers, the constant flops and the unused clock gate wrapper, and the unbuffered ports (`buffer_ports`). Setup at SS went from -58.5 to -1.8 ps and the shift hold misses from -143.5 to -24.9 ps.
+Closed since run 26: router markers, LVS and DRC (runs 30, 32 and 34 route to no marker, and the sign-off command passes LVS and DRC on runs 30 and 34), the scan balance criterion (the longest chain within 5% of the mean, 1.2% on run 34), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers, the constant flops and the unused clock gate wrapper, the unbuffered ports (`buffer_ports`), and the `mclk` insertion delay (339.2 ps at SS on run 34 against 376.4 ps on run 30, since clock nets are routed on M6 and M7). Setup at SS went from -58.5 ps (run 26) to +0.6 ps in the flow's final stage of run 34.
 
-Open, in `signoff/pending` with their figures: setup, hold and slew on the run 30 route, which the full ECO would repair but whose reroute has not converged; `mclk` insertion and skew, missed because one subtree of the tree arrives 60 to 70 ps after the rest; the sign-off clock, drop and routing groups as listed there. The clock fix needs the tree stage and every later stage again.
+Open, in `signoff/pending` with their figures, causes and the attempts that failed: hold at FF and slew after detailed routing (`kaituna_tce:slack`, `kaituna_tce:electrical`), which only the full ECO could repair and whose reroute has not converged; the sign-off `clocks` group (`kaituna_tce:clocks`); the own clock report's skew and scheduled SRAM offsets (`clock_report/skew`, `clock_report/offsets_ss`, `clock_report/offsets_ff`).
+
+The own clock report's skew and scheduled offsets fail in run 34. Their rows were added to `signoff/pending` after that run, so its `make signoff` summary counts them as failures.
+
+## Release 1.0
+
+Release 1.0 is the routed `kaituna_tce` of run 34 (`runs/34_release.rst`), tagged `v1.0` at commit c471a3e. Its database was built by `make gds` from an empty build folder on a clean clone of commit 9227947, and `make signoff THREADS=12 SIGNOFF_FLAGS=--record` ran on the same clone once it had been brought to c471a3e; the commits between the two change run records, `signoff/pending` and the clock report script, and no stage's content stamp, so no stage ran again. It is **not signed off**.
+
+- Contents: the RTL, bench, constraints and flow of c471a3e, and the hand-off views that `make views` builds from the run 34 database: GDS, LEF, Liberty at SS, TT and FF (each written with only its corner loaded), the routed netlist, SPEF, and stand-alone SDC for `func` and `shift`. Every read-back check of `make views-check` passed on them (`doc/integration.rst`, Views). The skew schedule `signoff/skew_schedule.csv` is that of run 34.
+- Verdict of the sign-off command: not reported when this was written.
+- Summary of `make signoff`: not reported when this was written.
+- `signoff run signoff/kaituna_tce.toml --release` was not run: with open items its verdict cannot pass, since the release bars fail every open item, and a second full run of the command did not fit beside this one.
+- The `lock` group reads N/A in run 34, because the clone it ran in has no locked limits beside it; `signoff run --only lock` passes on the repository at c471a3e (2 of 2).
+- Open items: those of `signoff/pending` and of Closed and open above.
 
 ## RTL freeze
 
@@ -78,9 +89,11 @@ These are not sign-off items, and each stays until a run or a test removes it.
 | No port shows a metadata hit, so the bench checks the port count between two tile reads at a line change (at most 10 cycles), not the 6 cycles from the hit itself; those were measured once with a debug build that read the cache's response (70 line changes, 6 cycles each) | bench run `test=hit_latency` |
 | The ECO that adds cells has not yet rerouted to its end: its reroute stops on scan enable pins without an access point (DRT-1231) beside its new slew buffers, and each retry round finds another and raises the marker count (1,573, 4,949, 7,400) | runs 24, 26 and 30 |
 | Detailed routing peaks at about 46 GB whatever its thread count. On a machine with under 50 GB of memory and swap the route target adds a swap file of the shortfall (`ROUTE_SWAP_FILE`, as root), and stops at once where it cannot; swap in use slows the router, which has not been timed | runs 26 and 29; the swap step was tried with a 75 GB need (6 GB file added) and with a file in the way (stops) |
-| The tree stage pads early branches toward the mean but never shortens a late one. Since commit cada42a it moves a builder buffer whose wire exceeds 35 ps to the middle of its loads, which took the latest branch of the run 31 tree from 373.2 to 319.7 ps on placement estimates, but on the global route of that tree the latest register arrives at 377.4 ps at SS (mean 314.1 ps against 295.4 ps estimated): the tree stage estimates clock wires with the M5 resistance, 19.3 ohm/um, and a level-4 net with 7.1 ps of wire delay on that estimate had 30.6 ps on the global route | runs 29, 30 and 31 |
+| The tree stage pads early branches toward the mean but never shortens a late one, and it balances on an M5 estimate of the clock wires (19.3 ohm/um). Routed with the signals on M4 to M7, a level-4 net with 7.1 ps of wire delay on that estimate took 39 ps, and the latest register of the run 31 tree arrived at 365.7 ps at SS on the global route against 326.2 ps estimated. Clock nets are now routed on M6 and M7 from the global route on, which brings that register to 337.0 ps; three other tree changes (the platform estimate after the builder, an own trunk, cloning long-wire buffers) did not shorten the latest branch | runs 29 to 33 |
 | A lookup that misses in a set whose four ways are all pinned issues a fill whose install finds no way, so the line is fetched again (55 metadata reads against 6 in the bench case); the RTL fix, a wait in `LOOKUP_CHECK`, is not applied because it restarts the physical build (design review, F-6) | bench `test=cache` |
 | The hold repair of the global-route stage reroutes the touched nets in the incremental global route after every buffer, and with its 30 ps margin it had 29,954 endpoints to take, since the tree stage repairs hold only to 10 ps: it ran 2 hours, inserted 6,111 buffers up to its budget and left -12.7 ps at FF. The margin is back at 10 ps (as in runs 29 and 30), so the hold that detailed routing takes (19.5 ps at FF in `func` and 31 ps in `shift` in run 30) is left to a repair after routing, which only the full ECO can do and which has not converged | run 31 |
+| In the global route of run 33 the hold repair (357 buffers) took setup at SS from +29.4 to -64.7 ps, and the slew repair after it restored +21.6 ps; the paths of that state were not read, so the cause is not known | run 33 |
+| One net stays over the fanout limit after every repair: `load_slew4129/Y`, a slew-repair buffer with 66 loads against 32 | runs 32 and 33 |
 | Removing the synthesis buffers before placement made placement timing much worse (-247.6 and -361.7 ps against -2.5 ps), so abc's buffer trees stay on nets other than the read-control select | run 28 |
 
 ## Layout of the repository
