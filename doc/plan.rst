@@ -291,6 +291,6 @@ The table maps each required test to the run or check that performs it. The resu
    * - scan shift through every chain of the final netlist
      - ``make check-scan``
      - needs a routed database, run in ``make signoff``
-     - pass on the run 30 final netlist (threshold-voltage final stage, RTL synthesized at commit a834d8c): 16 chains of 1,383 to 1,705 flops shifted, longest 1.2% over the mean; not yet run on a release database
+     - pass on the run 34 (release 1.0) final netlist: 16 chains of 1,383 to 1,705 flops shifted, longest 1.2% over the mean
 
 The ``hit_latency`` run, the surface-end cases of ``metadata`` and the footprint check of the AXI checker are new. The reset runs were extended: the sweeps used to start one ``hclk`` cycle after the doorbell and cover 4.3 ns, and 12.7 ns after the last write response, and ``reset_h`` and ``reset_m`` now also start from random state. A reset alone is not applied at power-up, because the interface specification leaves the other domain undefined until its own reset, so every pulse of one reset alone follows the random start and the reset of both. The descriptor queue's read pointer crosses back to ``hclk`` inside the descriptor window. The completion queue's read pointer, which crosses to ``mclk`` after a read of ``COMPLETION``, is not swept.

@@ -157,6 +157,11 @@ Own checks
    FAIL ff offset of g_stage[0].g_bank[0].u_bank.u_macro/rclk -47.7 ps against a plan of -72 ps, tolerance 15 ps
    ... 6 offset misses at FF in all
 
+``make check-scan`` shifted every chain of the final netlist intact (chains 0 to 14 of 1,704 or
+1,705 ``mclk`` flops, chain 15 of 1,383 ``hclk`` flops; longest 1.2% over the mean of 1,684.8), and
+``make check-reset-x`` passed (no control output unknown after reset; the AR payload is unknown in
+397 samples, only with ``m_axi_arvalid`` low).
+
 The insertion delay is met for the first time since run 26: the latest register arrives at
 339.2 ps at SS (run 30: 376.4 ps), 2.2 ps later than on the global route of run 32's analysis
 (337.0 ps). The spread among the registers is still over its limit at SS. The scheduled offsets
