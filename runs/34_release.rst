@@ -168,8 +168,25 @@ The insertion delay is met for the first time since run 26: the latest register 
 are new misses: on the tree stage's estimate (``make clock-report`` with ``CLOCK_SPEF=placement``
 on this run's tree database, tried while the global route ran) only the two metadata data macros
 missed, at -105.3 and -105.2 ps, while routed with clock nets on M6 and M7 every staging clock
-arrives 21.6 to 31.1 ps late against its plan. Why the staging taps gain that delay once routed was
-not read.
+arrives 21.6 to 31.1 ps late against its plan. A trial script that walks the tap chain of one
+staging read clock from the pin to the root (``runs/trials/tap_path.tcl``, at SS) shows where:
+
+.. code-block:: text
+
+   g_stage[0].g_bank[0].u_bank.u_macro/rclk     tree estimate   routed
+   clock_tap_root output                         60.4 ps        62.6 ps
+   clock_tap_stage_read_stage0 output            85.8 ps        99.8 ps   (root net, 6 pins: +11.8 ps)
+   clock_tap_stage_read_stage1 output           106.3 ps       124.0 ps
+   clock_tap_stage_read_stage2 output           126.9 ps       146.4 ps
+   clock_tap_stage_read_drive output            152.2 ps       172.8 ps
+   clock_tap_stage_read_leaf0 output            201.1 ps       229.1 ps   (trunk, 9 pins: +7.4 ps)
+   macro pin                                    204.9 ps       232.5 ps
+   merge tap, g_buffer[0] of merge pipe 0       206.7 ps       213.8 ps
+
+The tap chain is 27.6 ps slower routed than on the tree stage's estimate, most of it on the root's
+output net and on the trunk to the leaf buffer, while the mean register arrival moved by -2.7 ps
+(294.2 to 291.5 ps). The tree stage sets the chains on its M5 estimate, so the next step is to set
+them on an estimate of the layers that they are routed on.
 
 Sign-off command
 ~~~~~~~~~~~~~~~~
