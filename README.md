@@ -120,7 +120,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/kaituna_tce.toml --only lock,design,bench,mutants,coverage`, then synthesis through global placement, the floorplan check with its failing cases, and `signoff run --early` on the placed database. On a clean clone with an empty HOME and `THREADS=4` it passed on the tree of commit 8d0c1d7 in 1,307 s (ci-flow 966 s), and on commit a0d1431 in 1,206 s beside the run 29 global route.
+It runs `signoff run signoff/kaituna_tce.toml --only lock,design,bench,mutants,coverage`, then synthesis through global placement, the floorplan check with its failing cases, and `signoff run --early` on the placed database. On a clean clone with an empty HOME and `THREADS=4` it passed on the tree of commit 8d0c1d7 in 1,307 s (ci-flow 966 s); `.ci/run` with an empty environment and HOME passed on commit 9227947 in 994 s (ci-flow 667 s, default `THREADS` of 8) beside the first stages of run 34.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/kaituna_tce.toml` in full (both modes, every corner) and the project's own checks with their failing cases, and prints one line per item. It takes hours and runs outside CI. The own checks are:
 
