@@ -24,25 +24,25 @@ Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is im
 | Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | run 34 |
 | Starting utilization of the L | 54% | 54.1% (`check-utilization`) | run 34 |
 | SLVT share | at most 35% | 12.3% of 143,622 cells after the threshold-voltage final stage (`check-cells`); 8.4% after synthesis | run 34 |
-| Setup at SS, `func` | 0 ps | +0.6 ps in the flow's final stage on extracted parasitics (`c_buffer` to `w1_widths[6]` in merge pipe 0); sign-off `slack` group: not reported when this was written | run 34 |
-| Hold at SS and FF, `func` | 0 ps | **-15.0 ps at FF** in the flow's final stage, on a scan input (`job_q[70]` to `flight_mem[19][24]/SI` in read-control pipe 1) whose capturing register hangs on the late tree branch; +15.6 ps at SS; sign-off `slack` group: not reported when this was written | run 34 |
-| Hold at SS and FF, `shift` | 0 ps | +14.2 / +10.1 ps at SS / FF at global route (flow); sign-off `slack` group on the route: not reported when this was written | run 34 |
-| Slew at SS, TT and FF | at most 320 ps | **50 pins over at SS** in the flow's final report, worst 389.8 ps (run 32: 36, worst 378.2 ps); sign-off `electrical` group: not reported when this was written | run 34 |
+| Setup at SS, `func` | 0 ps | met in both modes at SS, TT and FF (sign-off `slack` group); +0.6 ps in the flow's final stage on extracted parasitics (`c_buffer` to `w1_widths[6]` in merge pipe 0); run 30: -1.8 ps, run 26: -58.5 ps | run 34 |
+| Hold at SS and FF, `func` | 0 ps | **-15.0 ps at FF** (2 of 57,539 endpoints) and **-0.4 ps at TT** (1), met at SS (sign-off `slack` group); the worst is a scan input (`job_q[70]` to `flight_mem[19][24]/SI` in read-control pipe 1) whose capturing register hangs on the late tree branch; run 30: -7.8 ps at FF | run 34 |
+| Hold at SS and FF, `shift` | 0 ps | **-15.0 ps at FF** (33 of 57,523 endpoints, the same scan path) and **-0.4 ps at TT** (1), met at SS (sign-off `slack` group); run 30: -9.7, -13.3 and -24.9 ps at SS, TT and FF on 1, 40 and 163 endpoints | run 34 |
+| Slew at SS, TT and FF | at most 320 ps | **50 pins over at SS** in both modes, worst 389.8 ps at `_155170_/A1`; none over at TT and FF (sign-off `electrical` group); run 30: 522, 162 and 244 | run 34 |
 | Detailed-route markers, LVS, DRC | 0 markers, no LVS error, no DRC class beyond a stock block | 0 router markers at iteration 16; LVS (7 of 7) and DRC (3 of 3) pass in the sign-off command | run 34 |
 | `mclk` insertion delay, unscheduled sinks | at most 350 ps | 339.2 ps at SS, 235.1 ps at FF (`make clock-report`); nominal latency 291.5 and 195.1 ps; run 30: 376.4 ps at SS | run 34 |
 | Skew among unscheduled flops | at most 80 ps | **92.6 ps at SS**, 71.5 ps at FF (run 30: 109.2 and 107.1 ps) | run 34 |
 | Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 120 ps; **18 at SS and 6 at FF miss their plan**, the staging clocks by 21.6 to 31.1 ps late at SS (run 30: all within 15 ps) | run 34 |
 | Hold buffers | under 10% of cell area | 2,278 cells, 166.1 um2, 0.77% of standard-cell area | run 34 |
-| Static IR drop per rail | at most 3% | 1.46% on VDD, 1.37% on VSS (flow's analysis); sign-off `ir` group: not reported when this was written | run 34 |
+| Static IR drop per rail | at most 3% | passes in the sign-off `ir` group (2 of 2 items): 1.65% on VDD, 1.60% on VSS in its analysis logs; the flow's analysis read 1.46% on VDD and 1.37% on VSS | run 34 |
 | Port-register skew on `mclk` (sign-off, `clocks` group) | at most 46.9 ps | not reported when this was written | run 34 |
 | Clock slew at TT (sign-off, `clocks` group) | at most 60 ps | not reported when this was written | run 34 |
-| Power grid, macros and power (sign-off, `grid`, `macros` and `power` groups) | pass | `grid` 7 of 7 and `power` 4 of 4 pass; `macros` not reported when this was written | run 34 |
+| Power grid, macros and power (sign-off, `grid`, `macros` and `power` groups) | pass | `grid` 7 of 7, `macros` 19 of 19 and `power` 4 of 4 pass | run 34 |
 
 Run 34's figures come from the flow's logs, the project's own checks in `make signoff`, and the sign-off command's report in `build/signoff/kaituna_tce.full/report.json` (`runs/34_release.rst`). Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
 
 ## Closed and open
 
-Closed since run 26: router markers, LVS and DRC (runs 30, 32 and 34 route to no marker, and the sign-off command passes LVS and DRC on runs 30 and 34), the scan balance criterion (the longest chain within 5% of the mean, 1.2% on run 34), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers, the constant flops and the unused clock gate wrapper, the unbuffered ports (`buffer_ports`), and the `mclk` insertion delay (339.2 ps at SS on run 34 against 376.4 ps on run 30, since clock nets are routed on M6 and M7). Setup at SS went from -58.5 ps (run 26) to +0.6 ps in the flow's final stage of run 34.
+Closed since run 26: router markers, LVS and DRC (runs 30, 32 and 34 route to no marker, and the sign-off command passes LVS and DRC on runs 30 and 34), the scan balance criterion (the longest chain within 5% of the mean, 1.2% on run 34), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers, the constant flops and the unused clock gate wrapper, the unbuffered ports (`buffer_ports`), and the `mclk` insertion delay (339.2 ps at SS on run 34 against 376.4 ps on run 30, since clock nets are routed on M6 and M7). Setup is met in both modes at every corner in the sign-off command for the first time (run 26: -58.5 ps at SS), and the `shift` hold misses went from -143.5 ps at SS (run 26) to -15.0 ps at FF on 33 endpoints, all on one scan path into the late tree branch; the static IR drop passes at 1.65% on VDD.
 
 Open, in `signoff/pending` with their figures, causes and the attempts that failed: hold at FF and slew after detailed routing (`kaituna_tce:slack`, `kaituna_tce:electrical`), which only the full ECO could repair and whose reroute has not converged; the sign-off `clocks` group (`kaituna_tce:clocks`); the own clock report's skew and scheduled SRAM offsets (`clock_report/skew`, `clock_report/offsets_ss`, `clock_report/offsets_ff`).
 
