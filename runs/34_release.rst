@@ -214,6 +214,26 @@ Groups that had reported when this was written (``signoff-run.log``):
    PASS  drc          3 of 3 items passed, 1483 s
    PASS  power        4 of 4 items passed, 1598 s
    PASS  grid         7 of 7 items passed, 1692 s
+   PASS  ir           2 of 2 items passed, 3158 s
+   OPEN  electrical   11 of 13 items passed, 3679 s
+           fail slew/func/SS: 50 pins over; worst _155170_/A1 0.3898 ns (at most 0.32)
+           fail slew/shift/SS: 50 pins over; worst _155170_/A1 0.3898 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 3683 s
+   OPEN  slack        35 of 39 items passed, 3695 s
+           fail hold/func/TT: -0.00036 ns, job_q[70]/QN to flight_mem[19][24]/SI; 1 of 57539 endpoints
+           fail hold/func/FF: -0.014975 ns, same path; 2 of 57539 endpoints miss, by 0.01656 ns in all
+           fail hold/shift/TT: -0.00036 ns, same path; 1 of 57523 endpoints
+           fail hold/shift/FF: -0.014975 ns, same path; 33 of 57523 endpoints miss, by 0.08248 ns in all
+   PASS  corners      11 of 11 items passed, 3695 s
+   PASS  macros       19 of 19 items passed, 3834 s
+
+(the paths are ``u_read_ctrl.g_pipe[1]`` registers; the lines are shortened here.) Setup passes in
+both modes at SS, TT and FF, for the first time in a sign-off run. Every hold miss has the worst path
+of the final stage's own report, a scan input whose capture register hangs on the late level-4
+branch, so the shift misses (33 endpoints at FF) are the chain hops into that branch; run 30 had 163
+at FF. The slew misses are at SS only, and TT and FF pass. The ``ir`` group's analysis read 1.65% on
+VDD and 1.60% on VSS, with the supplies at the 30 M9 pin shapes of each net (run 30: 1.65% and
+1.71%).
 
 The ``lock`` group reads N/A because the clone has no locked limits beside it; on the repository at
 c471a3e, ``signoff run signoff/kaituna_tce.toml --only lock`` passes 2 of 2 and ``signoff lock``
