@@ -191,7 +191,7 @@ them on an estimate of the layers that they are routed on.
 Sign-off command
 ~~~~~~~~~~~~~~~~
 
-Groups that had reported when this was written (``signoff-run.log``):
+The command's lines (``signoff-run.log``), in the order the groups ended:
 
 .. code-block:: text
 
@@ -226,6 +226,19 @@ Groups that had reported when this was written (``signoff-run.log``):
            fail hold/shift/FF: -0.014975 ns, same path; 33 of 57523 endpoints miss, by 0.08248 ns in all
    PASS  corners      11 of 11 items passed, 3695 s
    PASS  macros       19 of 19 items passed, 3834 s
+   PASS  exceptions   3 of 3 items passed, 7146 s
+   PASS  constrained  19 of 19 items passed, 7147 s
+   OPEN  clocks       11 of 13 items passed, 7148 s
+           fail slew/func/TT: 87.913 ps (at most 60), u_read_ctrl.g_pipe[1].flight_mem[9][31]$_DFF_P_/CLK; 95 of 27000 pins over
+           fail slew/shift/TT: 87.913 ps (at most 60), same pin; 95 of 27000 pins over
+   PASS  sdc          21 of 21 items passed, 7148 s
+   PASS  routing      6 of 6 items passed, 7996 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_line_change_ar_cycles=8 bench_copy_gbps=67.66 synth_cells=1.3024e+05 die_area_um2=80633 core_area_um2=79398 cell_area_um2=21568 wire_length_um=1.3561e+06 power_mw=181.29 period_ns=0.9375 setup_slack_ns=0.000599 hold_slack_ns=-0.014975 timed_endpoints=1.1595e+05 exceptions=11 excepted_endpoints=636 max_delays_ns=0.9375
+   SIGNOFF OPEN kaituna_tce (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 (the paths are ``u_read_ctrl.g_pipe[1]`` registers; the lines are shortened here.) Setup passes in
 both modes at SS, TT and FF, for the first time in a sign-off run. Every hold miss has the worst path
@@ -234,6 +247,70 @@ branch, so the shift misses (33 endpoints at FF) are the chain hops into that br
 at FF. The slew misses are at SS only, and TT and FF pass. The ``ir`` group's analysis read 1.65% on
 VDD and 1.60% on VSS, with the supplies at the 30 M9 pin shapes of each net (run 30: 1.65% and
 1.71%).
+
+The ``clocks`` group passes the port-register skew for the first time (44.8 / 36.0 / 32.3 ps at
+SS / TT / FF against 46.9 ps, 0 of 674 port registers over; run 30: 64.5 / 67.3 / 71.8 ps) and
+misses only the clock slew at TT (87.9 ps on 95 pins; run 30: 82.5 ps on 60), whose pins were not
+read on this run. The ``routing`` group reports for the first time and passes. The verdict is
+SIGNOFF OPEN: everything that fails is listed in ``signoff/pending``.
+
+``make signoff`` ended at 05:38 after 2 h 14 min (peak resident memory of one process 15.2 GB, no
+swap used) and printed:
+
+.. code-block:: text
+
+   PASS build: gds and views built
+   OPEN kaituna_tce: SIGNOFF OPEN kaituna_tce (not signed off): 24 passed; open: slack, clocks, electrical
+   PASS utilization/start: utilization: 54.1% against a starting target of 54%, within 1.0 points
+   PASS cell_mix/slvt_share: cell_mix: 143622 standard cells, 17599 SLVT, share 12.3% (limit 35.0%)
+   PASS clock_report/insertion: ss insertion delay 339.2 ps, limit 350 ps
+   FAIL clock_report/skew: ss skew among unscheduled sinks 92.6 ps, limit 80 ps
+   FAIL clock_report/offsets_ss: ss offset of u_meta_cache.g_way[0].u_data.u_macro/clk -106.4 ps against a plan of -90 ps, tolerance 15 ps, and 17 more
+   FAIL clock_report/offsets_ff: ff offset of g_stage[0].g_bank[0].u_bank.u_macro/rclk -47.7 ps against a plan of -72 ps, tolerance 15 ps, and 5 more
+   PASS clock_report/hold_share: hold buffers 2278 cells, 166.1 um2, 0.77% of 21540.1 um2 of standard cells, limit 10%
+   PASS scan_shift/chains: kaituna_tce: 26956 scan flops, 44 flops off the chains
+   PASS scan_shift/balance: balance: longest 1705 flops, 1.2% over the mean of 1684.8, limit 5% (shortest 1383)
+   PASS reset_xcheck/controls: ready_high: resets low for 16 ns, then 400 mclk cycles with AXI ready 1 and AHB idle
+   PASS check-bad-utilization: caught: utilization: 43.6% against a starting target of 54%, outside the tolerance of 1.0 points
+   PASS check-bad-cells: caught: cell_mix: SLVT share over the limit
+   PASS check-bad-hold: caught: FAIL hold buffers 2278 cells, 166.1 um2, 0.77% of 21540.1 um2 of standard cells, limit 0%
+   PASS clock-report-bad: caught: FAIL ss skew among unscheduled sinks 92.6 ps, limit 1 ps
+   PASS check-bad-scan: caught: scan_shift_check: chains unbalanced: longest 6 flops, 20.0% over the mean of 5.0, limit 5% (shortest 4)
+   PASS check-bad-reset: caught: reset_xcheck: unknown after reset: ready_low m_axi_arvalid
+   PASS check-bad-views: caught: FAIL sdc_func plain: line 3, source /opt/signoff/sdc.tcl: invalid command name "source"
+   signoff: 15 pass, 1 open, 3 fail
+
+The three failures are the own clock report's, which were not in ``signoff/pending`` when the run
+started; their rows were added after it, with the cause of the offset misses found on this run.
+``runs/signoff.csv`` was renewed by ``--record``.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time
+   * - synthesis to placement
+     - 1 to 8
+     - 22:59 to 23:10 (11 min)
+   * - clock tree and shift session
+     - 8
+     - 23:10 to 23:38 (28 min)
+   * - global route and shift session
+     - 8
+     - 23:38 to 01:36 (1 h 58 min)
+   * - detailed route
+     - 12
+     - 01:36 to 03:07 (1 h 31 min, 1 h 24 min in the router)
+   * - final stage and GDS
+     - 8
+     - 03:07 to 03:25 (18 min)
+   * - ``make signoff`` (sign-off command at ``-j 12``, views, own checks)
+     - 12
+     - 03:25 to 05:38 (2 h 14 min)
 
 The ``lock`` group reads N/A because the clone has no locked limits beside it; on the repository at
 c471a3e, ``signoff run signoff/kaituna_tce.toml --only lock`` passes 2 of 2 and ``signoff lock``

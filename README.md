@@ -6,7 +6,7 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copi
 
 *Run 34 (release 1.0), final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
 
-The design is **not signed off**. Release 1.0 (below) is run 34: commit 9227947 built from an empty build folder on a new machine to a routed block with no router marker, and `make signoff` ran on it at commit c471a3e, which changes no stage input. The sign-off command passes LVS, DRC, the gate-level bench and every functional group on it. What stays open is listed in `signoff/pending` and under Closed and open: hold at FF and slew after detailed routing, which only the full ECO could repair and whose reroute has not converged, and the late branch of the `mclk` tree, which sets the skew among the registers and at the ports.
+The design is **not signed off**. Release 1.0 (below) is run 34: commit 9227947 built from an empty build folder on a new machine to a routed block with no router marker, and `make signoff` ran on it at commit c471a3e, which changes no stage input. The sign-off command's verdict is SIGNOFF OPEN: it passes 24 groups, among them LVS, DRC, routing, IR drop, the gate-level bench and every functional group, and setup in both modes at every corner. What stays open is listed in `signoff/pending` and under Closed and open: hold at FF (-15.0 ps on one scan path) and slew at SS (50 pins) after detailed routing, which only the full ECO could repair and whose reroute has not converged, clock slew at TT (87.9 ps on 95 pins), and the project's own clock report, where the spread among the `mclk` registers (92.6 ps) and the SRAM clock offsets miss.
 
 Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is implemented flat, with no hardened partition, so the sign-off command times every path in one netlist.
 
@@ -14,17 +14,17 @@ Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is im
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Copy rate, 2:1 data, 64x16-tile box (`FIGURE copy_gbps`) | at least 67.0 GB/s | 67.66 GB/s in the CI run of commit 9227947 (same RTL and bench); the `bench` group of run 34 passed | bench `test=workload` in the sign-off command, run 34 |
+| Copy rate, 2:1 data, 64x16-tile box (`FIGURE copy_gbps`) | at least 67.0 GB/s | 67.66 GB/s | bench `test=workload` in the sign-off command, run 34 |
 | Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items of the `bench` group) | run 34 |
-| Metadata hit to `m_axi_arvalid`, no contention | at most 6 `mclk` cycles | 6 cycles at each of 70 line changes (debug build of the bench that read the cache's response, commit 805d482); at the ports the bench checks at most 10 cycles from the previous tile read, the slowest of 8 cycles (`FIGURE line_change_ar_cycles`, CI run of commit 9227947) | `test=hit_latency`, run 34 |
+| Metadata hit to `m_axi_arvalid`, no contention | at most 6 `mclk` cycles | 6 cycles at each of 70 line changes (debug build of the bench that read the cache's response, commit 805d482); at the ports the bench checks at most 10 cycles from the previous tile read, the slowest of 8 cycles (`FIGURE line_change_ar_cycles`) | `test=hit_latency`, run 34 |
 | Gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | run 34 |
-| Coverage of RTL lines and branches | at least 90% | 99.53% of lines, 98.82% of branches (CI run of commit 9227947); the `coverage` group of run 34 passed 3 of 3 | run 34 |
-| Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 95% (CI run of commit 9227947); the `mutants` group of run 34 passed 2 of 2; survivors 17 and 104 are listed below | run 34 |
+| Coverage of RTL lines and branches | at least 90% | 99.53% of lines, 98.82% of branches | run 34 |
+| Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 95%; survivors 17 and 104 are listed below | run 34 |
 | Standard cells after synthesis | about 128,000 (plan) | 130,240 at `CODEC_PIPES` = 2 | run 34 |
 | Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | run 34 |
 | Starting utilization of the L | 54% | 54.1% (`check-utilization`) | run 34 |
 | SLVT share | at most 35% | 12.3% of 143,622 cells after the threshold-voltage final stage (`check-cells`); 8.4% after synthesis | run 34 |
-| Setup at SS, `func` | 0 ps | met in both modes at SS, TT and FF (sign-off `slack` group); +0.6 ps in the flow's final stage on extracted parasitics (`c_buffer` to `w1_widths[6]` in merge pipe 0); run 30: -1.8 ps, run 26: -58.5 ps | run 34 |
+| Setup at SS, `func` | 0 ps | met in both modes at SS, TT and FF (sign-off `slack` group: +0.6 ps at SS in `func`, on `c_buffer` to `w1_widths[6]` in merge pipe 0, as in the flow's final stage); run 30: -1.8 ps, run 26: -58.5 ps | run 34 |
 | Hold at SS and FF, `func` | 0 ps | **-15.0 ps at FF** (2 of 57,539 endpoints) and **-0.4 ps at TT** (1), met at SS (sign-off `slack` group); the worst is a scan input (`job_q[70]` to `flight_mem[19][24]/SI` in read-control pipe 1) whose capturing register hangs on the late tree branch; run 30: -7.8 ps at FF | run 34 |
 | Hold at SS and FF, `shift` | 0 ps | **-15.0 ps at FF** (33 of 57,523 endpoints, the same scan path) and **-0.4 ps at TT** (1), met at SS (sign-off `slack` group); run 30: -9.7, -13.3 and -24.9 ps at SS, TT and FF on 1, 40 and 163 endpoints | run 34 |
 | Slew at SS, TT and FF | at most 320 ps | **50 pins over at SS** in both modes, worst 389.8 ps at `_155170_/A1`; none over at TT and FF (sign-off `electrical` group); run 30: 522, 162 and 244 | run 34 |
@@ -34,17 +34,17 @@ Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is im
 | Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 120 ps; **18 at SS and 6 at FF miss their plan**, the staging clocks by 21.6 to 31.1 ps late at SS (run 30: all within 15 ps) | run 34 |
 | Hold buffers | under 10% of cell area | 2,278 cells, 166.1 um2, 0.77% of standard-cell area | run 34 |
 | Static IR drop per rail | at most 3% | passes in the sign-off `ir` group (2 of 2 items): 1.65% on VDD, 1.60% on VSS in its analysis logs; the flow's analysis read 1.46% on VDD and 1.37% on VSS | run 34 |
-| Port-register skew on `mclk` (sign-off, `clocks` group) | at most 46.9 ps | not reported when this was written | run 34 |
-| Clock slew at TT (sign-off, `clocks` group) | at most 60 ps | not reported when this was written | run 34 |
+| Port-register skew on `mclk` (sign-off, `clocks` group) | at most 46.9 ps | 44.8, 36.0 and 32.3 ps at SS, TT and FF, 0 of 674 port registers over; run 30: 64.5, 67.3 and 71.8 ps | run 34 |
+| Clock slew at TT (sign-off, `clocks` group) | at most 60 ps | **87.9 ps**, 95 of 27,000 clock pins over (worst `u_read_ctrl.g_pipe[1].flight_mem[9][31]/CLK`), in both modes; run 30: 82.5 ps on 60 | run 34 |
 | Power grid, macros and power (sign-off, `grid`, `macros` and `power` groups) | pass | `grid` 7 of 7, `macros` 19 of 19 and `power` 4 of 4 pass | run 34 |
 
 Run 34's figures come from the flow's logs, the project's own checks in `make signoff`, and the sign-off command's report in `build/signoff/kaituna_tce.full/report.json` (`runs/34_release.rst`). Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
 
 ## Closed and open
 
-Closed since run 26: router markers, LVS and DRC (runs 30, 32 and 34 route to no marker, and the sign-off command passes LVS and DRC on runs 30 and 34), the scan balance criterion (the longest chain within 5% of the mean, 1.2% on run 34), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers, the constant flops and the unused clock gate wrapper, the unbuffered ports (`buffer_ports`), and the `mclk` insertion delay (339.2 ps at SS on run 34 against 376.4 ps on run 30, since clock nets are routed on M6 and M7). Setup is met in both modes at every corner in the sign-off command for the first time (run 26: -58.5 ps at SS), and the `shift` hold misses went from -143.5 ps at SS (run 26) to -15.0 ps at FF on 33 endpoints, all on one scan path into the late tree branch; the static IR drop passes at 1.65% on VDD.
+Closed since run 26: router markers, LVS and DRC (runs 30, 32 and 34 route to no marker, and the sign-off command passes LVS and DRC on runs 30 and 34), the scan balance criterion (the longest chain within 5% of the mean, 1.2% on run 34), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers, the constant flops and the unused clock gate wrapper, the unbuffered ports (`buffer_ports`), the `mclk` insertion delay (339.2 ps at SS on run 34 against 376.4 ps on run 30, since clock nets are routed on M6 and M7), the port-register skew of the `clocks` group (44.8 ps at SS against 46.9 ps; run 30: 64.5 ps), and the sign-off `routing` group (6 of 6, first reported on run 34). Setup is met in both modes at every corner in the sign-off command for the first time (run 26: -58.5 ps at SS), and the `shift` hold misses went from -143.5 ps at SS (run 26) to -15.0 ps at FF on 33 endpoints, all on one scan path into the late tree branch; the static IR drop passes at 1.65% on VDD.
 
-Open, in `signoff/pending` with their figures, causes and the attempts that failed: hold at FF and slew after detailed routing (`kaituna_tce:slack`, `kaituna_tce:electrical`), which only the full ECO could repair and whose reroute has not converged; the sign-off `clocks` group (`kaituna_tce:clocks`); the own clock report's skew and scheduled SRAM offsets (`clock_report/skew`, `clock_report/offsets_ss`, `clock_report/offsets_ff`).
+Open, in `signoff/pending` with their figures, causes and the attempts that failed: hold at FF and slew after detailed routing (`kaituna_tce:slack`, `kaituna_tce:electrical`), which only the full ECO could repair and whose reroute has not converged; clock slew at TT in the sign-off `clocks` group (`kaituna_tce:clocks`), whose cause was not read on run 34; the own clock report's skew and scheduled SRAM offsets (`clock_report/skew`, `clock_report/offsets_ss`, `clock_report/offsets_ff`).
 
 The own clock report's skew and scheduled offsets fail in run 34. Their rows were added to `signoff/pending` after that run, so its `make signoff` summary counts them as failures.
 
@@ -53,8 +53,8 @@ The own clock report's skew and scheduled offsets fail in run 34. Their rows wer
 Release 1.0 is the routed `kaituna_tce` of run 34 (`runs/34_release.rst`), tagged `v1.0` at commit c471a3e. Its database was built by `make gds` from an empty build folder on a clean clone of commit 9227947, and `make signoff THREADS=12 SIGNOFF_FLAGS=--record` ran on the same clone once it had been brought to c471a3e; the commits between the two change run records, `signoff/pending` and the clock report script, and no stage's content stamp, so no stage ran again. It is **not signed off**.
 
 - Contents: the RTL, bench, constraints and flow of c471a3e, and the hand-off views that `make views` builds from the run 34 database: GDS, LEF, Liberty at SS, TT and FF (each written with only its corner loaded), the routed netlist, SPEF, and stand-alone SDC for `func` and `shift`. Every read-back check of `make views-check` passed on them (`doc/integration.rst`, Views). The skew schedule `signoff/skew_schedule.csv` is that of run 34.
-- Verdict of the sign-off command: not reported when this was written.
-- Summary of `make signoff`: not reported when this was written.
+- Verdict of the sign-off command: **SIGNOFF OPEN** (24 groups passed; open: `slack`, `clocks`, `electrical`; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record), in 2 h 13 min at `-j 12`. `runs/signoff.csv` holds its 15 recorded figures.
+- Summary of `make signoff` (2 h 14 min): 15 pass, 1 open (the sign-off command), 3 fail: `clock_report/skew` (92.6 ps at SS against 80 ps), `clock_report/offsets_ss` (18 misses) and `clock_report/offsets_ff` (6 misses), whose rows were added to `signoff/pending` after the run. Every own check and every failing case passed otherwise (views built and read back, utilization, SLVT share, insertion, hold-buffer share, scan shift and balance, four-state reset).
 - `signoff run signoff/kaituna_tce.toml --release` was not run: with open items its verdict cannot pass, since the release bars fail every open item, and a second full run of the command did not fit beside this one.
 - The `lock` group reads N/A in run 34, because the clone it ran in has no locked limits beside it; `signoff run --only lock` passes on the repository at c471a3e (2 of 2).
 - Open items: those of `signoff/pending` and of Closed and open above.
