@@ -92,8 +92,8 @@ These are not sign-off items, and each stays until a run or a test removes it.
 | The tree stage pads early branches toward the mean but never shortens a late one, and it balances on an M5 estimate of the clock wires (19.3 ohm/um). Routed with the signals on M4 to M7, a level-4 net with 7.1 ps of wire delay on that estimate took 39 ps, and the latest register of the run 31 tree arrived at 365.7 ps at SS on the global route against 326.2 ps estimated. Clock nets are now routed on M6 and M7 from the global route on, which brings that register to 337.0 ps; three other tree changes (the platform estimate after the builder, an own trunk, cloning long-wire buffers) did not shorten the latest branch | runs 29 to 33 |
 | A lookup that misses in a set whose four ways are all pinned issues a fill whose install finds no way, so the line is fetched again (55 metadata reads against 6 in the bench case); the RTL fix, a wait in `LOOKUP_CHECK`, is not applied because it restarts the physical build (design review, F-6) | bench `test=cache` |
 | The hold repair of the global-route stage reroutes the touched nets in the incremental global route after every buffer, and with its 30 ps margin it had 29,954 endpoints to take, since the tree stage repairs hold only to 10 ps: it ran 2 hours, inserted 6,111 buffers up to its budget and left -12.7 ps at FF. The margin is back at 10 ps (as in runs 29 and 30), so the hold that detailed routing takes (19.5 ps at FF in `func` and 31 ps in `shift` in run 30) is left to a repair after routing, which only the full ECO can do and which has not converged | run 31 |
-| In the global route of run 33 the hold repair (357 buffers) took setup at SS from +29.4 to -64.7 ps, and the slew repair after it restored +21.6 ps; the paths of that state were not read, so the cause is not known | run 33 |
-| One net stays over the fanout limit after every repair: `load_slew4129/Y`, a slew-repair buffer with 66 loads against 32 | runs 32 and 33 |
+| In the global routes of runs 33 and 34 the hold repair (357 buffers) took setup at SS from +29.4 to -64.7 ps, and the slew repair after it restored +21.6 ps; the paths of that state were not read, so the cause is not known | runs 33 and 34 |
+| One net stays over the flow's own fanout limit after every repair: `load_slew4129/Y`, a slew-repair buffer with 66 loads against 32 (the sign-off command notes that neither Liberty nor the SDC limits fanout) | runs 32 to 34 |
 | Removing the synthesis buffers before placement made placement timing much worse (-247.6 and -361.7 ps against -2.5 ps), so abc's buffer trees stay on nets other than the read-control select | run 28 |
 
 ## Layout of the repository
