@@ -3,6 +3,7 @@ module ahb_regs
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         hresetn,
   input  logic         hsel,
   input  logic [11:0]  haddr,
   input  logic [1:0]   htrans,
@@ -20,6 +21,7 @@ module ahb_regs
   input  logic         push_ready,
   output desc_t        push_desc,
   input  logic [2:0]   queue_level,
+  input  logic         backlog_full,
   input  logic         cpl_valid,
   output logic         cpl_ready,
   input  logic [7:0]   cpl_tag,
@@ -58,7 +60,6 @@ module ahb_regs
   logic        access_word;
   logic        access_mapped;
   logic [3:0]  access_index;
-  logic [1:0]  reset_grace;
 
   // registers
   logic        done_ie;
@@ -125,8 +126,8 @@ module ahb_regs
                       | (dst_bottom > 17'h10000);
 
   assign engine_stopped = engine_reset | engine_drain | queue_restarting;
-  assign refuse = doorbell & (engine_stopped | desc_invalid);
-  assign push_valid = doorbell & ~engine_stopped & ~desc_invalid;
+  assign refuse = doorbell & (engine_stopped | desc_invalid | backlog_full);
+  assign push_valid = doorbell & ~engine_stopped & ~desc_invalid & ~backlog_full;
   assign push_desc = regs;
   assign finish = read_access | register_write | (push_valid & push_ready) | (write_access & ~access_mapped);
 
@@ -278,42 +279,43 @@ module ahb_regs
   end
 
   // transfer state
-  // an address phase taken while reset is still asserted is held in its data phase for up to
-  // two cycles of reset, which covers the synchronizer after hresetn rises. A longer reset
-  // means hresetn fell again, and the transfer is dropped with hreadyout high.
+  // hresetn is released synchronously to hclk, so the transfer state takes it straight from the port,
+  // which alone tells at the sampling edge whether the reset has ended. An address phase sampled after
+  // the release waits in its data phase until the synchronized reset ends.
   always_ff @(posedge clk) begin
-    case ({hresp, hreadyout})
-      STATE_WAIT: begin
-        if (reset) begin
-          if (reset_grace != 2'd0) begin
-            reset_grace <= reset_grace - 2'd1;
-          end else begin
+    if (!hresetn) begin
+      hresp <= 1'b0;
+      hreadyout <= 1'b1;
+      access_write <= 1'b0;
+      access_word <= 1'b0;
+      access_mapped <= 1'b0;
+      access_index <= '0;
+    end else begin
+      case ({hresp, hreadyout})
+        STATE_WAIT: begin
+          if (size_error | refuse) begin
+            hresp <= 1'b1;
+          end else if (finish) begin
             hreadyout <= 1'b1;
           end
-        end else if (size_error | refuse) begin
-          hresp <= 1'b1;
-        end else if (finish) begin
+        end
+
+        STATE_ERROR_FIRST: begin
           hreadyout <= 1'b1;
         end
-      end
 
-      STATE_ERROR_FIRST: begin
-        hreadyout <= 1'b1;
-        hresp <= ~reset;
-      end
-
-      default: begin
-        hresp <= 1'b0;
-        hreadyout <= ~address_phase;
-        if (address_phase) begin
-          access_write <= hwrite;
-          access_word <= (hsize == 3'd2);
-          access_mapped <= (haddr[11:6] == 6'd0);
-          access_index <= haddr[5:2];
-          reset_grace <= reset ? 2'd2 : 2'd0;
+        default: begin
+          hresp <= 1'b0;
+          hreadyout <= ~address_phase;
+          if (address_phase) begin
+            access_write <= hwrite;
+            access_word <= (hsize == 3'd2);
+            access_mapped <= (haddr[11:6] == 6'd0);
+            access_index <= haddr[5:2];
+          end
         end
-      end
-    endcase
+      endcase
+    end
   end
 
 endmodule

@@ -7,6 +7,7 @@ module desc_queue
   output logic         push_ready,
   input  desc_t        push_desc,
   output logic [2:0]   level,
+  output logic         backlog_full,
   output logic         cpl_valid,
   input  logic         cpl_ready,
   output logic [7:0]   cpl_tag,
@@ -195,5 +196,22 @@ module desc_queue
     .d   (cpl_rd_gray),
     .q   (cpl_rd_gray_m)
   );
+
+  // descriptors held
+  // nine held means four waiting, one in the engine and four completions unread. Only a completion
+  // read can then free a slot, so the doorbell is refused instead of waiting on the bus for one.
+  logic [3:0] held;
+
+  always_ff @(posedge h_clk) begin
+    if (h_peer_clear) begin
+      held <= '0;
+    end else if (desc_push & ~cpl_pop) begin
+      held <= held + 4'd1;
+    end else if (cpl_pop & ~desc_push) begin
+      held <= held - 4'd1;
+    end
+  end
+
+  assign backlog_full = (held == 4'd9);
 
 endmodule

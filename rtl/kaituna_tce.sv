@@ -226,6 +226,7 @@ module kaituna_tce
   logic          h_push_ready;
   desc_t         h_push_desc;
   logic [2:0]    h_queue_level;
+  logic          h_backlog_full;
   logic          h_cpl_valid;
   logic          h_cpl_ready;
   logic [7:0]    h_cpl_tag;
@@ -242,6 +243,7 @@ module kaituna_tce
   ahb_regs u_ahb_regs (
     .clk          (h_clk),
     .reset        (h_reset),
+    .hresetn      (hresetn),
     .hsel         (hsel),
     .haddr        (haddr),
     .htrans       (htrans),
@@ -259,6 +261,7 @@ module kaituna_tce
     .push_ready   (h_push_ready),
     .push_desc    (h_push_desc),
     .queue_level  (h_queue_level),
+    .backlog_full (h_backlog_full),
     .cpl_valid    (h_cpl_valid),
     .cpl_ready    (h_cpl_ready),
     .cpl_tag      (h_cpl_tag),
@@ -275,6 +278,7 @@ module kaituna_tce
     .push_ready   (h_push_ready),
     .push_desc    (h_push_desc),
     .level        (h_queue_level),
+    .backlog_full (h_backlog_full),
     .cpl_valid    (h_cpl_valid),
     .cpl_ready    (h_cpl_ready),
     .cpl_tag      (h_cpl_tag),
@@ -319,6 +323,7 @@ module kaituna_tce
   logic          retire_error;
   logic          write_idle;
   logic          write_error;
+  logic          write_wait;
 
   tile_walker u_tile_walker (
     .clk            (m_clk),
@@ -357,7 +362,8 @@ module kaituna_tce
     .retire_valid   (retire_valid),
     .retire_error   (retire_error),
     .write_idle     (write_idle),
-    .write_error    (write_error)
+    .write_error    (write_error),
+    .write_wait     (write_wait)
   );
 
   logic          mf_req_valid;
@@ -450,6 +456,7 @@ module kaituna_tce
   end
 
   // read side
+  logic [7:0]          tiles_read [P];
   logic                dj_valid [P];
   logic                dj_ready [P];
   decode_job_t         dj       [P];
@@ -487,7 +494,8 @@ module kaituna_tce
     .stage_free     (stage_free),
     .job_valid      (dj_valid),
     .job_ready      (dj_ready),
-    .job            (dj)
+    .job            (dj),
+    .tiles_read     (tiles_read)
   );
 
   // decode pipes
@@ -627,7 +635,9 @@ module kaituna_tce
     .retire_valid   (retire_valid),
     .retire_error   (retire_error),
     .write_idle     (write_idle),
-    .write_error    (write_error)
+    .write_error    (write_error),
+    .write_wait     (write_wait),
+    .tiles_read     (tiles_read)
   );
 
 endmodule

@@ -35,7 +35,8 @@ module read_ctrl
   input  logic [7:0]   stage_free  [PIPES],
   output logic         job_valid   [PIPES],
   input  logic         job_ready   [PIPES],
-  output decode_job_t  job         [PIPES]
+  output decode_job_t  job         [PIPES],
+  output logic [7:0]   tiles_read  [PIPES]
 );
 
   // 24 tiles a pipe cover 160 cycles of read latency at one tile per 8 cycles of a pipe
@@ -416,6 +417,15 @@ module read_ctrl
     end
 
     assign rresp_error = |(window[15:0] & beat_mask);
+
+    // tiles with every beat landed
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        tiles_read[p] <= '0;
+      end else if (advance) begin
+        tiles_read[p] <= tiles_read[p] + 8'd1;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin

@@ -37,7 +37,8 @@ module tile_walker
   input  logic         retire_valid,
   input  logic         retire_error,
   input  logic         write_idle,
-  input  logic         write_error
+  input  logic         write_error,
+  output logic         write_wait
 );
 
   localparam int TILE_DEPTH = 2;
@@ -89,15 +90,21 @@ module tile_walker
   logic [15:0] y_last;
   logic [15:0] cols_m1;
   logic [15:0] rows_m1;
-  logic [7:0]  left_mask;
-  logic [7:0]  right_mask;
-  logic [7:0]  top_mask;
-  logic [7:0]  bottom_mask;
   logic        left_partial;
   logic        right_partial;
   logic        top_partial;
   logic        bottom_partial;
   logic        dst_prefetch_enable;
+
+  // box edges in walk order
+  logic [7:0]  start_col_mask;
+  logic [7:0]  end_col_mask;
+  logic [7:0]  start_row_mask;
+  logic [7:0]  end_row_mask;
+  logic        start_col_partial;
+  logic        end_col_partial;
+  logic        start_row_partial;
+  logic        end_row_partial;
 
   // first row offset by shift and add
   logic [31:0] src_acc;
@@ -112,8 +119,17 @@ module tile_walker
   logic [31:0] dst_last_acc;
   logic [12:0] src_last_multiplier;
   logic [12:0] dst_last_multiplier;
-  logic [34:0] src_last_sector;
-  logic [34:0] dst_last_sector;
+  logic [34:0] src_end_sector;
+  logic [34:0] dst_end_sector;
+
+  // tile address ranges of both boxes, in units of 256 bytes
+  logic [32:0] src_first_address;
+  logic [32:0] src_last_address;
+  logic [32:0] dst_first_address;
+  logic [32:0] dst_last_address;
+  logic        reverse;
+  logic [31:0] src_row_step;
+  logic [31:0] dst_row_step;
 
   // position generator
   logic        gen_active;
@@ -404,10 +420,6 @@ module tile_walker
     if (state == SETUP_SPAN) begin
       cols_m1 <= {3'b000, x_last[15:3]} - {3'b000, d.dst_x[15:3]};
       rows_m1 <= {3'b000, y_last[15:3]} - {3'b000, d.dst_y[15:3]};
-      left_mask <= 8'hff << d.dst_x[2:0];
-      right_mask <= 8'hff >> (3'd7 - x_last[2:0]);
-      top_mask <= 8'hff << d.dst_y[2:0];
-      bottom_mask <= 8'hff >> (3'd7 - y_last[2:0]);
       left_partial <= d.dst_x[2:0] != 3'd0;
       right_partial <= x_last[2:0] != 3'd7;
       top_partial <= d.dst_y[2:0] != 3'd0;
@@ -418,6 +430,60 @@ module tile_walker
     if (state == MULTIPLY && multiply_count == 4'd12) begin
       dst_prefetch_enable <= left_partial || right_partial || top_partial || bottom_partial
                              || (d.dst_x[6:3] != 4'd0) || (cols_m1[3:0] != 4'hf) || (d.dst_pitch[3:0] != 4'd0);
+    end
+  end
+
+  // tile address ranges of the two boxes, the column part first and the row products when they are done
+  always_ff @(posedge clk) begin
+    if (state == MULTIPLY && multiply_count == 4'd12) begin
+      src_first_address <= {1'b0, d.src_base} + {20'd0, d.src_x[15:3]};
+      src_last_address <= {1'b0, d.src_base} + {20'd0, d.src_x[15:3]};
+      dst_first_address <= {1'b0, d.dst_base} + {20'd0, d.dst_x[15:3]};
+      dst_last_address <= {1'b0, d.dst_base} + {20'd0, x_last[15:3]};
+    end
+
+    if (state == MULTIPLY && multiply_count == 4'd11) begin
+      src_last_address <= src_last_address + {17'd0, cols_m1};
+    end
+
+    if (state == ADD_X) begin
+      src_first_address <= src_first_address + {1'b0, src_acc};
+      src_last_address <= src_last_address + {1'b0, src_last_acc};
+      dst_first_address <= dst_first_address + {1'b0, dst_acc};
+      dst_last_address <= dst_last_address + {1'b0, dst_last_acc};
+    end
+  end
+
+  // When the two ranges meet, tiles are walked in the order of a memory move, from the last tile back if
+  // the destination starts higher in memory, so that every tile is read as a source before it is written.
+  // Writes then also wait for the reads of earlier tiles on other pipes.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_wait <= 1'b0;
+      reverse <= 1'b0;
+    end
+    else if (state == NEXT_ROW) begin
+      write_wait <= (src_first_address <= dst_last_address) && (dst_first_address <= src_last_address);
+      reverse <= (src_first_address <= dst_last_address) && (dst_first_address <= src_last_address)
+                 && (dst_first_address > src_first_address);
+    end
+  end
+
+  // edges, steps and the last metadata sector in walk order
+  always_ff @(posedge clk) begin
+    if (state == WAIT_META) begin
+      start_col_mask <= reverse ? 8'hff >> (3'd7 - x_last[2:0]) : 8'hff << d.dst_x[2:0];
+      end_col_mask <= reverse ? 8'hff << d.dst_x[2:0] : 8'hff >> (3'd7 - x_last[2:0]);
+      start_row_mask <= reverse ? 8'hff >> (3'd7 - y_last[2:0]) : 8'hff << d.dst_y[2:0];
+      end_row_mask <= reverse ? 8'hff << d.dst_y[2:0] : 8'hff >> (3'd7 - y_last[2:0]);
+      start_col_partial <= reverse ? right_partial : left_partial;
+      end_col_partial <= reverse ? left_partial : right_partial;
+      start_row_partial <= reverse ? bottom_partial : top_partial;
+      end_row_partial <= reverse ? top_partial : bottom_partial;
+      src_row_step <= reverse ? -{16'd0, d.src_pitch} : {16'd0, d.src_pitch};
+      dst_row_step <= reverse ? -{16'd0, d.dst_pitch} : {16'd0, d.dst_pitch};
+      src_end_sector <= {d.src_meta, 3'd0} + {9'd0, reverse ? src_acc[31:6] : src_last_acc[31:6]};
+      dst_end_sector <= {d.dst_meta, 3'd0} + {9'd0, reverse ? dst_acc[31:6] : dst_last_acc[31:6]};
     end
   end
 
@@ -462,11 +528,6 @@ module tile_walker
       src_last_acc <= src_last_acc + {19'd0, d.src_x[15:3]} + {16'd0, cols_m1};
       dst_last_acc <= dst_last_acc + {19'd0, x_last[15:3]};
     end
-
-    if (state == NEXT_ROW) begin
-      src_last_sector <= {d.src_meta, 3'd0} + {9'd0, src_last_acc[31:6]};
-      dst_last_sector <= {d.dst_meta, 3'd0} + {9'd0, dst_last_acc[31:6]};
-    end
   end
 
   // position generator
@@ -477,7 +538,7 @@ module tile_walker
     if (reset) begin
       gen_active <= 1'b0;
     end
-    else if (state == NEXT_ROW) begin
+    else if (state == WAIT_META) begin
       gen_active <= 1'b1;
     end
     else if (stop || state == IDLE) begin
@@ -489,12 +550,12 @@ module tile_walker
   end
 
   always_ff @(posedge clk) begin
-    if (state == NEXT_ROW) begin
+    if (state == WAIT_META) begin
       gen_first <= 1'b1;
-      gen_src_index <= src_acc;
-      gen_dst_index <= dst_acc;
-      gen_src_next_row <= src_acc + {16'd0, d.src_pitch};
-      gen_dst_next_row <= dst_acc + {16'd0, d.dst_pitch};
+      gen_src_index <= reverse ? src_last_acc : src_acc;
+      gen_dst_index <= reverse ? dst_last_acc : dst_acc;
+      gen_src_next_row <= reverse ? src_last_acc - {16'd0, d.src_pitch} : src_acc + {16'd0, d.src_pitch};
+      gen_dst_next_row <= reverse ? dst_last_acc - {16'd0, d.dst_pitch} : dst_acc + {16'd0, d.dst_pitch};
       cols_left <= cols_m1;
       rows_left <= rows_m1;
       first_col <= 1'b1;
@@ -505,16 +566,16 @@ module tile_walker
       if (last_col) begin
         gen_src_index <= gen_src_next_row;
         gen_dst_index <= gen_dst_next_row;
-        gen_src_next_row <= gen_src_next_row + {16'd0, d.src_pitch};
-        gen_dst_next_row <= gen_dst_next_row + {16'd0, d.dst_pitch};
+        gen_src_next_row <= gen_src_next_row + src_row_step;
+        gen_dst_next_row <= gen_dst_next_row + dst_row_step;
         cols_left <= cols_m1;
         rows_left <= rows_left - 16'd1;
         first_col <= 1'b1;
         first_row <= 1'b0;
       end
       else begin
-        gen_src_index <= gen_src_index + 32'd1;
-        gen_dst_index <= gen_dst_index + 32'd1;
+        gen_src_index <= gen_src_index + {{31{reverse}}, 1'b1};
+        gen_dst_index <= gen_dst_index + {{31{reverse}}, 1'b1};
         cols_left <= cols_left - 16'd1;
         first_col <= 1'b0;
       end
@@ -526,9 +587,9 @@ module tile_walker
   logic [7:0] row_mask;
   logic       row_full;
 
-  assign col_mask = (first_col ? left_mask : 8'hff) & (last_col ? right_mask : 8'hff);
-  assign row_mask = (first_row ? top_mask : 8'hff) & (last_row ? bottom_mask : 8'hff);
-  assign row_full = !(first_row && top_partial) && !(last_row && bottom_partial);
+  assign col_mask = (first_col ? start_col_mask : 8'hff) & (last_col ? end_col_mask : 8'hff);
+  assign row_mask = (first_row ? start_row_mask : 8'hff) & (last_row ? end_row_mask : 8'hff);
+  assign row_full = !(first_row && start_row_partial) && !(last_row && end_row_partial);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -558,31 +619,32 @@ module tile_walker
       s1_dst_slot <= gen_dst_index[3:0];
       s1_col_mask <= col_mask;
       s1_row_mask <= row_mask;
-      s1_nofill <= (gen_dst_index[3:0] == 4'd0) && row_full && !(first_col && left_partial)
-                   && (cols_left >= (right_partial ? 16'd16 : 16'd15));
-      s1_src_continues <= (cols_left[15:6] != 10'd0) || (cols_left[5:0] > ~gen_src_index[5:0]);
-      s1_dst_continues <= (cols_left[15:6] != 10'd0) || (cols_left[5:0] > ~gen_dst_index[5:0]);
+      // a walk back enters each line at slot 15
+      s1_nofill <= (gen_dst_index[3:0] == {4{reverse}}) && row_full && !(first_col && start_col_partial)
+                   && (cols_left >= (end_col_partial ? 16'd16 : 16'd15));
+      s1_src_continues <= (cols_left[15:6] != 10'd0) || (cols_left[5:0] > (gen_src_index[5:0] ^ {6{!reverse}}));
+      s1_dst_continues <= (cols_left[15:6] != 10'd0) || (cols_left[5:0] > (gen_dst_index[5:0] ^ {6{!reverse}}));
       s1_last_row <= last_row;
     end
   end
 
-  // line changes and the sector to fetch ahead
-  logic [34:0] src_sector_after;
-  logic [34:0] dst_sector_after;
+  // line changes and the sector to fetch ahead, the next one in walk order
+  logic [34:0] src_sector_ahead;
+  logic [34:0] dst_sector_ahead;
   logic        src_next_row_same;
   logic        dst_next_row_same;
-  logic        src_after_box;
-  logic        dst_after_box;
+  logic        src_at_end;
+  logic        dst_at_end;
 
-  assign src_sector_after = s1_src_line[36:2] + 35'd1;
-  assign dst_sector_after = s1_dst_line[36:2] + 35'd1;
+  assign src_sector_ahead = s1_src_line[36:2] + {{34{reverse}}, 1'b1};
+  assign dst_sector_ahead = s1_dst_line[36:2] + {{34{reverse}}, 1'b1};
   assign src_next_row_same = s1_src_next_line[36:2] == s1_src_line[36:2];
   assign dst_next_row_same = s1_dst_next_line[36:2] == s1_dst_line[36:2];
 
-  // with the next row in the same sector, the sector after it is fetched ahead only
-  // when the box reaches it, so that no read lands past the surface's metadata
-  assign src_after_box = src_sector_after > src_last_sector;
-  assign dst_after_box = dst_sector_after > dst_last_sector;
+  // with the next row in the same sector, the sector ahead is fetched only when the box
+  // reaches it, so that no read lands outside the surface's metadata
+  assign src_at_end = s1_src_line[36:2] == src_end_sector;
+  assign dst_at_end = s1_dst_line[36:2] == dst_end_sector;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -619,19 +681,19 @@ module tile_walker
       s2_src_line <= s1_src_line;
       s2_nofill <= s1_nofill;
       if (s1_src_continues || s1_last_row || src_next_row_same) begin
-        s2_src_prefetch <= {src_sector_after, 2'b00};
+        s2_src_prefetch <= {src_sector_ahead, 2'b00};
       end
       else begin
         s2_src_prefetch <= {s1_src_next_line[36:2], 2'b00};
       end
       if (s1_dst_continues || s1_last_row || dst_next_row_same) begin
-        s2_dst_prefetch <= {dst_sector_after, 2'b00};
+        s2_dst_prefetch <= {dst_sector_ahead, 2'b00};
       end
       else begin
         s2_dst_prefetch <= {s1_dst_next_line[36:2], 2'b00};
       end
-      s2_src_prefetch_ok <= s1_src_continues || (!s1_last_row && !(src_next_row_same && src_after_box));
-      s2_dst_prefetch_ok <= (s1_dst_continues || (!s1_last_row && !(dst_next_row_same && dst_after_box)))
+      s2_src_prefetch_ok <= s1_src_continues || (!s1_last_row && !(src_next_row_same && src_at_end));
+      s2_dst_prefetch_ok <= (s1_dst_continues || (!s1_last_row && !(dst_next_row_same && dst_at_end)))
                             && dst_prefetch_enable;
     end
   end

@@ -46,7 +46,9 @@ module write_ctrl
   output logic         retire_valid,
   output logic         retire_error,
   output logic         write_idle,
-  output logic         write_error
+  output logic         write_error,
+  input  logic         write_wait,
+  input  logic [7:0]   tiles_read [PIPES]
 );
 
   localparam int SOURCES = PIPES + 1;
@@ -91,6 +93,7 @@ module write_ctrl
   logic [8:0]         meta_outstanding;
   logic               data_room;
   logic               meta_room;
+  logic [PIPES-1:0]   write_open;
 
   assign data_room = data_outstanding != MAX_OUTSTANDING;
   assign meta_room = meta_outstanding != MAX_OUTSTANDING;
@@ -133,8 +136,54 @@ module write_ctrl
     );
 
     assign {head_result[p], head_addr[p], head_data[p]} = head[p];
-    assign sector_request[p] = head_valid[p] && !head_result[p] && data_room;
+    assign sector_request[p] = head_valid[p] && !head_result[p] && data_room && write_open[p];
     assign result_request[p] = head_valid[p] && head_result[p] && result_turn == 2'(p);
+  end
+
+  // AXI leaves a write unordered against an earlier read that is still outstanding, so on the walker's
+  // request the sectors of a tile wait until every earlier tile of the other pipes has all its read beats.
+  // Tiles are handed out in turn from pipe 0, so tile k of pipe p follows k tiles of each later pipe and
+  // k + 1 of each earlier one.
+  logic [7:0] tiles_written [PIPES];
+  logic [7:0] tiles_seen    [PIPES];
+
+  // read counts only grow, so a late copy is safe
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < PIPES; index++) begin
+      if (reset) begin
+        tiles_seen[index] <= '0;
+      end else begin
+        tiles_seen[index] <= tiles_read[index];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PIPES; p++) begin : g_order
+    logic [PIPES-1:0] read_before;
+
+    for (genvar other = 0; other < PIPES; other++) begin : g_other
+      if (other == p) begin : g_own
+        assign read_before[other] = 1'b1;
+      end
+      else begin : g_another
+        logic [7:0] ahead;
+
+        assign ahead = tiles_seen[other] - tiles_written[p];
+        assign read_before[other] = !ahead[7] && ((other > p) || (ahead != 8'd0));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        tiles_written[p] <= '0;
+        write_open[p] <= 1'b1;
+      end else begin
+        tiles_written[p] <= tiles_written[p] + 8'(result_grant[p]);
+
+        // closed for the cycle in which the count moves on to the next tile
+        write_open[p] <= !write_wait || (PIPES == 1) || (&read_before && !result_grant[p]);
+      end
+    end
   end
 
   // metadata write-back input
