@@ -59,9 +59,18 @@ set_output_delay {*}$configuration_side -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # both resets are asserted asynchronously and released through their synchronizers, so they carry
-# a bound of one mclk period to the synchronizer pins instead of a budget, and no hold check
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports {mresetn hresetn}]
-set_false_path -hold -from [get_ports {mresetn hresetn}]
+# a bound of one mclk period to the synchronizer pins instead of a budget, and no hold check there
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports mresetn]
+set_false_path -hold -from [get_ports mresetn]
+
+# hresetn also resets the AHB transfer state straight from the port, to tell an address phase before
+# its release from one after it, so it is released synchronously to hclk and has the budget of an AHB
+# input, with a hold check. The synchronizer bound of one mclk period counts on top of the input delay.
+set hresetn_synchronizers [get_cells {u_hrst_h.u_first u_hrst_h.u_second u_hrst_m.u_first u_hrst_m.u_second}]
+set_input_delay {*}$configuration_side -max 2000 [get_ports hresetn]
+set_input_delay {*}$configuration_side -min 0 [get_ports hresetn]
+set_max_delay 2937.5 -ignore_clock_latency -from [get_ports hresetn] -to $hresetn_synchronizers
+set_false_path -hold -from [get_ports hresetn] -to $hresetn_synchronizers
 
 # crossings between mclk and hclk
 # every crossing goes through a synchronizer or a Gray-coded queue pointer, so each path is bounded

@@ -68,6 +68,12 @@ to = ["u_hrst_h.u_first", "u_hrst_h.u_second", "u_hrst_m.u_first", "u_hrst_m.u_s
 reason = "asserted asynchronously and released through the reset synchronizers of both domains"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["hreadyout", "hresp", "u_ahb_regs.access_*"]
+reason = "the AHB transfer state (hreadyout, hresp and the captured address phase) takes hresetn straight from the port as a synchronous reset, because only the port shows at the sampling edge whether an address phase came before or after the release. hresetn must be released synchronously to hclk, as AMBA AHB requires of HRESETn. An assertion close to an hclk edge is certain at the next edge, and an address phase held over that edge cannot execute while the synchronized reset is asserted."
+
+[[crossing]]
 scheme = "reset"
 from = ["mresetn"]
 to = ["g_mrst[*].u_sync.u_first", "g_mrst[*].u_sync.u_second", "u_mrst_h.u_first", "u_mrst_h.u_second", "u_mrst_m.u_first", "u_mrst_m.u_second"]
