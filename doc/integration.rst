@@ -120,9 +120,13 @@ Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as load
      - ``hclk``
      - 375 ps
      - 375 ps
-   * - ``mresetn``, ``hresetn``
+   * - ``mresetn``
      - none
      - at most 937.5 ps from the pin to the reset synchronizers, without clock latency and without a hold check
+     -
+   * - ``hresetn``
+     - ``hclk``
+     - 2,000 ps, released synchronously to ``hclk``; to the reset synchronizers at most 937.5 ps beyond that, without clock latency and without a hold check
      -
    * - ``test_mode``, ``scan_en``
      - none
@@ -156,7 +160,7 @@ The clock uncertainty is 28 ps for setup and 8 ps for hold on ``mclk``, and 120 
 Resets
 ------
 
-``mresetn`` and ``hresetn`` are active low, asserted asynchronously and released through synchronizers in both domains. What each reset does is specified in the Kaituna-TCE interface, section Resets. The chip level must keep to the rules below.
+``mresetn`` and ``hresetn`` are active low, asserted asynchronously and released through synchronizers in both domains. ``hresetn`` must be released synchronously to ``hclk`` with the timing of the AHB-Lite inputs, because the AHB-Lite port also samples it directly to tell an address phase before the release from one after it. What each reset does is specified in the Kaituna-TCE interface, section Resets. The chip level must keep to the rules below.
 
 .. list-table:: Reset rules
    :header-rows: 1
@@ -172,7 +176,7 @@ Resets
    * - ``mresetn`` alone
      - 16 ns
      - must be asserted together with the memory-side fabric's reset
-     - drops its AXI transactions and holds every AXI valid output, ``rready`` and ``bready`` low. The configuration side reads ``ENGINE_RESET`` as 1 and loses its queued descriptors
+     - drops its AXI transactions and holds every AXI valid output, ``rready`` and ``bready`` low. The configuration side reads ``ENGINE_RESET`` as 1 and loses its queued descriptors and completions
    * - both
      - 16 ns
      - none
@@ -183,7 +187,7 @@ The minimum length of 16 ns is four ``hclk`` cycles. From the first ``hclk`` edg
 Test
 ----
 
-In functional mode ``test_mode`` and ``scan_en`` must be held low. ``scan_en`` must never be raised in functional mode, since it opens every clock gate and holds every SRAM chip enable low. In scan shift both are high, and ``scan_clk`` clocks both trees through the multiplexers at their roots. Capture with ``scan_clk`` is not one of the block's modes and is not timed.
+In functional mode ``test_mode`` and ``scan_en`` must be held low. ``scan_en`` must never be raised in functional mode, since it opens every clock gate and holds every SRAM chip enable low. In scan shift both are high, and ``scan_clk`` clocks both trees through the multiplexers at their roots. Capture with ``scan_clk`` is not one of the block's modes and is not timed. With ``test_mode`` high and ``scan_en`` low the block takes register accesses and resets only, and the doorbell must not be written. A reset must then last at least as long as the Kaituna-TCE interface gives for test mode (section Resets).
 
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Each holds registers of one clock tree. ``scan_out`` is driven from the inverted output of the last scan flop of its chain, so a chain passes its data either true or inverted. The chains hold 26,956 scan flops. The 44 flops left off them are the reset synchronizers and the first stages of the data synchronizers. The lengths below come from ``make check-scan`` in the ``make signoff`` of run 34, which shifted every chain of the final netlist intact; the longest chain is 1.2% over the mean of 1,684.8 flops, within the 5% of the plan.
 

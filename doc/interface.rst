@@ -119,7 +119,7 @@ A tile read is one INCR burst of one 32-byte beat per sector (``arsize`` 5, ``ar
 Registers
 ---------
 
-Registers are 32 bits wide and take word accesses only. A transfer with ``hsize`` other than 2 gets an ERROR response. Addresses not listed read as zero and ignore writes. Writes to read-only registers are ignored.
+Registers are 32 bits wide and take word accesses only. A transfer with ``hsize`` other than 2 gets an ERROR response and has no effect. Addresses not listed read as zero and ignore writes. Writes to read-only registers are ignored. Bits outside the listed fields read as zero and are ignored by writes and by the descriptor. A read whose address phase follows a write to the same register returns the written value.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -203,14 +203,16 @@ Registers are 32 bits wide and take word accesses only. A transfer with ``hsize`
      - ``DOORBELL``
      - WO
      -
-     - a write of any value queues the descriptor
+     - a write of any value queues the descriptor, and a read returns zero
    * - 0x03C
      - ``COMPLETION``
      - RO
      - 0
      - [7:0] tag, [8] ``TILE_ERROR``, [9] ``META_ERROR``, [10] ``WRITE_ERROR``, [11] ``ABORTED``, [31] ``VALID``
 
-``BUSY`` is set while a descriptor is queued or running, and stays set for two ``hclk`` cycles after both have ended. ``QUEUE_LEVEL`` counts the descriptors waiting (0 to 4). ``COMPLETION`` shows the completion at the head of the completion queue, and reading it while ``VALID`` is set removes that completion. ``DONE``, and ``ERROR`` for a nonzero status, are set when a completion reaches the head of the queue, so the status of a second completion is seen only after the first has been read. ``irq`` is ``(DONE and DONE_IE) or (ERROR and ERROR_IE)``.
+``BUSY`` is set while a descriptor is queued or running, and stays set for two ``hclk`` cycles after both have ended. It is also set while ``DRAINING`` is set. ``QUEUE_LEVEL`` counts the descriptors waiting (0 to 4), and ``QUEUE_FULL`` is set when ``QUEUE_LEVEL`` is 4. ``COMPLETION`` shows the completion at the head of the completion queue, and reading it while ``VALID`` is set removes that completion. ``ABORTED`` reads 0, because an aborted descriptor queues no completion. ``DONE``, and ``ERROR`` for a nonzero status, are set when a completion reaches the head of the queue, so the status of a second completion is seen only after the first has been read. ``irq`` is ``(DONE and DONE_IE) or (ERROR and ERROR_IE)``, taken from a register that changes at the same ``hclk`` edge as those bits.
+
+To service the interrupt, software clears ``DONE`` and ``ERROR`` first and then reads ``COMPLETION`` until ``VALID`` is clear. In the opposite order, a completion that reaches the head after the last read and before the clear leaves ``DONE`` clear with a completion queued.
 
 Descriptors
 -----------
@@ -229,6 +231,9 @@ A write to ``DOORBELL`` takes a copy of registers 0x010 to 0x034 as one descript
    * - the descriptor is invalid
      - ERROR
      - ``REFUSED`` and ``ERROR`` set, nothing queued
+   * - nine descriptors are held: four waiting, one in the engine and four completions not yet read
+     - ERROR
+     - ``REFUSED`` and ``ERROR`` set, nothing queued
    * - four descriptors are waiting
      - wait states until one leaves the queue
      - then queued
@@ -238,9 +243,13 @@ A write to ``DOORBELL`` takes a copy of registers 0x010 to 0x034 as one descript
 
 A descriptor is invalid when the width or the height is zero, when either pitch is zero, when the source and destination origins lie at different offsets inside their tiles (``src_x mod 8`` differs from ``dst_x mod 8``, or ``src_y mod 8`` from ``dst_y mod 8``), when the box crosses the right edge of either surface (``(x + width - 1) / 8`` is not below the pitch), or when ``x + width`` or ``y + height`` exceeds 65,536.
 
+A descriptor is held from its doorbell until its completion has been read from ``COMPLETION``, and a reset of either side releases every held descriptor. A tenth descriptor could be queued only after a completion read on the same bus, so its doorbell is refused instead of waiting.
+
 The engine runs one descriptor at a time, in the order of the doorbells. A descriptor completes when every write response of its tiles has returned and every metadata line that it changed has been written back. The next descriptor issues no read before that. Each descriptor then queues a completion with its tag and status, and sets ``DONE``, and ``ERROR`` as well when the status is not zero. The completion queue holds four entries. When it is full, the engine waits before it completes the next descriptor.
 
-Tiles are processed in raster order of the destination box. A destination tile that the box covers completely is replaced. A tile that the box covers in part (an edge tile) is read, merged and written again, and its pixels outside the box keep their values. Tiles outside the box, and their codes, are never changed.
+Tiles are processed in raster order of the destination box, except when the tile address ranges of the two boxes meet. The range of a box runs from the address of its first tile (top left) to that of its last tile (bottom right), and two ranges meet when the first tile of each lies at or below the last tile of the other. The tiles of such a descriptor are processed in reverse raster order (last row first, each row from right to left) when the first destination tile lies at a higher address than the first source tile, and in raster order otherwise. On one surface this order reads every source tile before the descriptor writes it. For such a descriptor no sector of a tile is written (``m_axi_awvalid`` high) before every read of the tiles ahead of it in that order has returned its last beat.
+
+A destination tile that the box covers completely is replaced. A tile that the box covers in part (an edge tile) is read, merged and written again, and its pixels outside the box keep their values. Tiles outside the box, and their codes, are never changed.
 
 Addresses
 ~~~~~~~~~
@@ -277,7 +286,7 @@ Errors
      -
      - ``WRITE_ERROR``
 
-After any error the engine issues no further tile. Every tile already issued is finished, dropped tiles aside, its code is written back, and the descriptor completes with its status. Memory then holds, for every tile of the box, either the old tile with its old code or the new tile with its new code. The one exception follows a failed metadata fill. A destination line that the box covers completely is allocated without a fill, and if it still has codes that were never set when a fill fails, the line is not written back, because its missing codes cannot be read from memory any more. Tiles of that line that were already written then hold new data under their old codes, and ``META_ERROR`` reports the descriptor.
+The walk stops when the engine sees the error. It sees a tile error once the failing tile has passed its decode and encode pipes, and a metadata or write error when the response arrives. No tile is issued after that, and every tile issued before is finished, so tiles that follow the failing one in processing order (Descriptors) may still be read and written. A finished tile is written and its code is written back, except a tile with an error of its own (first row of the table), which is not written and keeps its code. A tile whose code lookup failed is not issued, so it is neither read nor written and keeps its code. The descriptor then completes with its status. Memory holds, for every tile of the box, either the old tile with its old code or the new tile with its new code, except tiles and lines whose writes got an error response. The one further exception follows a failed metadata fill. A destination line that the box covers completely is allocated without a fill, and if it still has codes that were never set when a fill fails, the line is not written back, because its missing codes cannot be read from memory any more. Tiles of that line that were already written then hold new data under their old codes, and ``META_ERROR`` reports the descriptor.
 
 Concurrent access
 ~~~~~~~~~~~~~~~~~
@@ -287,12 +296,16 @@ Concurrent access
 
    * - Case
      - Outcome
-   * - source and destination boxes overlap on one surface
-     - pixels inside the overlap are undefined, all others are copied correctly
+   * - source and destination boxes on one surface (same base, metadata base, pitch and format) share tiles
+     - pixels inside the overlap of the two boxes are undefined, all others are copied correctly with the status of any other copy, also in tiles that the two boxes share without sharing a pixel
+   * - source and destination surfaces share memory without being one surface
+     - the pixels and codes of the destination box are undefined, and the completion may report ``TILE_ERROR``
    * - two descriptors of this engine share a tile or a metadata line
      - fully ordered, the second sees the first's result
    * - metadata changed in memory by software or another engine between two descriptors
      - the second descriptor reads the new codes
+   * - the metadata of either surface overlaps tiles that the descriptor reads or writes, or the metadata of the other surface
+     - not allowed, except that a source and a destination on one surface share their metadata
    * - descriptors on different engines at the same time write tiles whose codes share a 64-bit metadata line
      - not allowed, since each engine writes back whole lines
    * - a surface read by this engine while another engine writes it
@@ -319,20 +332,26 @@ Resets
      - registers, interrupt, descriptor queue and completion queue cleared
      - the running descriptor is aborted. No new tile is issued, every tile already issued is finished and its code written back, every AXI transaction completes, then the engine is idle. No completion is reported.
    * - ``mresetn`` alone
-     - ``ENGINE_RESET`` reads 1 until the memory side is out of reset and the queues have restarted. Queued descriptors are lost. If ``BUSY`` was set, ``ERROR`` is set.
+     - ``ENGINE_RESET`` reads 1 until the memory side is out of reset and the queues have restarted. Queued descriptors and completions are lost. If ``BUSY`` was set, ``ERROR`` is set.
      - reset with the memory-side fabric, AXI valid outputs low
    * - both
      - reset
      - reset
 
-After either reset the queues restart only once both domains are out of reset, and ``ENGINE_RESET`` reads 1 until then, also for a few ``hclk`` cycles after ``hresetn`` alone. From the first ``hclk`` edge after ``hresetn`` falls, ``hreadyout`` is high and no transfer is accepted. An address phase in the first ``hclk`` cycle after ``hresetn`` rises is taken, and ``hreadyout`` holds its data phase until the configuration side is released. From the first ``mclk`` edge after ``mresetn`` falls until the memory side is released, every AXI valid output and ``rready`` and ``bready`` are low, since each comes from a register with a synchronous reset. A doorbell while the memory side is in reset or draining gets ERROR.
+After either reset the queues restart only once both domains are out of reset, and ``ENGINE_RESET`` reads 1 until then, also for a few ``hclk`` cycles after ``hresetn`` alone. ``hresetn`` must be released synchronously to ``hclk``, with the input timing of the AHB-Lite inputs, because the AHB-Lite port samples it directly. From the first ``hclk`` edge after ``hresetn`` falls, ``hreadyout`` is high and ``hresp`` is OKAY. A transfer in its data phase at that edge is dropped, and a transfer whose address phase is sampled while ``hresetn`` is low completes without wait states and has no effect (a read returns zero). An address phase sampled at the first ``hclk`` edge after ``hresetn`` rises is taken, and its data phase is held until the configuration side is released, one wait state more than the same access at any other time. From the first ``mclk`` edge after ``mresetn`` falls until the memory side is released, every AXI valid output and ``rready`` and ``bready`` are low, since each comes from a register with a synchronous reset.
 
-With ``test_mode`` high the reset ports reach the logic without synchronizers. A reset then acts from the next clock edge whatever its length, and an access in the first ``hclk`` cycle after ``hresetn`` rises takes no more wait states than any other access.
+A doorbell gets ERROR while ``ENGINE_RESET`` or ``DRAINING`` is set. ``ENGINE_RESET`` is set at the second ``hclk`` edge after ``mresetn`` falls, or at the third when the fall is too close to the first edge to be resolved, so at most 12 ns after the fall. A doorbell performed before then gets OKAY, and its descriptor is lost with the queue. ``ERROR`` is then set as for any descriptor lost while ``BUSY`` was set, except that a doorbell performed at the very edge at which ``ENGINE_RESET`` is set leaves ``ERROR`` clear unless ``BUSY`` was set already.
+
+With ``test_mode`` high the reset ports reach the logic without synchronizers. A reset then acts from the next clock edge and must stay low for at least five ``scan_clk`` cycles, which covers the five flops through which the queue clear reaches the other clock domain and returns. With ``test_mode`` high and ``scan_en`` low only register accesses and resets are specified, and the doorbell must not be written, so no descriptor runs on ``scan_clk``. An access in the first cycle after ``hresetn`` rises takes no more wait states than any other access.
 
 Throughput
 ----------
 
-Each codec pipe decodes and encodes one row of 32 bytes per cycle. With two pipes, a tile takes four cycles, 68.3 GB/s of pixels at 1,066.7 MHz. A 2:1 compressed tile takes four beats on the read channel and four on the write channel, plus 1/64 of a beat of metadata each, which bounds a compressed-to-compressed copy at 68.0 GB/s. The throughput goal is 67.0 GB/s (``FIGURE copy_gbps`` of the workload run) for a box whose origin and width are multiples of 64 tiles, at least 64x16 tiles, with 2:1 data on both surfaces, 100 to 160 cycles of read latency and no back-pressure on W. A raw source takes eight beats a tile and runs at half that rate. An edge tile takes 24 cycles of its pipe instead of 8, because its old rows are written into the single-port merge buffer first and every merged row then takes a read and a write.
+Each codec pipe decodes and encodes one row of 32 bytes per cycle. With two pipes, the built configuration, a tile takes four cycles, 68.3 GB/s of pixels at 1,066.7 MHz. A 2:1 compressed tile takes four beats on the read channel and four on the write channel, plus 1/64 of a beat of metadata each, which bounds a compressed-to-compressed copy at 68.0 GB/s. The throughput goal is 67.0 GB/s (``FIGURE copy_gbps`` of the workload run) for a box whose origin and width are multiples of 64 tiles, at least 64x16 tiles, with 2:1 data on both surfaces, 100 to 160 cycles of read latency and no back-pressure on W. The goal applies to the steady state. The workload run copies a box of 64x16 tiles and times the 768 tiles written between the handshake of the write address of the last sector of the 128th tile and that of the 896th, which leaves out the pipeline fill and drain at the ends of the box.
+
+The other rates are bounds from the sizes of the design, not goals, and no run measures them. A raw surface takes eight beats a tile on its channel, which bounds a copy from a raw source or to a raw destination at 34.1 GB/s. An edge tile takes 24 cycles of its pipe instead of 8, because its old rows are written into the single-port merge buffer first and every merged row then takes a read and a write. A run of edge tiles is therefore bounded at 12 cycles a tile with two pipes, 22.8 GB/s. A descriptor whose source and destination tile ranges meet (Descriptors) has no throughput goal, because each tile write waits for the reads of the tiles ahead of it.
+
+With one pipe a tile takes eight cycles of the pipe, which bounds any copy at 34.1 GB/s. A raw source is bounded lower, because the pipe's 128 beats of staging must cover the read latency. At 160 cycles of latency it reads at most 128 beats in 160 cycles, 27.3 GB/s.
 
 Metadata hit latency
 ~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator, which c
 Data flow
 ---------
 
-A descriptor is written over AHB-Lite on ``hclk`` and crosses into the ``mclk`` domain through a four-entry asynchronous queue. The tile walker splits the destination box into tiles in raster order and looks up the code of each source tile and, for edge tiles, the old code of the destination tile in the metadata cache. The read controller issues one INCR burst per tile with one beat per sector, and the beats land in the staging banks of the pipe that owns the tile. Tiles alternate between the codec pipes. A decode pipe reads 32 bytes a cycle from its staging banks, finds each row header at its byte pointer and unpacks one row per cycle. Decoded rows are written into a tile slot of a merge buffer, where edge tiles are merged with the old destination under the edge byte mask. The merge controller computes every row's widths as the rows are written, so the tile's code is known when its last row is in. The encode pipe reads the slot back, packs the rows into sectors, and the write controller sends each sector as a one-beat write burst and updates the destination code in the cache. Dirty metadata lines are written back when the walk has left their sector and every code of the sector has been stored.
+A descriptor is written over AHB-Lite on ``hclk`` and crosses into the ``mclk`` domain through a four-entry asynchronous queue. The tile walker splits the destination box into tiles in raster order (in reverse for a copy that moves tiles up in memory over its own source, below) and looks up the code of each source tile and, for edge tiles, the old code of the destination tile in the metadata cache. The read controller issues one INCR burst per tile with one beat per sector, and the beats land in the staging banks of the pipe that owns the tile. Tiles alternate between the codec pipes. A decode pipe reads 32 bytes a cycle from its staging banks, finds each row header at its byte pointer and unpacks one row per cycle. Decoded rows are written into a tile slot of a merge buffer, where edge tiles are merged with the old destination under the edge byte mask. The merge controller computes every row's widths as the rows are written, so the tile's code is known when its last row is in. The encode pipe reads the slot back, packs the rows into sectors, and the write controller sends each sector as a one-beat write burst and updates the destination code in the cache. Dirty metadata lines are written back when the walk has left their sector and every code of the sector has been stored.
 
 .. list-table:: Units
    :header-rows: 1
@@ -22,7 +22,7 @@ A descriptor is written over AHB-Lite on ``hclk`` and crosses into the ``mclk`` 
      - four-entry asynchronous descriptor queue and four-entry completion queue, Gray-coded pointers
    * - ``tile_walker``
      - ``mclk``
-     - raster walk of the box, tile and metadata addresses, edge masks, metadata lookups and prefetch, descriptor sequencing
+     - walk of the box in raster or reverse raster order, tile and metadata addresses, edge masks, metadata lookups and prefetch, descriptor sequencing
    * - ``meta_cache``
      - ``mclk``
      - four-way metadata cache, fills, code updates, write-back, epochs
@@ -52,6 +52,8 @@ The cache has four ways, each one ``fakeram_256x64`` data macro and one ``fakera
 A miss fetches the aligned 32-byte sector (four lines) in one AXI beat, and the fill installs only the lines that are not already cached. A fill is held while any line of its sector has a write-back in flight, because AXI does not order a read after a write. A fill with an error response installs nothing and fails the lookup. A destination line that the box covers completely is allocated without a fill. Its codes are marked unset, and any code still unset when the line is written back is first completed from memory.
 
 Every destination tile issued by the walker counts one outstanding code against its metadata sector. Lines of a sector with outstanding codes are pinned and never replaced. When the walk has left a sector and its count has returned to zero, the dirty lines of the sector are written back as one beat with byte strobes. Dirty lines therefore exist only in pinned sectors, and a replacement never has to write a line back. The walker stalls when the table of sectors is full or when every way of a set is pinned. The walker holds at most three destination sectors that it has not yet left (the issued tile's and the two queued tiles'), against four ways, so a lookup can always take a way in the end; a deeper tile queue or fewer ways would let the walker wait on a way that only its own held line occupies, which the tag pipeline model shows as a deadlock with one way (model check document, tag pipeline model). Note that the RTL does not stall a lookup that misses in a fully pinned set: it issues the fill, whose install finds no way and drops the line, and the lookup fetches again, which costs metadata reads but no data (design review, F-6).
+
+A descriptor's own reads and writes of one tile meet when its source and destination tile ranges meet, which on one surface is the case whenever the two boxes share a tile, and also when their rows only interleave. AXI does not order a write against a read that is still outstanding, and raster order would read source tiles that the descriptor has already written. The walker therefore computes the address of the first and last tile of each box during setup, and when the two ranges meet it walks the box like a memory move: in reverse raster order (last row first, each row from right to left) when the first destination tile lies at a higher address than the first source tile, and in raster order otherwise. Every source tile is then read before the descriptor writes it, and the code of a source tile is looked up before the code update of the same tile. For the same descriptors the write controller holds the sectors of each tile until every tile ahead of it in walk order has all its read beats. Tiles are handed to the pipes in turn and each pipe lands its bursts in order, so a count of landed tiles per pipe, compared with the count of results taken from the writing pipe, gives that condition without an address compare. With one pipe the pipe's own order covers it. At each tile the source line is looked up before the destination line. The reverse walk also runs the metadata prefetch toward the sector before the current one. Descriptors whose ranges do not meet take neither measure.
 
 The fill, write-back and epoch protocol was model-checked in Murphi before its RTL was written (``doc/model_check.rst``).
 
@@ -164,9 +166,11 @@ The ``hclk`` tree drives about 1,400 registers and is much shallower than the ``
 Resets
 ------
 
-Each domain has an active-low reset, asserted asynchronously and released through its own reset synchronizer of two ``DFFASRHQNx1`` flops. Each reset is also synchronized into the other domain, so a pulse shorter than a cycle of the other clock is still seen. That output is asserted asynchronously and passes two plain flops before any logic that stays live uses it, so that every register of the receiving domain sees the change on the same edge. Scan flops in ASAP7 have no asynchronous reset, so every other register takes a synchronous reset from its domain's synchronizer. The minimum reset length of 16 ns is four ``hclk`` cycles: one for the capture, two for the plain flops in the slower domain, and one of margin.
+Each domain has an active-low reset, asserted asynchronously and released through its own reset synchronizer of two ``DFFASRHQNx1`` flops. Each reset is also synchronized into the other domain, so a pulse shorter than a cycle of the other clock is still seen. That output is asserted asynchronously and passes two plain flops before any logic that stays live uses it, so that every register of the receiving domain sees the change on the same edge. Scan flops in ASAP7 have no asynchronous reset, so every other register takes a synchronous reset from its domain's synchronizer. The one exception is the AHB transfer state (``hreadyout``, ``hresp`` and the captured address phase), which takes ``hresetn`` straight from the port as a synchronous reset. The synchronizer output looks the same at the last edge before the release and the first edge after it, and only an address phase sampled after the release may be taken, so ``hresetn`` must be released synchronously to ``hclk`` and is timed as an AHB input. The minimum reset length of 16 ns is four ``hclk`` cycles: one for the capture, two for the plain flops in the slower domain, and one of margin.
 
 The descriptor and completion queues are cleared on both sides by either reset and restart only when both domains are out of reset, so their Gray pointers never disagree. ``hresetn`` alone aborts the running descriptor on the ``mclk`` side, which finishes every issued tile and drains every AXI transaction before it goes idle, because the memory-side fabric is not reset with it. ``mresetn`` resets the memory-side fabric too, so the ``mclk`` side simply resets.
+
+A doorbell that finds the descriptor queue full waits for a free entry, which the walker gives when it takes the next descriptor. The walker can complete a descriptor only into a free completion entry, which only a ``COMPLETION`` read on the same bus gives. The ``hclk`` side therefore counts the descriptors held from doorbell to completion read, and refuses a doorbell at nine (four waiting, one in the walker, four completions) instead of holding the bus.
 
 Floorplan
 ---------
