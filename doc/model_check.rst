@@ -39,19 +39,43 @@ a message in a state that does not expect it stops the check with an error.
    * - Replacement
      - any unpinned line may be replaced at any time
      - replacement by another line of the set
+   * - Walk
+     - raster order, or backward from the last tile
+     - raster order, or reverse raster order when the tile ranges meet
+   * - Overlapping source
+     - one surface, up to 2 tiles above or below the destination
+     - one surface, any offset at which the tile ranges meet
 
 Both lines share one set in the model so that a fill that installs a line
 already present would make a second copy. Replacement by lines of other sectors
 is not modelled line by line. Instead a line that is not pinned can be dropped
 in any state, which covers every pattern of set pressure.
 
-Each descriptor picks a box at random. Each of the four tiles is in the
-destination box or not, and each line that the box does not cover completely
-may also hold source tiles, as in a copy between two boxes of one surface. The
-walker issues destination tiles in raster order. It looks up a destination
-line before its first tile, with no fill when the box covers the whole line. It
-may look up a source line or prefetch a line at any time during the walk, then
-it leaves the sector and flushes. Each issued tile comes back from
+Each descriptor picks a box at random, and each of the four tiles is in the
+destination box or not. Its source is of one of two kinds.
+
+- A source elsewhere stands for another surface, or for a box on the same
+  surface whose tile range does not meet the destination's. Each line that the
+  box does not cover completely may hold source tiles, the walker may look up
+  such a line at any time during the walk, and the tiles are issued in raster
+  order.
+- An overlapping source lies on the same surface, with the source of every tile
+  the same number of tiles away (0, 1 or 2, below or above). Both boxes have
+  the surface's pitch, so raster order is address order and the model lays the
+  tiles of the sector out in address order without rows. The walk visits each
+  box position, a destination tile with its source tile, in raster order, or
+  backward from the last position when the source lies below, as the tile
+  walker does when the ranges meet. Positions outside the sector whose source
+  tiles lie inside it are either all in the box or all out.
+
+At each position the walker looks up the source line when it differs from the
+one it holds, then the destination line when it differs from the one it holds,
+and then issues the tile. A destination line is looked up with no fill when the
+box covers the whole line, and a backward walk enters such a line at its last
+slot. The walker may prefetch a line at any time during the walk. With one
+sector in the model, a prefetch toward the next sector and one toward the
+sector before are the same rule. When no destination tile is left, the walker
+leaves the sector and flushes. Each issued tile comes back from
 ``write_ctrl`` in any order, either with any code or dropped. Memory serves the
 fill and the write-back in either order, and any R or B may carry an error
 response. The walk can be aborted at any time, and between descriptors other
@@ -78,12 +102,16 @@ Properties
        dirty, including at the tag sweep.
    * - Data
      - Every code returned by a lookup equals memory's code, or the code that
-       this descriptor wrote for that tile. When a descriptor ends, every code
-       it did not write equals its value at the start, and every code it wrote
-       is in memory unless META_ERROR is set.
+       this descriptor wrote for that tile. A source lookup of an overlapping
+       copy returns, for every source tile that the walk has still to reach,
+       its code at descriptor start. When a descriptor ends, every code it did
+       not write equals its value at the start, and every code it wrote is in
+       memory unless META_ERROR is set.
    * - Order
      - A fill is never served by memory while a write-back that was issued
-       before it is still unapplied.
+       before it is still unapplied. In an overlapping copy, no code update of
+       a source tile arrives before the walk has passed that tile's source
+       position.
    * - Messages
      - A code update finds its line present and pinned, the count never
        underflows, R and B arrive only for an issued AR and AW, and a lookup
@@ -99,7 +127,8 @@ Rules for the specification
 ---------------------------
 
 The following rules were needed for the checks to pass, and the specification
-of ``meta_cache`` must state each of them.
+of ``meta_cache`` must state each of them. Rules 11 and 12 bind the tile
+walker.
 
 1. A destination line is pinned from its lookup or no-fill allocation until
    its sector is written back, or until the walk has left the sector with a
@@ -132,29 +161,64 @@ of ``meta_cache`` must state each of them.
 10. A descriptor ends only when the walk has flushed, the count is zero, no
     lookup, fill or write-back is in flight, and no line is dirty or pinned.
     An aborted descriptor drains by the same rules and reports no completion.
+11. When the tile ranges of a descriptor meet, its tiles are walked in the
+    order that reaches the source position of every tile before the tile's own
+    position. On one surface this is reverse raster order for a destination
+    above its source, and raster order otherwise. A source line is then looked
+    up at or before the first destination tile of that line, so a source
+    lookup never meets a line allocated without fill and never returns a code
+    that the same descriptor wrote.
+12. At one position the source line is looked up before the destination
+    line, as the request stage of ``tile_walker`` does. In the other order a
+    line that the box covers completely is allocated without fill first, and
+    the source lookup of the same line meets its unset codes, which this model
+    treats as an unexpected message. The cache of the design would count that
+    hit as a miss and complete the line with the same single fill, so the rule
+    keeps the protocol simple and does not guard the data.
 
 Results
 -------
 
-Run with Rumur 2025.02.02 and four threads by ``time make model`` on commit
-5bff875, from an empty ``build/model/`` on a machine with a load average of
-about 13:
+Both models were run with Rumur 2025.02.02 at four threads by ``time make
+model``, into an empty model folder, on a machine with a load average of 3.5 to
+5.5. The raster-only rows are the models as they were before the reverse walk
+was added, run the same way just before at a load average of about 2.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
+     - Walk
      - States
      - Rules fired
      - Time
      - Result
    * - ``meta_cache``
+     - raster only
      - 571,287
      - 2,041,647
-     - 18 s
+     - 12 s
      - No error found
+   * - ``meta_cache``
+     - raster and reverse, overlapping sources
+     - 2,479,160
+     - 8,953,444
+     - 107 s
+     - No error found
+   * - ``meta_pipeline``
+     - raster only
+     - 994,708
+     - 1,677,608
+     - 12 s
+     - No error found, all covers reached
+   * - ``meta_pipeline``
+     - raster and reverse
+     - 1,986,056
+     - 3,346,552
+     - 25 s
+     - No error found, all covers reached
 
-The checker's last lines::
+The checker's last lines for ``meta_cache``::
 
    Status:
 
@@ -162,11 +226,16 @@ The checker's last lines::
 
    State Space Explored:
 
-           571287 states, 2041647 rules fired in 18s.
+           2479160 states, 8953444 rules fired in 107s.
 
-The whole target, with translation, compilation and both models, took 52 s
-(``real 0m52.218s``). In a trial at two threads the checker peaked at 33 MB,
-so Rumur's default seen-state set is kept.
+The whole target, with translation, compilation and both models, took 142 s
+(``real 2m21.530s``), against 33 s before. About 78 s of the ``meta_cache`` run
+is Rumur's liveness proof, which runs after the search on one thread and took
+about 8 s before. A state of ``meta_cache`` now takes 200 bits, against 182,
+and the checker peaked at 149 MB, so Rumur's default seen-state set is kept.
+A copy without the overlapping descriptors reaches exactly the 571,287 states
+and 2,041,647 rules of the raster-only model, so the descriptors with a source
+elsewhere behave as before.
 
 Counterexamples found on the way and the checks that caught them:
 
@@ -203,6 +272,39 @@ pinned, which is also a message check. The earlier model without renaming had
 stopped these versions at the same checks after 1,750,652, 30,858, 1,643,185
 and 321,512 states.
 
+Copies of the present model, each with one change and run with one thread,
+show that the checks of the overlapping walk fail when its order is broken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Check that failed
+     - States
+   * - Raster order for a destination above its source
+     - order (code update of a source tile that the walk has not read)
+     - 8,521
+   * - The same without that check
+     - messages (lookup hits a line with unset codes)
+     - 12,341
+   * - The same, with no line covered completely
+     - data (source code read after the descriptor wrote its tile)
+     - 46,067
+   * - Destination line looked up before the source line of a position
+     - messages (lookup hits a line with unset codes)
+     - 7,509
+
+In the first, the box covers line 0 and its source lies one tile below. The
+walk allocates line 0 without fill, issues tile 0, and the code update of tile
+0 arrives while position 1, whose source is tile 0, is still ahead. In the
+third, the box holds tiles 1 and 3 with the source two tiles below. The walk
+issues tile 1, looks up line 0 for the source of position 3, and the code
+update of tile 1 lands before the lookup is answered, so the lookup returns the
+new code. This is the race that the reverse walk removes. The copies confirm
+rules 11 and 12. A probe on the present model, an invariant that no source
+response of an overlapping copy carries a code of its line written by the same
+descriptor, held in every reachable state.
+
 Earlier versions
 ----------------
 
@@ -216,11 +318,17 @@ and the rest in the liveness check. With it the whole target took 310 to 336 s
 at eight and four threads (commit 0a8835a), over the five-minute limit for
 ``make model``.
 
-The renaming is the only change since. It leaves out no box, message order,
-error response or write by another engine, and every property and every
-deadlock and liveness check is kept. The present count is close to one
-sixteenth of the earlier one (568,617), as expected when each of the four tiles
-has two values and only the states between descriptors are not renamed.
+The renaming was the only change until the reverse walk was added. It leaves
+out no box, message order, error response or write by another engine, and
+every property and every deadlock and liveness check is kept. The count after
+it (571,287) is close to one sixteenth of the earlier one (568,617), as
+expected when each of the four tiles has two values and only the states
+between descriptors are not renamed.
+
+An earlier form of the overlapping source gave each of the two positions on
+either side of the sector its own box flag. With offsets from -2 to 2 it
+reached 3,336,256 states in 234 s at four threads on its own, so those
+positions were joined into one flag.
 
 What is left out
 ----------------
@@ -234,12 +342,25 @@ What is left out
 - The tag read pipeline (modelled separately below), the duration of the
   256-cycle sweep, data tiles, TILE_ERROR and WRITE_ERROR from data, the
   completion FIFO and ``mresetn``.
+- The write hold of an overlapping copy, under which no sector of a tile is
+  written before the reads of the tiles ahead of it have returned. It orders
+  tile data, not codes.
+- The walker's own address arithmetic: where a backward walk enters a line,
+  which lines it allocates without fill, the sector that it prefetches and
+  where the box ends. The model takes the coverage of each line as given.
+- Offsets of more than 2 tiles, and positions outside the sector that are in
+  the box only in part.
+- Surfaces that alias with different pitches, for which the interface promises
+  no order.
+- Lookups that run ahead of tile issue. The tile walker can issue the lookups
+  of a tile while the two tiles before it still wait in its tile queue, which
+  only moves each lookup earlier against the code updates.
 
 Bench cases
 -----------
 
-Each case is for the top-level testbench. Boxes on one surface use source and
-destination boxes that do not overlap.
+Each case is for the top-level testbench. Cases 1 to 5 use source and
+destination boxes on one surface that do not overlap.
 
 1. Fill held behind a write-back. Copy within one compressed surface, with the
    destination box covering line 1 of a metadata sector and source tiles in
@@ -265,6 +386,14 @@ destination boxes that do not overlap.
    some of its tiles have been issued. The line must not be written back, its
    codes in memory must keep their old values, and the completion must carry
    META_ERROR.
+6. Reverse walk over whole lines. Copy within one compressed surface with a
+   pitch of 64 tiles, from a 256 by 16 pixel box at (0, 0) to one tile right
+   at (8, 0). The destination covers tiles 16 to 31 of each row completely,
+   and the same line holds source tiles, so the walk is in reverse and the
+   line is looked up as a source before it is allocated without fill. Delay
+   the write responses so that code updates trail the walk. Every copied tile
+   must carry the old source pixels and code, and every code outside the box
+   must be unchanged.
 
 Tag pipeline model
 ==================
@@ -305,16 +434,18 @@ Sizes
      - 1 bit, sweep of 2 cycles
      - 3 bits, sweep of 256 cycles
 
-The walker may issue a source lookup, a prefetch and destination lookups in
-raster order at any cycle, including during a sweep. It issues the tiles of a
-held line in any slot order, leaves a line once a later one is asked for and
-flushes at the end. The write controller returns each tile in any order, with
-a code that differs from the last one or dropped, and a dropped tile stops the
-walk. Memory returns fills and completes write-backs after any delay, and
-between descriptors another engine may change any line. Each code is renamed
-at descriptor start so that memory reads zero, which keeps the carried state
-small. The other units act only in cycles whose step reads what they write,
-because every other step commutes with them.
+The walker may issue a source lookup, a prefetch and destination lookups at
+any cycle, including during a sweep. Each descriptor takes its destination
+lines in ascending order, as a raster walk does, or in descending order, as
+the reverse walk does. The walker issues the tiles of a held line in any slot
+order, leaves a line once a later one is asked for and flushes at the end. The
+write controller returns each tile in any order, with a code that differs from
+the last one or dropped, and a dropped tile stops the walk. Memory returns
+fills and completes write-backs after any delay, and between descriptors
+another engine may change any line. Each code is renamed at descriptor start so
+that memory reads zero, which keeps the carried state small. The other units
+act only in cycles whose step reads what they write, because every other step
+commutes with them.
 
 Properties
 ----------
@@ -395,6 +526,9 @@ each of them.
    * - Lookups may be taken during the sweep but read no tag until it ends.
        A descriptor starts only when the cache is idle.
      - same, and the walker also waits for ``meta_ready``
+   * - The walk direction is free for each descriptor. The cache sees it only
+       in the order of lookups, tiles and leaves.
+     - same, ``meta_cache`` has no input for the direction
 
 Findings
 --------
@@ -416,31 +550,49 @@ Findings
    reads against 6 with W not held back, of which 49 installs found every way
    pinned. The fix is to add ``!any_hit && !victim_found`` to the wait
    condition of ``LOOKUP_CHECK`` for lookups that are not prefetches.
+3. Prefetch probe in a reverse walk, found by reading ``tile_walker``. A
+   prefetch looks up line 0 of the sector ahead and is dropped when that line
+   hits. A reverse walk whose row runs on into the sector before enters it at
+   line 3, so the probe tests the line that the walk reaches last, and a
+   sector whose line 3 has been replaced while line 0 stays is not fetched
+   ahead. The data stay correct and only the prefetch is lost. Probing line 3
+   when ``reverse`` is set would match the line that the walk enters.
 
 No error of the RTL's data, order or ownership was found.
 
 Results
 -------
 
-Run with Rumur 2025.02.02 and two threads (``make model MODELS=meta_pipeline
-MODEL_THREADS=2``):
+The figures are from the run of the whole target given with the first model:
 
 .. list-table::
    :header-rows: 1
 
    * - Model
+     - Walk
      - States
      - Rules fired
      - Time
      - Result
    * - ``meta_pipeline``
+     - raster only
      - 994,708
      - 1,677,608
-     - 22 s (31 s for the whole target)
+     - 12 s
+     - No error found, all covers reached
+   * - ``meta_pipeline``
+     - raster and reverse
+     - 1,986,056
+     - 3,346,552
+     - 25 s
      - No error found, all covers reached
 
-In the 52 s run of the whole target at four threads (commit 5bff875),
-``meta_pipeline`` took 16 s with the same states and rules.
+A copy in which every descriptor walks in reverse reaches 994,708 states, the
+count of the raster-only model. No rule of the cache depends on the order of
+line addresses, so the reverse half is the mirror image of the raster half
+with the two lines exchanged, and the two share only the states between
+descriptors. The direction is kept in the model so that the check does not
+rest on that argument.
 
 Copies under ``build/`` were run to see the checks fail:
 
@@ -472,7 +624,10 @@ What is left out
 ----------------
 
 - More than one set, so the three other lines of a fill and of a write-back,
-  and the other 255 cycles of the sweep.
+  and the other 255 cycles of the sweep. The lines of one sector lie in
+  different sets, so the model cannot show a reverse walk entering a sector at
+  its last line. The cache installs and releases the lines of a sector in
+  index order within one operation, whatever the direction.
 - A set full of pinned lines together with a free entry of the table, which
   needs three lines and two entries (the size above). The stall on every
   pinned way is reached only at the one-way size, where it deadlocks.
@@ -519,6 +674,6 @@ line register before a lookup of its line and 25 before an install. With the
 RTL changed in a copy, ``+test=tags`` failed with the reset sweep removed, with
 the wrap sweep removed, and with the write-back of the line register before an
 install removed. A missing write-back before a lookup cannot be seen at the
-ports, because only an overlapping copy reads a code that the same descriptor
-wrote.
+ports, because the walker never uses a code that the same descriptor wrote,
+not even in an overlapping copy (rule 11 of the first model).
 

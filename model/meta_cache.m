@@ -3,6 +3,7 @@ const
   SLOTS: 2;
   VALUES: 2;
   WAYS: 2;
+  TILES: LINES*SLOTS;
 
 type
   line_t: 0..LINES-1;
@@ -10,7 +11,12 @@ type
   value_t: 0..VALUES-1;
   way_t: 0..WAYS-1;
   epoch_t: 0..1;
-  count_t: 0..LINES*SLOTS;
+  count_t: 0..TILES;
+  tile_t: 0..TILES-1;
+  offset_t: -2..2;
+  position_t: -2..TILES+1;
+  cursor_t: -3..TILES+2;
+  index_t: -4..TILES+3;
 
   codes_t: array [slot_t] of value_t;
   mask_t: array [slot_t] of boolean;
@@ -78,10 +84,14 @@ var
   fill_failed: boolean;
 
   -- walker state
-  dst_tile: array [line_t] of array [slot_t] of boolean;
+  box: array [position_t] of boolean;
   source_line: array [line_t] of boolean;
-  cursor: 0..LINES*SLOTS;
+  overlap: boolean;
+  offset: offset_t;
+  reverse: boolean;
+  cursor: cursor_t;
   current_line: line_t;
+  source_held: line_t;
   left: boolean;
   walk_done: boolean;
   stopped: boolean;
@@ -94,35 +104,82 @@ var
   expected: array [line_t] of codes_t;
   lost: array [line_t] of boolean;
 
-function tile_line(t: count_t): line_t;
+function tile_line(t: tile_t): line_t;
 begin
   return t / SLOTS;
 end;
 
-function tile_slot(t: count_t): slot_t;
+function tile_slot(t: tile_t): slot_t;
 begin
   return t % SLOTS;
 end;
 
-function is_dst(t: count_t): boolean;
+function in_sector(p: index_t): boolean;
 begin
-  return dst_tile[tile_line(t)][tile_slot(t)];
+  return p >= 0 & p < TILES;
+end;
+
+function in_walk(p: index_t): boolean;
+begin
+  return p >= -2 & p <= TILES+1;
 end;
 
 function fully_covered(l: line_t): boolean;
 begin
-  return forall s: slot_t do dst_tile[l][s] endforall;
+  return forall s: slot_t do box[l*SLOTS + s] endforall;
 end;
 
--- next destination tile at or after the cursor, or LINES*SLOTS when none is left
-function next_tile(): count_t;
-var t: count_t;
+-- a walk position is named by its destination tile, and its source tile lies offset tiles below it
+function dest_at(p: position_t): boolean;
 begin
-  t := cursor;
-  while t < LINES*SLOTS & !is_dst(t) do
-    t := t + 1;
+  return in_sector(p) & box[p];
+end;
+
+function source_at(p: position_t): boolean;
+begin
+  return overlap & box[p] & in_sector(p - offset);
+end;
+
+function step(): offset_t;
+begin
+  if reverse then
+    return -1;
   end;
-  return t;
+  return 1;
+end;
+
+function ahead(p: index_t): boolean;
+begin
+  if reverse then
+    return p <= cursor;
+  end;
+  return p >= cursor;
+end;
+
+-- next position in walk order at or after the cursor that touches the sector, or one outside the walk
+function next_position(): cursor_t;
+var p: index_t;
+begin
+  p := cursor;
+  while in_walk(p) & !dest_at(p) & !source_at(p) do
+    p := p + step();
+  end;
+  return p;
+end;
+
+function dest_left(): boolean;
+begin
+  return !exists p: position_t do ahead(p) & dest_at(p) endexists;
+end;
+
+function source_ready(p: position_t): boolean;
+begin
+  return !source_at(p) | (!isundefined(source_held) & source_held = tile_line(p - offset));
+end;
+
+function dest_ready(p: position_t): boolean;
+begin
+  return !dest_at(p) | (!isundefined(current_line) & current_line = tile_line(p));
 end;
 
 function hit(l: line_t; w: way_t): boolean;
@@ -242,8 +299,8 @@ begin
   for l: line_t do
     lost[l] := false;
   end;
-  cursor := 0;
   undefine current_line;
+  undefine source_held;
   left := false;
   walk_done := false;
   stopped := false;
@@ -253,10 +310,16 @@ end;
 
 startstate "reset"
 begin
+  for p: position_t do
+    box[p] := false;
+  end;
+  overlap := false;
+  undefine offset;
+  reverse := false;
+  cursor := 0;
   for l: line_t do
     for s: slot_t do
       memory[l][s] := 0;
-      dst_tile[l][s] := false;
       written[l][s] := false;
       results[l][s].valid := false;
       undefine results[l][s].write;
@@ -304,50 +367,83 @@ endruleset;
 
 -- descriptor start
 
--- a source line is one that holds a source tile, so it cannot be covered by the destination box
-ruleset d00: boolean; d01: boolean; d10: boolean; d11: boolean; s0: boolean; s1: boolean do
-  rule "descriptor starts"
-    phase = IDLE & (d00 | d01 | d10 | d11) & !(s0 & d00 & d01) & !(s1 & d10 & d11)
-  ==>
-  begin
-    dst_tile[0][0] := d00;
-    dst_tile[0][1] := d01;
-    dst_tile[1][0] := d10;
-    dst_tile[1][1] := d11;
-    source_line[0] := s0;
-    source_line[1] := s1;
-
-    -- codes are only compared for equality within a tile, so each tile's values are swapped to make memory zero
-    for w: way_t do
-      if frames[w].valid then
-        for s: slot_t do
-          if !isundefined(frames[w].codes[s]) then
-            frames[w].codes[s] := renamed(frames[w].codes[s], memory[frames[w].line][s]);
-          end;
+procedure begin_descriptor();
+begin
+  -- codes are only compared for equality within a tile, so each tile's values are swapped to make memory zero
+  for w: way_t do
+    if frames[w].valid then
+      for s: slot_t do
+        if !isundefined(frames[w].codes[s]) then
+          frames[w].codes[s] := renamed(frames[w].codes[s], memory[frames[w].line][s]);
         end;
       end;
     end;
-    for l: line_t do
-      for s: slot_t do
-        memory[l][s] := 0;
-      end;
+  end;
+  for l: line_t do
+    for s: slot_t do
+      memory[l][s] := 0;
     end;
-    start := memory;
-    expected := memory;
-    for l: line_t do
-      for s: slot_t do
-        written[l][s] := false;
-      end;
+  end;
+  start := memory;
+  expected := memory;
+  for l: line_t do
+    for s: slot_t do
+      written[l][s] := false;
     end;
-    clear_descriptor();
+  end;
+  clear_descriptor();
 
-    -- the epoch bit stands in for the 3-bit epoch, so every second start wraps
-    epoch := 1 - epoch;
-    if epoch = 0 then
-      phase := SWEEP;
-    else
-      phase := RUN;
+  -- the epoch bit stands in for the 3-bit epoch, so every second start wraps
+  epoch := 1 - epoch;
+  if epoch = 0 then
+    phase := SWEEP;
+  else
+    phase := RUN;
+  end;
+end;
+
+-- a source line is one that holds a source tile, so it cannot be covered by the destination box
+ruleset d00: boolean; d01: boolean; d10: boolean; d11: boolean; s0: boolean; s1: boolean do
+  rule "descriptor starts with its source elsewhere"
+    phase = IDLE & (d00 | d01 | d10 | d11) & !(s0 & d00 & d01) & !(s1 & d10 & d11)
+  ==>
+  begin
+    box[0] := d00;
+    box[1] := d01;
+    box[2] := d10;
+    box[3] := d11;
+    source_line[0] := s0;
+    source_line[1] := s1;
+    cursor := 0;
+    begin_descriptor();
+  end;
+endruleset;
+
+-- an overlapping source lies k tiles below the destination on the same surface, and the positions outside
+-- the sector whose source tiles lie inside it are either all in the box or all out
+ruleset d00: boolean; d01: boolean; d10: boolean; d11: boolean; k: offset_t; beyond: boolean do
+  rule "descriptor starts with its source overlapping"
+    phase = IDLE & (d00 | d01 | d10 | d11) & (beyond -> k != 0)
+  ==>
+  begin
+    box[0] := d00;
+    box[1] := d01;
+    box[2] := d10;
+    box[3] := d11;
+    for p: position_t do
+      if (p >= TILES & p < TILES + k) | (p < 0 & p >= k) then
+        box[p] := beyond;
+      end;
     end;
+    overlap := true;
+    offset := k;
+    reverse := k > 0;
+    if reverse then
+      cursor := TILES+1;
+    else
+      cursor := -2;
+    end;
+    begin_descriptor();
   end;
 endruleset;
 
@@ -362,37 +458,48 @@ begin
   phase := RUN;
 end;
 
--- walker
+-- walker, one position at a time, source line first
+
+rule "walker looks up source line of the position"
+  phase = RUN & !stopped & !walk_done & !request.valid & !response.valid
+  & in_walk(next_position()) & !source_ready(next_position())
+==>
+begin
+  request.valid := true;
+  request.kind := LOOKUP_SRC;
+  request.line := tile_line(next_position() - offset);
+end;
 
 rule "walker looks up destination line"
   phase = RUN & !stopped & !walk_done & !request.valid & !response.valid
-  & next_tile() < LINES*SLOTS
-  & (isundefined(current_line) | current_line != tile_line(next_tile()))
+  & in_walk(next_position()) & source_ready(next_position()) & !dest_ready(next_position())
 ==>
-var t: count_t;
+var l: line_t;
 begin
-  t := next_tile();
+  l := tile_line(next_position());
   request.valid := true;
-  request.line := tile_line(t);
-  if fully_covered(tile_line(t)) then
+  request.line := l;
+  if fully_covered(l) then
     request.kind := LOOKUP_NOFILL;
   else
     request.kind := LOOKUP_DST;
   end;
 end;
 
+-- a position whose destination lies in another sector only moves the walk on
 rule "walker issues tile"
   phase = RUN & !stopped & !walk_done & !request.valid & !response.valid
-  & next_tile() < LINES*SLOTS
-  & !isundefined(current_line) & current_line = tile_line(next_tile())
+  & in_walk(next_position()) & source_ready(next_position()) & dest_ready(next_position())
 ==>
-var t: count_t;
+var p: position_t;
 begin
-  t := next_tile();
-  assert outstanding < LINES*SLOTS "count overflow";
-  outstanding := outstanding + 1;
-  results[tile_line(t)][tile_slot(t)].valid := true;
-  cursor := t + 1;
+  p := next_position();
+  if dest_at(p) then
+    assert outstanding < TILES "count overflow";
+    outstanding := outstanding + 1;
+    results[tile_line(p)][tile_slot(p)].valid := true;
+  end;
+  cursor := p + step();
 end;
 
 ruleset l: line_t do
@@ -420,7 +527,7 @@ endruleset;
 
 rule "walker leaves sector"
   phase = RUN & !left & !request.valid & !response.valid
-  & (stopped | next_tile() = LINES*SLOTS)
+  & (stopped | dest_left())
 ==>
 begin
   left := true;
@@ -428,6 +535,7 @@ end;
 
 rule "walker flushes"
   phase = RUN & left & !walk_done & !request.valid & !response.valid
+  & (stopped | !in_walk(next_position()))
 ==>
 begin
   walk_done := true;
@@ -440,15 +548,25 @@ begin
   stopped := true;
 end;
 
+-- every source tile still ahead of the walk must read as it did at descriptor start
 rule "walker takes response"
   phase = RUN & response.valid
 ==>
+var p: position_t;
 begin
   if response.failed then
     stopped := true;
-  elsif response.kind = LOOKUP_NOFILL then
-    current_line := response.line;
-  elsif response.kind = LOOKUP_DST then
+  elsif response.kind = LOOKUP_SRC then
+    if overlap then
+      for s: slot_t do
+        p := response.line*SLOTS + s + offset;
+        if ahead(p) & box[p] then
+          assert response.codes[s] = start[response.line][s] "source code read after the descriptor wrote its tile";
+        end;
+      end;
+      source_held := response.line;
+    end;
+  else
     current_line := response.line;
   end;
   clear_response();
@@ -518,7 +636,12 @@ ruleset l: line_t; s: slot_t; v: value_t do
   rule "tile result with code"
     results[l][s].valid
   ==>
+  var p: position_t;
   begin
+    if overlap then
+      p := l*SLOTS + s + offset;
+      assert !(ahead(p) & box[p]) "code update of a source tile that the walk has not read";
+    end;
     assert present(l) "code update for an absent line";
     alias f: frames[way_of(l)] do
       assert f.dst "code update for a line that is not pinned";
@@ -719,11 +842,17 @@ begin
   undefine expected;
   for l: line_t do
     for s: slot_t do
-      dst_tile[l][s] := false;
       written[l][s] := false;
     end;
     source_line[l] := false;
   end;
+  for p: position_t do
+    box[p] := false;
+  end;
+  overlap := false;
+  undefine offset;
+  reverse := false;
+  cursor := 0;
   clear_descriptor();
 end;
 

@@ -128,6 +128,7 @@ var
 
   -- walker and write controller
   walk: walk_t;
+  reverse: boolean;
   held: array [line_t] of held_t;
   nofill: array [line_t] of boolean;
   issued: array [line_t] of slots_t;
@@ -141,6 +142,15 @@ var
 
   -- set when the last step answered a lookup, to see lookups back to back
   answered: boolean;
+
+-- line k comes after line l in walk order
+function later(k: line_t; l: line_t): boolean;
+begin
+  if reverse then
+    return k < l;
+  end;
+  return k > l;
+end;
 
 function tag_hit(t: tag_t; l: line_t): boolean;
 begin
@@ -684,6 +694,7 @@ begin
   clear_writeback();
   undefine release;
   walk := BETWEEN;
+  undefine reverse;
   for l: line_t do
     held[l] := UNUSED;
     nofill[l] := false;
@@ -723,36 +734,40 @@ ruleset l: line_t do
   end;
 endruleset;
 
-rule "descriptor starts"
-  walk = BETWEEN & cache_idle() & stage = IDLE
-==>
-begin
-  walk := WALKING;
+-- a copy that moves tiles up in memory over its own source walks its lines in descending order
+ruleset back: boolean do
+  rule "descriptor starts"
+    walk = BETWEEN & cache_idle() & stage = IDLE
+  ==>
+  begin
+    walk := WALKING;
+    reverse := back;
 
-  -- codes are only compared for equality, so each one is renamed to make memory zero
-  for w: way_t do
-    if tags[w].valid then
-      for s: slot_t do
-        if memory[tags[w].line][s] != 0 then
-          data[w][s] := VALUES - 1 - data[w][s];
+    -- codes are only compared for equality, so each one is renamed to make memory zero
+    for w: way_t do
+      if tags[w].valid then
+        for s: slot_t do
+          if memory[tags[w].line][s] != 0 then
+            data[w][s] := VALUES - 1 - data[w][s];
+          end;
         end;
       end;
     end;
-  end;
-  for l: line_t do
-    for s: slot_t do
-      memory[l][s] := 0;
-      expected[l][s] := 0;
+    for l: line_t do
+      for s: slot_t do
+        memory[l][s] := 0;
+        expected[l][s] := 0;
+      end;
+    end;
+    epoch := 1 - epoch;
+
+    -- the one-bit epoch wraps every second descriptor and starts the sweep
+    if epoch = 0 then
+      sweep_active := true;
+      sweep_count := 0;
     end;
   end;
-  epoch := 1 - epoch;
-
-  -- the one-bit epoch wraps every second descriptor and starts the sweep
-  if epoch = 0 then
-    sweep_active := true;
-    sweep_count := 0;
-  end;
-end;
+endruleset;
 
 -- walker, which may look up before the sweep has ended
 
@@ -780,11 +795,11 @@ ruleset l: line_t do
   end;
 endruleset;
 
--- destination lines are taken in raster order
+-- destination lines are taken in walk order
 ruleset l: line_t; whole: boolean do
   rule "walker looks up a destination line"
     walk = WALKING & sampled() & !stopped & !lookup.pending & held[l] = UNUSED
-    & forall k: line_t do k > l -> held[k] = UNUSED endforall
+    & forall k: line_t do later(k, l) -> held[k] = UNUSED endforall
   ==>
   begin
     lookup.pending := true;
@@ -802,7 +817,7 @@ endruleset;
 ruleset l: line_t; s: slot_t do
   rule "walker issues a tile"
     walk = WALKING & sampled() & !stopped & held[l] = HELD & !issued[l][s]
-    & forall k: line_t do k < l -> held[k] != HELD endforall
+    & forall k: line_t do later(l, k) -> held[k] != HELD endforall
   ==>
   var e: entry_t;
   begin
@@ -819,7 +834,7 @@ ruleset l: line_t do
   rule "walker leaves a line"
     walk = WALKING & held[l] = HELD & sampled()
     & (stopped | !nofill[l] | all_set(issued[l]))
-    & exists k: line_t do k > l & held[k] != UNUSED endexists
+    & exists k: line_t do later(k, l) & held[k] != UNUSED endexists
   ==>
   begin
     sectors[entry_of(l)].left := true;
@@ -913,6 +928,7 @@ begin
     assert !(tags[w].valid & tags[w].pinned) "line still pinned after the descriptor";
   end;
   walk := BETWEEN;
+  undefine reverse;
   undefine expected;
   for l: line_t do
     held[l] := UNUSED;
