@@ -281,10 +281,11 @@ module ahb_regs
   // transfer state
   // hresetn is released synchronously to hclk, so the transfer state takes it straight from the port,
   // which alone tells at the sampling edge whether the reset has ended. An address phase sampled after
-  // the release waits in its data phase until the synchronized reset ends.
+  // the release waits in its data phase until the synchronized reset ends. A reset edge in the first
+  // cycle of an ERROR response still gives that response its second cycle.
   always_ff @(posedge clk) begin
     if (!hresetn) begin
-      hresp <= 1'b0;
+      hresp <= hresp & ~hreadyout;
       hreadyout <= 1'b1;
       access_write <= 1'b0;
       access_word <= 1'b0;
