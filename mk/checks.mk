@@ -44,13 +44,18 @@ check-bad-scan:
 	if python3 scripts/scan_shift_check $(CHECK_DIR)/bad_scan/scan_long.v --work $(CHECK_DIR)/bad_scan/long > $(CHECK_DIR)/bad_scan/long.log 2>&1; then echo "check-bad-scan: the overlong chain passes"; exit 1; fi
 	grep "chains unbalanced: longest 6 flops" $(CHECK_DIR)/bad_scan/long.log || { tail -n 20 $(CHECK_DIR)/bad_scan/long.log; echo "check-bad-scan: the overlong chain failed for another reason"; exit 1; }
 
+# the AHB case keeps a case default that gives known values, so only the netlist run can see it
 check-bad-reset:
 	rm -rf $(CHECK_DIR)/bad_reset
-	mkdir -p $(CHECK_DIR)/bad_reset
-	cp -r design.json rtl $(CHECK_DIR)/bad_reset/
-	cd $(CHECK_DIR)/bad_reset && patch -s -p1 < $(CURDIR)/tests/cases/reset_skid_valid.patch
-	if python3 scripts/reset_xcheck $(CHECK_DIR)/bad_reset/design.json --work $(CHECK_DIR)/bad_reset/work > $(CHECK_DIR)/bad_reset/check.log 2>&1; then echo "check-bad-reset: the missing reset passes"; exit 1; fi
-	grep "unknown after reset: .* m_axi_arvalid" $(CHECK_DIR)/bad_reset/check.log || { tail -n 20 $(CHECK_DIR)/bad_reset/check.log; echo "check-bad-reset: failed for another reason"; exit 1; }
+	mkdir -p $(CHECK_DIR)/bad_reset/skid_valid $(CHECK_DIR)/bad_reset/ahb_transfer
+	cp -r design.json rtl $(CHECK_DIR)/bad_reset/skid_valid/
+	cd $(CHECK_DIR)/bad_reset/skid_valid && patch -s -p1 < $(CURDIR)/tests/cases/reset_skid_valid.patch
+	if python3 scripts/reset_xcheck $(CHECK_DIR)/bad_reset/skid_valid/design.json --work $(CHECK_DIR)/bad_reset/skid_valid/work > $(CHECK_DIR)/bad_reset/skid_valid/check.log 2>&1; then echo "check-bad-reset: the skid buffer without a valid reset passes"; exit 1; fi
+	grep "unknown after reset: rtl .* m_axi_arvalid" $(CHECK_DIR)/bad_reset/skid_valid/check.log || { tail -n 20 $(CHECK_DIR)/bad_reset/skid_valid/check.log; echo "check-bad-reset: the skid buffer case failed for another reason"; exit 1; }
+	cp -r design.json rtl $(CHECK_DIR)/bad_reset/ahb_transfer/
+	cd $(CHECK_DIR)/bad_reset/ahb_transfer && patch -s -p1 < $(CURDIR)/tests/cases/reset_ahb_transfer.patch
+	if python3 scripts/reset_xcheck $(CHECK_DIR)/bad_reset/ahb_transfer/design.json --work $(CHECK_DIR)/bad_reset/ahb_transfer/work > $(CHECK_DIR)/bad_reset/ahb_transfer/check.log 2>&1; then echo "check-bad-reset: the AHB transfer state without a reset passes"; exit 1; fi
+	grep "not high in reset: netlist .* hreadyout" $(CHECK_DIR)/bad_reset/ahb_transfer/check.log || { tail -n 20 $(CHECK_DIR)/bad_reset/ahb_transfer/check.log; echo "check-bad-reset: the AHB transfer case failed for another reason"; exit 1; }
 
 check-bad-cells:
 	mkdir -p $(CHECK_DIR)/bad_cells
