@@ -6,7 +6,7 @@ Kaituna-TCE copies a box of 32-bit pixels from a source surface to a destination
 Surfaces
 --------
 
-A tile is 8x8 pixels of 32 bits, stored as eight rows of 32 bytes (256 bytes). Pixel ``p`` of a row occupies row bytes ``4p`` to ``4p+3``, and channel ``c`` of that pixel is byte ``4p+c``. Tiles are stored in raster order, so tile ``(tx, ty)`` of a surface lies at byte address ``base + 256 * (ty * pitch + tx)``, where the pitch is given in tiles. Every tile keeps its own 256-byte slot whether it is compressed or not. Sector ``k`` of a tile (0 to 7) is the 32 bytes at tile address ``+ 32k``.
+A tile is 8x8 pixels of 32 bits, stored as eight rows of 32 bytes (256 bytes). Pixel ``p`` of a row occupies row bytes ``4p`` to ``4p+3``, and channel ``c`` of that pixel is byte ``4p+c``. Tiles are stored in raster order, so tile ``(tx, ty)`` of a surface lies at byte address ``base + 256 * (ty * pitch + tx)``, where the pitch is given in tiles. Every tile keeps its own 256-byte slot whether it is compressed or not. A surface, its metadata and every tile of a box lie below the top of the 40-bit address space and never wrap past it. Sector ``k`` of a tile (0 to 7) is the 32 bytes at tile address ``+ 32k``.
 
 A compressed surface has a metadata surface with a 4-bit code per tile, also in raster order. With the linear tile index ``L = ty * pitch + tx``, the code of tile ``L`` is the low nibble of byte ``meta + L/2`` for even ``L`` and the high nibble for odd ``L``. A 64-bit metadata line holds the codes of 16 consecutive tiles, and a 32-byte metadata sector those of 64.
 
@@ -338,11 +338,11 @@ Resets
      - reset
      - reset
 
-After either reset the queues restart only once both domains are out of reset, and ``ENGINE_RESET`` reads 1 until then, also for a few ``hclk`` cycles after ``hresetn`` alone. ``hresetn`` must be released synchronously to ``hclk``, with the input timing of the AHB-Lite inputs, because the AHB-Lite port samples it directly. From the first ``hclk`` edge after ``hresetn`` falls, ``hreadyout`` is high and ``hresp`` is OKAY. A transfer in its data phase at that edge is dropped, and a transfer whose address phase is sampled while ``hresetn`` is low completes without wait states and has no effect (a read returns zero). An address phase sampled at the first ``hclk`` edge after ``hresetn`` rises is taken, and its data phase is held until the configuration side is released, one wait state more than the same access at any other time. From the first ``mclk`` edge after ``mresetn`` falls until the memory side is released, every AXI valid output and ``rready`` and ``bready`` are low, since each comes from a register with a synchronous reset.
+After either reset the queues restart only once both domains are out of reset, and ``ENGINE_RESET`` reads 1 until then, also for a few ``hclk`` cycles after ``hresetn`` alone. ``hresetn`` must be released synchronously to ``hclk``, with the input timing of the AHB-Lite inputs, because the AHB-Lite port samples it directly. From the first ``hclk`` edge that samples ``hresetn`` low, ``hreadyout`` is high and ``hresp`` is OKAY, except that an ERROR response in its first cycle at that edge gets its second cycle. A transfer in its data phase at that edge is dropped, and a transfer whose address phase is sampled while ``hresetn`` is low completes without wait states and has no effect (a read returns zero). An address phase sampled at the first ``hclk`` edge after ``hresetn`` rises is taken, and its data phase is held until the configuration side is released, one wait state more than the same access at any other time. From the first ``mclk`` edge after ``mresetn`` falls until the memory side is released, every AXI valid output and ``rready`` and ``bready`` are low, since each comes from a register with a synchronous reset.
 
-A doorbell gets ERROR while ``ENGINE_RESET`` or ``DRAINING`` is set. ``ENGINE_RESET`` is set at the second ``hclk`` edge after ``mresetn`` falls, or at the third when the fall is too close to the first edge to be resolved, so at most 12 ns after the fall. A doorbell performed before then gets OKAY, and its descriptor is lost with the queue. ``ERROR`` is then set as for any descriptor lost while ``BUSY`` was set, except that a doorbell performed at the very edge at which ``ENGINE_RESET`` is set leaves ``ERROR`` clear unless ``BUSY`` was set already.
+A doorbell gets ERROR while ``ENGINE_RESET`` or ``DRAINING`` is set, also one that is in wait states when ``ENGINE_RESET`` is set. ``ENGINE_RESET`` is set at the second ``hclk`` edge after ``mresetn`` falls, or at the third when the fall is too close to the first edge to be resolved, so at most 12 ns after the fall. A doorbell performed before then gets OKAY, and its descriptor is lost with the queue. ``ERROR`` is then set as for any descriptor lost while ``BUSY`` was set, except that a doorbell performed at the very edge at which ``ENGINE_RESET`` is set leaves ``ERROR`` clear unless ``BUSY`` was set already.
 
-With ``test_mode`` high the reset ports reach the logic without synchronizers. A reset then acts from the next clock edge and must stay low for at least five ``scan_clk`` cycles, which covers the five flops through which the queue clear reaches the other clock domain and returns. With ``test_mode`` high and ``scan_en`` low only register accesses and resets are specified, and the doorbell must not be written, so no descriptor runs on ``scan_clk``. An access in the first cycle after ``hresetn`` rises takes no more wait states than any other access.
+With ``test_mode`` high the reset ports reach the logic without synchronizers. A reset then acts from the next clock edge and must stay low for at least five ``scan_clk`` cycles, and ``hresetn`` is released synchronously to ``scan_clk``, which covers the five flops through which the queue clear reaches the other clock domain and returns. With ``test_mode`` high and ``scan_en`` low only register accesses and resets are specified, and the doorbell must not be written, so no descriptor runs on ``scan_clk``. An access in the first cycle after ``hresetn`` rises takes no more wait states than any other access.
 
 Throughput
 ----------
