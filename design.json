@@ -76,7 +76,7 @@
       "+test=hit_latency +seed=7",
       "+test=reset_h +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_m +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+17",
       "+test=workload +seed=11",
       "+test=cache +seed=12"
     ]

@@ -374,6 +374,24 @@ module kaituna_tce_tb;
       register_footprint(descriptor);
   endtask
 
+  // A doorbell that still waits after limit_cycles hclk cycles ends the run,
+  // since the bus stays in its data phase.
+  int guarded_waits;
+
+  task automatic guarded_push(descriptor_t descriptor, int limit_cycles, bit expect_refusal = 1'b0);
+    fork
+      push(descriptor, guarded_waits, expect_refusal);
+      begin
+        repeat (limit_cycles) @(posedge hclk);
+        fail($sformatf("doorbell of tag %0d still in wait states after %0d hclk cycles", descriptor.tag,
+                       limit_cycles));
+        $display("BENCH FAIL %0d errors", errors + axi_check.errors + board.errors);
+        $finish;
+      end
+    join_any
+    disable fork;
+  endtask
+
   task automatic push_and_apply(inout descriptor_t descriptor, input bit uncertain = 1'b0);
     int waits;
     push(descriptor, waits);
@@ -441,6 +459,28 @@ module kaituna_tce_tb;
   endfunction
 
   // resets
+
+  // Both resets are low from time zero and the manager is idle until its first
+  // transfer after their release. The response that each hclk edge leaves is
+  // checked at the next one, up to the edge that takes that first address phase,
+  // whatever the random start state. Only a start in the first cycle of an
+  // ERROR response may take its second cycle after the first edge.
+  bit   power_up_watch = 1'b1;
+  int   power_up_edges = 0;
+  logic power_up_error_first;
+
+  always @(posedge hclk)
+    if (power_up_watch) begin
+      if (power_up_edges > 0 && ($sampled(hreadyout) !== 1'b1 || $sampled(hresp) !== 1'b0)
+          && !(power_up_edges == 1 && power_up_error_first && $sampled(hreadyout) === 1'b1))
+        fail($sformatf("power-up: hreadyout %b hresp %b at hclk edge %0d after both resets fell, manager idle",
+                       $sampled(hreadyout), $sampled(hresp), power_up_edges + 1));
+      if (power_up_edges == 0)
+        power_up_error_first <= $sampled(hreadyout) === 1'b0 && $sampled(hresp) === 1'b1;
+      if ($sampled(hsel) && $sampled(htrans[1]))
+        power_up_watch <= 1'b0;
+      power_up_edges++;
+    end
 
   task automatic start_resets(real length_ns);
     mresetn = 1'b0;
@@ -739,6 +779,89 @@ module kaituna_tce_tb;
       push(descriptor, waits, 1'b1);
       ahb_write(REG_IRQ_STATUS, 32'h7);
     end
+
+    one_surface_copies();
+  endtask
+
+  // Every tile noise (code 8) but one tile column or row of one constant value
+  // (code 2), which a copy then shares between its two boxes.
+  function automatic void fill_shared_line(surface_t surface, bit row, int index);
+    logic [31:0] value;
+    board.fill_surface(surface, KIND_NOISE);
+    value = $urandom | 32'h1;
+    for (int n = 0; n < (row ? surface.pitch : surface.rows); n++)
+      board.store_tile(surface, row ? n : index, row ? index : n, {64{value}});
+  endfunction
+
+  task automatic one_surface_copy(surface_t surface, int source_x, int source_y, int destination_x,
+                                  int destination_y, int width, int height, string label);
+    descriptor_t descriptor;
+    logic [31:0] value;
+    descriptor = make_descriptor(surface, surface, source_x, source_y, destination_x, destination_y, width, height);
+    push_and_apply(descriptor);
+    wait_completion(value);
+    if (value[31] && (value[7:0] != descriptor.tag || value[11:8] != descriptor.status))
+      fail($sformatf("%s: completion tag %0d status %b, expected tag %0d status %b", label, value[7:0], value[11:8],
+                     descriptor.tag, descriptor.status));
+    board.check_overlap(surface, descriptor, label);
+  endtask
+
+  // Writes show as soon as they are accepted, and reads take their data either
+  // when accepted or when returned, so a read and a write of one tile that the
+  // engine leaves unordered give the wrong pixels.
+  task automatic one_surface_copies();
+    surface_t across;
+    surface_t down;
+    surface_t nearby;
+    surface_t wide;
+    across = make_surface(40'h16_0000_0000, 5, 3, 1'b1);
+    down = make_surface(40'h17_0000_0000, 6, 8, 1'b1);
+    nearby = make_surface(40'h18_0000_0000, 8, 5, 1'b1);
+    wide = make_surface(40'h19_0000_0000, 64, 4, 1'b1);
+    axi_memory.write_at_accept = 1'b1;
+    for (int mode = 0; mode < 2; mode++) begin
+      string timing;
+      axi_memory.read_at_accept = mode == 1;
+      timing = mode == 1 ? "read data at acceptance" : "read data at the returned beat";
+
+      // Boxes that share edge tiles and no pixel. Whether a read meets the write
+      // of its tile depends on the latencies drawn, so each case runs four times.
+      for (int round = 0; round < 4; round++) begin
+        configure_memory(round % 2 == 0 ? 20 : 100, 400, 100, 100, 100, 0, 0);
+        fill_shared_line(across, 1'b0, 2);
+        one_surface_copy(across, 15, 8, 23, 8, 8, 10, {"destination right of the source, ", timing});
+        fill_shared_line(across, 1'b0, 2);
+        one_surface_copy(across, 23, 8, 15, 8, 8, 10, {"destination left of the source, ", timing});
+        fill_shared_line(down, 1'b1, 4);
+        one_surface_copy(down, 11, 11, 11, 35, 28, 24, {"destination below the source, ", timing});
+        fill_shared_line(down, 1'b1, 4);
+        one_surface_copy(down, 11, 35, 11, 11, 28, 24, {"destination above the source, ", timing});
+      end
+
+      // overlapping boxes one tile apart
+      configure_memory(20, 400, 100, 100, 100, 0, 0);
+      board.fill_surface(nearby, KIND_MIXED, 1'b1);
+      for (int round = 0; round < 2; round++) begin
+        one_surface_copy(nearby, 11, 4, 3, 4, 40, 12, {"one tile left, ", timing});
+        one_surface_copy(nearby, 3, 4, 11, 4, 40, 12, {"one tile right, ", timing});
+        one_surface_copy(nearby, 3, 12, 3, 4, 40, 20, {"one tile up, ", timing});
+        one_surface_copy(nearby, 3, 4, 3, 12, 40, 20, {"one tile down, ", timing});
+      end
+    end
+
+    // long boxes one tile left and one tile down
+    board.fill_surface(wide, KIND_MIXED, 1'b1);
+    axi_memory.read_at_accept = 1'b0;
+    configure_memory(100, 400, 100, 100, 100, 0, 0);
+    for (int round = 0; round < 3; round++)
+      one_surface_copy(wide, 10, 11, 2, 11, 473, 10, "473 x 10 one tile left, read data at the returned beat");
+    axi_memory.read_at_accept = 1'b1;
+    one_surface_copy(wide, 11, 8, 11, 16, 472, 16, "472 x 16 one tile down, read data at acceptance");
+
+    axi_memory.read_at_accept = 1'b0;
+    axi_memory.write_at_accept = 1'b0;
+    configure_memory(100, 160, 100, 100, 100, 0, 0);
+    ahb_write(REG_IRQ_STATUS, 32'h7);
   endtask
 
   function automatic logic [31:0] field_mask(logic [11:0] address);
@@ -857,6 +980,58 @@ module kaituna_tce_tb;
       fail("irq stays after DONE is cleared");
     board.check_surface(destination, "register run copy");
     ahb_write(REG_CTRL, 32'd0);
+    doorbells_without_completion_reads();
+  endtask
+
+  // Four completions fill the completion queue, the fifth descriptor waits to
+  // complete and four more fill the descriptor queue. Only a COMPLETION read
+  // could then free a slot, so the tenth doorbell is refused instead of held.
+  task automatic doorbells_without_completion_reads();
+    surface_t source;
+    surface_t destination;
+    descriptor_t queue[$];
+    descriptor_t descriptor;
+    logic [31:0] value;
+    source = make_surface(40'h33_0000_0000, 8, 2, 1'b1);
+    destination = make_surface(40'h34_0000_0000, 8, 3, 1'b1);
+    board.fill_surface(source, KIND_MIXED, 1'b1);
+    board.fill_surface(destination, KIND_MIXED, 1'b1);
+    ahb_write(REG_IRQ_STATUS, 32'h7);
+
+    for (int n = 0; n < 10; n++) begin
+      descriptor = make_descriptor(source, destination, 8 * (n % 7), 8 * (n % 2), 16 * (n % 4), 8 * (n / 4),
+                                   8 * (1 + n % 2), 8);
+      descriptor.tag = 8'(16 * n + 3);
+      guarded_push(descriptor, 4000, n == 9);
+      if (n < 9) begin
+        descriptor.status = board.apply_descriptor(descriptor);
+        queue.push_back(descriptor);
+      end
+
+      // the fifth leaves the descriptor queue once the fourth has completed
+      if (n == 4) begin
+        realtime start;
+        start = $realtime;
+        do begin
+          #100;
+          ahb_read(REG_STATUS, value);
+        end while (value[5:3] != 3'd0 && $realtime - start < 40000.0);
+        if (value[5:3] != 3'd0 || !value[STATUS_CPL_VALID])
+          fail($sformatf("STATUS %h with four completions unread", value));
+      end
+    end
+    ahb_read(REG_IRQ_STATUS, value);
+    if (value[2:1] != 2'b11)
+      fail($sformatf("IRQ_STATUS %h after the refused doorbell, expected REFUSED and ERROR", value));
+    expect_register(REG_STATUS, 32'h0000_0060, 32'h0000_0078);
+    ahb_write(REG_IRQ_STATUS, 32'h7);
+
+    foreach (queue[i])
+      expect_completion(queue[i]);
+    expect_register(REG_COMPLETION, 32'd0);
+    wait_idle();
+    board.check_surface(destination, "doorbells without completion reads");
+    board.check_surface(source, "doorbells without completion reads, source");
   endtask
 
   task automatic test_errors();
@@ -1590,9 +1765,83 @@ module kaituna_tce_tb;
     restart_fence();
   endtask
 
+  // hresetn alone for length_cycles hclk cycles, falling and rising 0.1 ns after
+  // an edge. From cycle first_cycle of the reset the manager presents CTRL, SRC_BASE
+  // and ID back to back, and in the first cycle after the release a DST_BASE write.
+  task automatic transfers_in_reset(int first_cycle, int length_cycles);
+    ahb_transfer_t pattern[3];
+    logic [31:0] source_base;
+    logic [31:0] destination_base;
+    int in_reset;
+    int first_waits;
+    source_base = $urandom | 32'h1;
+    destination_base = $urandom | 32'h1;
+    pattern[0] = transfer(1'b1, REG_CTRL, 32'd3);
+    pattern[1] = transfer(1'b1, REG_SRC_BASE, source_base);
+    pattern[2] = transfer(1'b0, REG_ID);
+    in_reset = length_cycles - first_cycle + 1;
+    ahb_list = {};
+    for (int i = 0; i < in_reset; i++)
+      ahb_list.push_back(pattern[i % 3]);
+    ahb_list.push_back(transfer(1'b1, REG_DST_BASE, destination_base));
+    ahb_list.push_back(transfer(1'b0, REG_CTRL));
+    ahb_list.push_back(transfer(1'b0, REG_SRC_BASE));
+    ahb_list.push_back(transfer(1'b0, REG_DST_BASE));
+
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b0;
+    fork
+      begin
+        for (int edge_number = 1; edge_number <= length_cycles; edge_number++) begin
+          @(posedge hclk);
+          #0.05;
+          if (hreadyout !== 1'b1 || hresp !== 1'b0)
+            fail($sformatf("hreadyout %b hresp %b after hclk edge %0d of hresetn alone", hreadyout, hresp,
+                           edge_number));
+        end
+        #0.05;
+        hresetn = 1'b1;
+      end
+      begin
+        if (first_cycle > 1) begin
+          repeat (first_cycle - 1) @(posedge hclk);
+          #0.1;
+        end
+        ahb_run(1'b1);
+      end
+    join
+
+    for (int i = 0; i < ahb_list.size(); i++)
+      if (ahb_list[i].error)
+        fail($sformatf("transfer to 0x%03h %s hresetn got ERROR", ahb_list[i].address, i < in_reset ? "in" : "after"));
+    for (int i = 0; i < in_reset; i++)
+      if (ahb_list[i].waits != 0 || (!ahb_list[i].write && ahb_list[i].read_data != 32'd0))
+        fail($sformatf("transfer to 0x%03h in hresetn took %0d wait states and read %h", ahb_list[i].address,
+                       ahb_list[i].waits, ahb_list[i].read_data));
+    if (ahb_list[in_reset + 1].read_data != 32'd0 || ahb_list[in_reset + 2].read_data != 32'd0)
+      fail($sformatf("writes in hresetn took effect: CTRL reads %h, SRC_BASE %h", ahb_list[in_reset + 1].read_data,
+                     ahb_list[in_reset + 2].read_data));
+    if (ahb_list[in_reset + 3].read_data != destination_base)
+      fail($sformatf("write in the first cycle after hresetn lost: DST_BASE reads %h, expected %h",
+                     ahb_list[in_reset + 3].read_data, destination_base));
+
+    // held one wait state longer than the same write at any other time
+    first_waits = ahb_list[in_reset].waits;
+    ahb_write(REG_DST_BASE, 32'd0);
+    if (first_waits != ahb_list[0].waits + 1)
+      fail($sformatf("write in the first cycle after hresetn took %0d wait states, later ones %0d", first_waits,
+                     ahb_list[0].waits));
+    wait_idle(20000.0);
+    restart_fence();
+  endtask
+
   task automatic test_reset(bit memory_side, bit configuration_side);
-    if (configuration_side && !memory_side)
+    if (configuration_side && !memory_side) begin
+      transfers_in_reset(2, 4);
+      transfers_in_reset(1, 5);
       test_mode_reset();
+    end
     mid_traffic(memory_side, configuration_side, 1'b0);
 
     // mresetn falling on a rising mclk edge

@@ -46,6 +46,12 @@ module tce_axi_memory (
   int b_gap_percent = 0;
   bit reorder = 1'b1;
 
+  // AXI lets read data come from any time between AR and the R beat, and a write
+  // show from its acceptance to its B. By default a read takes what memory holds
+  // when its beat is returned and a write shows when its B is taken.
+  bit read_at_accept = 1'b0;
+  bit write_at_accept = 1'b0;
+
   // Beats from mapped_end up are not mapped: reads and writes there get DECERR.
   logic [34:0] mapped_end = '1;
 
@@ -58,11 +64,13 @@ module tce_axi_memory (
   logic [39:0] first_beyond = '0;
 
   typedef struct {
-    logic [3:0]  id;
-    logic [34:0] beat;
-    int          beats;
-    int          sent;
-    longint      due;
+    logic [3:0]        id;
+    logic [34:0]       beat;
+    int                beats;
+    int                sent;
+    longint            due;
+    logic [7:0][255:0] data;
+    logic [7:0][1:0]   response;
   } read_burst_t;
 
   typedef struct {
@@ -81,6 +89,7 @@ module tce_axi_memory (
     logic [255:0] data;
     logic [31:0]  strobe;
     logic [1:0]   response;
+    bit           committed;
     longint       due;
   } write_response_t;
 
@@ -94,6 +103,20 @@ module tce_axi_memory (
     if (image.beats.exists(beat))
       return image.beats[beat];
     return {8{32'hA5A5_0000 | 32'(beat[15:0])}};
+  endfunction
+
+  function automatic logic [1:0] read_response(logic [34:0] beat);
+    if (beat >= mapped_end)
+      return 2'b11;
+    if (image.read_error.exists(beat))
+      return image.read_error[beat];
+    return 2'b00;
+  endfunction
+
+  function automatic logic [255:0] read_data(logic [34:0] beat);
+    if (read_response(beat) != 2'b00)
+      return {8{32'hDEAD_BEEF}};
+    return read_beat(beat);
   endfunction
 
   function automatic int random_between(int low, int high);
@@ -111,11 +134,10 @@ module tce_axi_memory (
     return 1'b1;
   endfunction
 
-  // An error response leaves memory as it was. Writes become visible only
-  // when their B is taken, so a read that overtakes a B sees old data.
+  // An error response leaves memory as it was.
   task automatic commit(write_response_t response);
     logic [255:0] line;
-    if (response.response != 2'b00)
+    if (response.response != 2'b00 || response.committed)
       return;
     line = read_beat(response.beat);
     for (int b = 0; b < 32; b++)
@@ -150,6 +172,13 @@ module tce_axi_memory (
         burst.beats = int'(arlen) + 1;
         burst.sent = 0;
         burst.due = cycle + longint'(random_between(latency_min, latency_max));
+        burst.data = '0;
+        burst.response = '0;
+        if (read_at_accept)
+          for (int k = 0; k < 8; k++) begin
+            burst.data[k] = read_data(burst.beat + 35'(k));
+            burst.response[k] = read_response(burst.beat + 35'(k));
+          end
         read_queue.push_back(burst);
         if (burst.beat + 35'(arlen) >= mapped_end) begin
           if (reads_beyond == 0)
@@ -181,15 +210,12 @@ module tce_axi_memory (
           rvalid <= 1'b1;
           rid <= read_queue[pick].id;
           rlast <= (read_queue[pick].sent + 1 == read_queue[pick].beats);
-          if (beat >= mapped_end) begin
-            rresp <= 2'b11;
-            rdata <= {8{32'hDEAD_BEEF}};
-          end else if (image.read_error.exists(beat)) begin
-            rresp <= image.read_error[beat];
-            rdata <= {8{32'hDEAD_BEEF}};
+          if (read_at_accept && read_queue[pick].sent < 8) begin
+            rresp <= read_queue[pick].response[read_queue[pick].sent];
+            rdata <= read_queue[pick].data[read_queue[pick].sent];
           end else begin
-            rresp <= 2'b00;
-            rdata <= read_beat(beat);
+            rresp <= read_response(beat);
+            rdata <= read_data(beat);
           end
         end else begin
           rvalid <= 1'b0;
@@ -225,6 +251,11 @@ module tce_axi_memory (
         else
           response.response = 2'b00;
         response.due = cycle + longint'(random_between(b_latency_min, b_latency_max));
+        response.committed = 1'b0;
+        if (write_at_accept) begin
+          commit(response);
+          response.committed = 1'b1;
+        end
         response_queue.push_back(response);
         void'(address_queue.pop_front());
         void'(data_queue.pop_front());

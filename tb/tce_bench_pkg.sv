@@ -373,15 +373,34 @@ package tce_bench_pkg;
       int first_y;
       int last_x;
       int last_y;
+      tile_t source_sectors [int];
+      logic [3:0] source_codes [int];
       status = '0;
       first_x = descriptor.destination_x / 8;
       first_y = descriptor.destination_y / 8;
       last_x = (descriptor.destination_x + descriptor.width - 1) / 8;
       last_y = (descriptor.destination_y + descriptor.height - 1) / 8;
+
+      // Every source tile is taken before the first write, as memmove does, so
+      // that a box overlapping its source on one surface copies the old pixels.
       for (int ty = first_y; ty <= last_y; ty++)
         for (int tx = first_x; tx <= last_x; tx++) begin
           int source_x;
           int source_y;
+          int key;
+          source_x = descriptor.source_x / 8 + (tx - first_x);
+          source_y = descriptor.source_y / 8 + (ty - first_y);
+          key = (ty - first_y) * (last_x - first_x + 1) + (tx - first_x);
+          source_sectors[key] = tile_read(1'b0, tile_address(descriptor.source.base, descriptor.source.pitch,
+                                                             source_x, source_y));
+          source_codes[key] = code_read(1'b0, descriptor.source, source_x, source_y);
+        end
+
+      for (int ty = first_y; ty <= last_y; ty++)
+        for (int tx = first_x; tx <= last_x; tx++) begin
+          int source_x;
+          int source_y;
+          int key;
           logic [39:0] source_address;
           logic [39:0] address;
           logic [3:0] source_code;
@@ -393,9 +412,10 @@ package tce_bench_pkg;
           tile_t new_sectors;
           source_x = descriptor.source_x / 8 + (tx - first_x);
           source_y = descriptor.source_y / 8 + (ty - first_y);
+          key = (ty - first_y) * (last_x - first_x + 1) + (tx - first_x);
           source_address = tile_address(descriptor.source.base, descriptor.source.pitch, source_x, source_y);
           address = tile_address(descriptor.destination.base, descriptor.destination.pitch, tx, ty);
-          source_code = code_read(1'b0, descriptor.source, source_x, source_y);
+          source_code = source_codes[key];
           old_code = code_read(1'b0, descriptor.destination, tx, ty);
           old_sectors = tile_read(1'b0, address);
           column_mask = edge_mask(descriptor.destination_x, descriptor.width, tx);
@@ -404,7 +424,7 @@ package tce_bench_pkg;
             alternative_sectors[address[39:8]] = old_sectors;
             alternative_code[address[39:8]] = old_code;
           end
-          if (!copy_tile(tile_read(1'b0, source_address), source_code,
+          if (!copy_tile(source_sectors[key], source_code,
                          read_error_on(source_address, source_code),
                          old_sectors, old_code, read_error_on(address, old_code),
                          column_mask, row_mask, descriptor.destination.compressed,
@@ -473,6 +493,75 @@ package tce_bench_pkg;
 
     function void check_surface(surface_t surface, string label);
       check_region(surface, 0, 0, surface.pitch - 1, surface.rows - 1, label);
+    endfunction
+
+    // Checks a surface that was both source and destination of one descriptor.
+    // Pixels inside the overlap of the two boxes are not compared, and a tile
+    // that holds some must carry the code that its own pixels encode to. Every
+    // other tile must match in code and sectors. The expected image then takes
+    // what memory holds.
+    function void check_overlap(surface_t surface, descriptor_t descriptor, string label);
+      int reported;
+      reported = 0;
+      for (int ty = 0; ty < surface.rows; ty++)
+        for (int tx = 0; tx < surface.pitch; tx++) begin
+          logic [63:0] overlap;
+          logic [39:0] address;
+          logic [3:0] code;
+          logic [3:0] expected_code;
+          tile_t sectors;
+          tile_t expected_sectors;
+          tile_t pixels;
+          tile_t expected_pixels;
+          tile_t recoded;
+          string difference;
+          for (int p = 0; p < 64; p++) begin
+            int x;
+            int y;
+            x = 8 * tx + p % 8;
+            y = 8 * ty + p / 8;
+            overlap[p] = x >= descriptor.source_x && x < descriptor.source_x + descriptor.width
+                         && y >= descriptor.source_y && y < descriptor.source_y + descriptor.height
+                         && x >= descriptor.destination_x && x < descriptor.destination_x + descriptor.width
+                         && y >= descriptor.destination_y && y < descriptor.destination_y + descriptor.height;
+          end
+          address = tile_address(surface.base, surface.pitch, tx, ty);
+          code = code_read(1'b1, surface, tx, ty);
+          sectors = tile_read(1'b1, address);
+          expected_code = code_read(1'b0, surface, tx, ty);
+          expected_sectors = tile_read(1'b0, address);
+          if (overlap == '0 && tile_matches(code, sectors, expected_code, expected_sectors))
+            continue;
+
+          void'(decode_tile(expected_sectors, expected_code, expected_pixels));
+          difference = "";
+          if (!decode_tile(sectors, code, pixels))
+            difference = $sformatf("code %0d does not decode", code);
+          else if (overlap != '0 && encode_tile(pixels, surface.compressed, recoded) != code)
+            difference = $sformatf("code %0d, its pixels encode to %0d", code,
+                                   encode_tile(pixels, surface.compressed, recoded));
+          else begin
+            for (int p = 0; p < 64; p++)
+              if (!overlap[p] && pixels[32*p +: 32] != expected_pixels[32*p +: 32]) begin
+                difference = $sformatf("pixel (%0d,%0d) is %h, expected %h", 8 * tx + p % 8, 8 * ty + p / 8,
+                                       pixels[32*p +: 32], expected_pixels[32*p +: 32]);
+                break;
+              end
+            if (difference == "" && overlap == '0)
+              difference = $sformatf("code %0d, expected %0d, with equal pixels", code, expected_code);
+          end
+          if (difference != "") begin
+            if (reported < 4)
+              fail($sformatf("%s: tile (%0d,%0d) at 0x%010h: %s", label, tx, ty, address, difference));
+            reported++;
+          end
+          for (int k = 0; k < 8; k++)
+            image_write(1'b0, address[39:5] + 35'(k), sectors[256*k +: 256]);
+          if (surface.compressed)
+            code_write(1'b0, surface, tx, ty, code);
+        end
+      if (reported > 4)
+        fail($sformatf("%s: %0d tiles differ in all", label, reported));
     endfunction
 
     function void mark_box(descriptor_t descriptor);
