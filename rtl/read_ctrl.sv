@@ -419,11 +419,17 @@ module read_ctrl
     assign rresp_error = |(window[15:0] & beat_mask);
 
     // tiles with every beat landed
+    // The count follows advance a cycle late, because advance ends the slowest path of the pipe (the
+    // flight queue head into its beat compare). A late count only lengthens the write wait.
+    logic advance_q;
+
     always_ff @(posedge clk) begin
       if (reset) begin
+        advance_q <= 1'b0;
         tiles_read[p] <= '0;
-      end else if (advance) begin
-        tiles_read[p] <= tiles_read[p] + 8'd1;
+      end else begin
+        advance_q <= advance;
+        tiles_read[p] <= tiles_read[p] + 8'(advance_q);
       end
     end
 
