@@ -153,3 +153,83 @@ These come from the synthesized netlist and the timing reports of the routed dat
      - low
      - Not yet fixed, because it costs reads and not data and any RTL change restarts the physical build. The fix is to wait in ``LOOKUP_CHECK`` for a lookup that is not a prefetch while no way hits and no victim is free.
      - bench case in ``test=cache`` prints the read count; the interface specification sets no limit on metadata reads
+
+Review of the ordering and reset changes
+----------------------------------------
+
+The transfer-state reset from ``hresetn``, the doorbell count and the memory-move order with its write wait were reviewed from the requirements, the plan and the interface specification alone, before the RTL that carries them was read against the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O-1
+     - Reverse walk on one surface, source tiles 4 to 27 and destination tiles 8 to 31 of one row: the source lookup of line 16 to 31 misses, the destination then allocates that line without a fill, and later source tiles of the line would take its unset codes.
+     - high (as planned)
+     - None needed in the design. The walker takes the 16 codes of a source line once, from the lookup that enters the line, and the cache answers a lookup of a line with unset codes as a miss that one fill completes. The plan now states that the source line is looked up before the destination line at each tile.
+     - ``make model`` (meta_cache rules 11 and 12)
+   * - O-2
+     - A read sampled at the first or second ``hclk`` edge after the release of ``hresetn`` would return zero if ``hrdata`` were loaded while the synchronized reset is still asserted.
+     - high (as planned)
+     - None needed. A phase sampled after the release executes only once the synchronized reset has ended, so ``hrdata`` is loaded from released registers.
+     - ``test=reset_h`` (a transfer in the first cycle after the release is performed)
+   * - O-3
+     - A tile without a read burst (cleared or reserved code) would never count as landed and would stop the write wait for good.
+     - high (as planned)
+     - None needed. A queue entry with no beats is complete as soon as it reaches the head of its pipe's flight queue. The plan states it.
+     - ``test=edges`` (overlapping copies of mixed tiles, cleared ones among them, at two pipes)
+   * - O-4
+     - ``hresetn`` falling between the two cycles of an ERROR response turned the response into OKAY.
+     - medium
+     - A reset edge in the first cycle of an ERROR response gives that response its second cycle (commit 91330c3).
+     - not yet covered by a bench case
+   * - O-5
+     - A transfer sampled while ``hresetn`` is low completes with OKAY and no effect, which software may take for an accepted write.
+     - medium
+     - None. The specification states the outcome, and AMBA AHB asks a manager to drive IDLE while its bus reset is asserted. No transfer is taken while the logic behind the port is in reset.
+     - ``test=reset_h``
+   * - O-6
+     - An asynchronous fall of ``hresetn`` inside the setup window of an ``hclk`` edge leaves that edge undefined.
+     - medium
+     - The specification counts from the first edge that samples ``hresetn`` low, and ``hresetn`` is timed as an AHB input.
+     - ``constraints/func.sdc``, resets
+   * - O-7
+     - A doorbell performed at the very ``hclk`` edge at which ``ENGINE_RESET`` is set after ``mresetn`` falls gets OKAY, and its descriptor is lost without ``ERROR`` when ``BUSY`` was clear.
+     - medium
+     - Not fixed. The specification states the case. The fix is to set ``ERROR`` whenever the reset releases a held descriptor, counting a doorbell taken at that edge.
+     - none
+   * - O-8
+     - A reverse walk prefetching the sector before the current one could read below a surface's metadata that starts at the start of mapped memory.
+     - medium (as planned)
+     - None needed. The prefetch stops at the sector of the box's last tile in walk order, which in a reverse walk is the box's first tile.
+     - not yet covered by a bench case
+   * - O-9
+     - A doorbell in wait states when ``mresetn`` falls had no stated outcome.
+     - low
+     - The specification states that it gets ERROR once ``ENGINE_RESET`` is set.
+     - not yet covered by a bench case
+   * - O-10
+     - Whether the pipe rotation and the landed and taken counts restart at each descriptor was not stated. If one restarted and the other did not, a descriptor after one with an odd tile count would wait for good.
+     - low
+     - The plan states that both run on across descriptors and restart only at reset.
+     - ``test=edges`` (overlapping copies of various tile counts in sequence)
+   * - O-11
+     - The range test also orders boxes on one surface that interleave by rows without sharing a tile.
+     - low
+     - None. Only the order and the throughput of such copies change, and the specification sets no throughput goal for descriptors whose ranges meet.
+     - none
+   * - O-12
+     - A surface that wraps past the top of the 40-bit address space defeats the range test.
+     - low
+     - The specification forbids surfaces that cross the top of the address space.
+     - none, a rule for software
+   * - O-13
+     - In test mode ``hresetn`` must be released synchronously to ``scan_clk``.
+     - low
+     - Stated in the specification.
+     - none

@@ -508,6 +508,16 @@ global routes of placements with ideal clocks and no rerouting rounds, to compar
      - 0 router markers; LVS and DRC pass in the sign-off command
      - 34,660
      - 34_release.rst
+   * - 35
+     - rebuild from the RTL of the AHB reset and tile ordering changes (91330c3); global route without overflow, stopped by a crash of the setup repair
+     - 133,805
+     - -53.2 (global route, after slew repair)
+     - -6,084
+     - -38.8 (SS, global route)
+     - 0
+     - not run
+     - not measured
+     - 35_ordering.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008

@@ -6,7 +6,9 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copi
 
 *Run 34 (release 1.0), final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
 
-The design is **not signed off**. Release 1.0 (below) is run 34: commit 9227947 built from an empty build folder on a new machine to a routed block with no router marker, and `make signoff` ran on it at commit c471a3e, which changes no stage input. The sign-off command's verdict is SIGNOFF OPEN: it passes 24 groups, among them LVS, DRC, routing, IR drop, the gate-level bench and every functional group, and setup in both modes at every corner. What stays open is listed in `signoff/pending` and under Closed and open: hold at FF (-15.0 ps on one scan path) and slew at SS (50 pins) after detailed routing, which only the full ECO could repair and whose reroute has not converged, clock slew at TT (87.9 ps on 95 pins), and the project's own clock report, where the spread among the `mclk` registers (92.6 ps) and the SRAM clock offsets miss.
+The design is **not signed off**, and no routed block of the current RTL exists yet. The RTL changed at commits af10fd4, 91330c3 and dadcce3 (RTL freeze, below): the AHB transfer state takes its reset from `hresetn`, a doorbell is refused when nine descriptors are held, copies whose tile ranges meet are walked as a memory move with a write-after-read wait, and `hresetn` is timed as an AHB input (38d0f19). Run 35 (`runs/35_ordering.rst`) rebuilt the block from the RTL of 91330c3 to the global route, with no overflow and setup at -53.2 ps at SS, where the resizer's setup repair crashed; its worst path ended in the new landed-tile count, which commit dadcce3 registers. No detailed route, final stage or sign-off of the current RTL has run. Every layout figure below is of run 34, whose RTL is that of commit 9227947, before these changes.
+
+Release 1.0 (below) is run 34: commit 9227947 built from an empty build folder on a new machine to a routed block with no router marker, and `make signoff` ran on it at commit c471a3e, which changes no stage input. The sign-off command's verdict is SIGNOFF OPEN: it passes 24 groups, among them LVS, DRC, routing, IR drop, the gate-level bench and every functional group, and setup in both modes at every corner. What stays open is listed in `signoff/pending` and under Closed and open: hold at FF (-15.0 ps on one scan path) and slew at SS (50 pins) after detailed routing, which only the full ECO could repair and whose reroute has not converged, clock slew at TT (87.9 ps on 95 pins), and the project's own clock report, where the spread among the `mclk` registers (92.6 ps) and the SRAM clock offsets miss.
 
 Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is implemented flat, with no hardened partition, so the sign-off command times every path in one netlist.
 
@@ -14,8 +16,8 @@ Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is im
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Copy rate, 2:1 data, 64x16-tile box (`FIGURE copy_gbps`) | at least 67.0 GB/s | 67.66 GB/s | bench `test=workload` in the sign-off command, run 34 |
-| Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items of the `bench` group) | run 34 |
+| Copy rate, 2:1 data, 64x16-tile box, steady state over the 768 tiles between the last sector writes of the 128th and the 896th of 1,024 (`FIGURE copy_gbps`) | at least 67.0 GB/s | 67.66 GB/s | bench `test=workload`, `signoff run --only bench` at commit e146ac8 (the same figure in run 34) |
+| Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items of the `bench` group) at commit e146ac8, with the checks of the RTL changes; run 34: 12 of 12 on the bench of its day | `signoff run --only bench`, e146ac8 |
 | Metadata hit to `m_axi_arvalid`, no contention | at most 6 `mclk` cycles | 6 cycles at each of 70 line changes (debug build of the bench that read the cache's response, commit 805d482); at the ports the bench checks at most 10 cycles from the previous tile read, the slowest of 8 cycles (`FIGURE line_change_ar_cycles`) | `test=hit_latency`, run 34 |
 | Gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | run 34 |
 | Coverage of RTL lines and branches | at least 90% | 99.53% of lines, 98.82% of branches | run 34 |
@@ -73,6 +75,11 @@ Changes since the freeze:
 | ec8ab7e | `crosses[27]` to `crosses[31]` and the top bit of the first field offset of each decode pipe are no longer registered | synthesized netlist: these 12 flops had a tied D input (run 17 electrical report for `crosses[30]` and `crosses[31]`) |
 | 34a7c3f | `tce_clock_gate` removed | instantiated nowhere, since synthesis inserts the clock gates |
 | f7e7086 | the walker fetches the sector after the current one ahead only when the box reaches it, from the sector of the box's last tile computed during setup | failing bench run `test=metadata`, case "source metadata at the end of memory": a read one sector past the surface's codes got DECERR and the copy completed with `META_ERROR` |
+| af10fd4 | the AHB transfer state takes a synchronous reset from the `hresetn` port, and an address phase sampled while `hresetn` is low is dropped | a four-state simulation of the synthesized netlist left `hreadyout` and `hresp` unknown after reset; from a random start `hreadyout` was low under reset; a CTRL write sampled at the last edge of `hresetn` was performed after it |
+| af10fd4 | a doorbell is refused when nine descriptors are held (four waiting, one in the engine, four completions unread) | ten doorbells without a `COMPLETION` read held the AHB bus for good |
+| af10fd4 | when the tile ranges of the two boxes meet, the walker walks them as a memory move (reverse raster order when the destination starts higher) and the write controller holds a tile's sectors until every earlier tile has all its read beats | copies between boxes that share tiles on one surface read tiles that the descriptor had already written, or wrote a tile while its read was outstanding: wrong pixels outside the overlap and `TILE_ERROR` |
+| 91330c3 | a reset edge in the first cycle of an ERROR response gives that response its second cycle | review of the transfer state change: `hresetn` falling between the two cycles turned an ERROR into OKAY |
+| dadcce3 | the landed-tile count of each read pipe follows `advance` a cycle late | run 35: the count ended the worst setup path after the tree (+0.5 ps) and on the global route (-53.2 ps at SS) |
 
 The routed databases of runs 17 to 26 were built from RTL before commit cd8812b, and run 29 from the RTL of commit f7e7086 onward.
 
@@ -94,6 +101,11 @@ These are not sign-off items, and each stays until a run or a test removes it.
 | The hold repair of the global-route stage reroutes the touched nets in the incremental global route after every buffer, and with its 30 ps margin it had 29,954 endpoints to take, since the tree stage repairs hold only to 10 ps: it ran 2 hours, inserted 6,111 buffers up to its budget and left -12.7 ps at FF. The margin is back at 10 ps (as in runs 29 and 30), so the hold that detailed routing takes (19.5 ps at FF in `func` and 31 ps in `shift` in run 30) is left to a repair after routing, which only the full ECO can do and which has not converged | run 31 |
 | In the global routes of runs 33 and 34 the hold repair (357 buffers) took setup at SS from +29.4 to -64.7 ps, and the slew repair after it restored +21.6 ps; the paths of that state were not read, so the cause is not known | runs 33 and 34 |
 | One net stays over the flow's own fanout limit after every repair: `load_slew4129/Y`, a slew-repair buffer with 66 loads against 32 (the sign-off command notes that neither Liberty nor the SDC limits fanout) | runs 32 to 34 |
+| A doorbell performed at the very `hclk` edge at which `ENGINE_RESET` is set after `mresetn` falls gets OKAY, and its descriptor is lost without `ERROR` when `BUSY` was clear (interface specification, Resets; design review, O-7) | reading of the RTL and a scratch simulation sweeping `mresetn` across a doorbell |
+| In a reverse walk the metadata prefetch probes line 0 of the sector before the current one, while the walk enters that sector at line 3, so a prefetch can be dropped and the lookup then waits for its fill. Only time is lost | reading of `tile_walker` (model check document, findings) |
+| The range test that selects the memory-move order also takes boxes on one surface whose rows interleave without sharing a tile, so such copies are ordered and lose a few percent of rate (2.3 to 3.8% on overlapping 1,024-tile copies at two pipes) | design review, O-11; a directed simulation of the RTL of af10fd4 |
+| The bench's scoreboard expects every tile after a tile error to be written, while the specification lets the walk stop, so the one-pipe build fails `test=stress` with seed 6 (20 errors) for an engine that follows the specification; the two-pipe bench draws no such case. The AXI checker allows read IDs 0 and 1 only, so a three-pipe build fails every run on that check alone | Verilator builds of the bench at `CODEC_PIPES` 1 and 3 |
+| The four-state check's netlist is a generic Yosys netlist (no abc, no scan, no clock gates), not the flow's netlist | `make check-reset-x` |
 | Removing the synthesis buffers before placement made placement timing much worse (-247.6 and -361.7 ps against -2.5 ps), so abc's buffer trees stay on nets other than the read-control select | run 28 |
 
 ## Layout of the repository
@@ -130,7 +142,7 @@ It runs `signoff run signoff/kaituna_tce.toml --only lock,design,bench,mutants,c
 | `check-cells` | SLVT share at most 35% of cells | `check-bad-cells` |
 | `clock-report` | `mclk` insertion, skew, scheduled offsets at SS and FF, hold-buffer share; writes `signoff/skew_schedule.csv` | `clock-report-bad`, `check-bad-hold` |
 | `check-scan` | shift simulation through every chain of the final netlist, and the longest chain within 5% of the mean | `check-bad-scan` (a broken chain and an overlong chain) |
-| `check-reset-x` | four-state Icarus simulation, no control output unknown after reset | `check-bad-reset` |
+| `check-reset-x` | four-state Icarus simulation of the RTL and of a generic Yosys netlist with every register unknown at the start: `hreadyout` high from the first `hclk` edge of `hresetn`, AXI valid outputs low from the first `mclk` edge of `mresetn`, and no control output unknown after reset | `check-bad-reset` (a skid buffer's valid without reset, and the AHB transfer state without reset, which only the netlist run shows) |
 | `views-check` (inside `make views`) | each hand-off view read back: LEF and Liberty in a fresh session, the netlist linked, the SPEF read onto it, each SDC read with no unmatched object and no procedure | `check-bad-views` |
 
 The final stage repairs setup on the routed database by swapping cells between LVT, RVT and SLVT, which moves no cell and no wire (`FINAL_ECO=vt`, the default). `FINAL_ECO=1` runs the ECO that also resizes, buffers (slew with `scan_en` and `test_mode` lifted, and hold), splits tie cells that drive more than one pin, removes buffers that drive nothing and reroutes the touched nets; its reroute has not converged at this size (runs 24 and 30). `FINAL_ECO=0` leaves the ECO out, to judge a route before its repair. `DROUTE_END_ITER=N` stops detailed routing after iteration N (the router counts from 0), for a dirty routed database; run 17 used 0. `make views` writes the GDS, the LEF, Liberty views at SS, TT and FF (each in a session with only that corner loaded), the netlist, the SPEF and resolved SDCs for `func` and `shift` that name only ports, clocks and leaf pins, and reads each back, and `make route-image` draws M2 to M7 of the GDS for the run records.
