@@ -276,6 +276,22 @@ The table maps each required test to the run or check that performs it. The resu
      - ``reset_h``, ``reset_m``, ``reset_both``
      - two crossings are timed at the ports on one descriptor: from the ``hclk`` edge that takes the doorbell to the first read address (23.4 to 23.9 ns), and from the last write response to ``irq`` (11.8 to 14.8 ns). Each run measures both windows, extends each by one ``hclk`` cycle and starts a reset in steps of 0.91 ns across it, shorter than an ``mclk`` cycle, which gives 31 or 32 and 18 to 22 reset points per run (commit 3193d98)
      - pass
+   * - ``hreadyout`` high from the first ``hclk`` edge of a reset, from a random start
+     - ``reset_both``
+     - power-up from a random start (Verilator start-state seed 17, which left ``hreadyout`` low under reset before the transfer state had a reset), both resets for 16 ns with the manager idle, ``hreadyout`` sampled at every ``hclk`` edge from the first one after the fall
+     - pass at commit e146ac8; fails on the RTL of 63c7f82
+   * - transfers presented during ``hresetn`` alone
+     - ``reset_h``
+     - ``hresetn`` alone for 16 to 24 ns, released right after an ``hclk`` edge, with a ``CTRL`` write, a ``SRC_BASE`` write and an ``ID`` read presented back to back from the first cycles of the reset. None may get a wait state or have an effect, and a transfer in the first cycle after the release is performed
+     - pass at commit e146ac8; fails on the RTL of 63c7f82
+   * - ten doorbells without a ``COMPLETION`` read
+     - ``registers``
+     - ten valid doorbells for boxes of one or two tiles; the tenth must end its wait states (a watchdog of 4,000 ``hclk`` cycles) with ERROR and ``REFUSED``, and the nine others complete correctly once ``COMPLETION`` is read
+     - pass at commit e146ac8; fails on the RTL of 63c7f82
+   * - copies on one surface between boxes that share tiles
+     - ``edges``
+     - boxes that share edge tiles and no pixel along x and y, the destination before and after the source, and overlapping boxes one tile apart each way, with read data taken at acceptance and at the returned beat and 20 to 400 cycles of read latency; every pixel outside the overlap, the status and the codes are checked
+     - pass at commit e146ac8; fails on the RTL of 63c7f82
    * - copy rate of at least 67.0 GB/s (``FIGURE copy_gbps``)
      - ``workload``
      - 64x16 tiles of 2:1 data between compressed surfaces, 100 to 160 cycles of read latency, no back-pressure
@@ -290,8 +306,8 @@ The table maps each required test to the run or check that performs it. The resu
      - pass
    * - no control output unknown after reset, in a four-state simulation
      - ``make check-reset-x`` (Icarus)
-     - both resets from an unknown state, failing case ``make check-bad-reset``
-     - pass, the AR payload is unknown only while ``m_axi_arvalid`` is low
+     - both resets from an unknown state, in the RTL and in a generic Yosys netlist, with ``hreadyout`` and the AXI valid outputs also checked during reset; failing cases ``make check-bad-reset``
+     - pass at commit 91330c3 (run 34's check was of the RTL alone); fails on the RTL of 63c7f82, in the netlist run
    * - scan shift through every chain of the final netlist
      - ``make check-scan``
      - needs a routed database, run in ``make signoff``
