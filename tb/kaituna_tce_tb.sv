@@ -847,6 +847,10 @@ module kaituna_tce_tb;
         one_surface_copy(nearby, 3, 12, 3, 4, 40, 20, {"one tile up, ", timing});
         one_surface_copy(nearby, 3, 4, 3, 12, 40, 20, {"one tile down, ", timing});
       end
+
+      // the destination covers the line of tiles 16 to 31, which also holds source tiles
+      board.fill_surface(wide, KIND_MIXED, 1'b1);
+      one_surface_copy(wide, 32, 0, 64, 0, 192, 8, {"destination line holding source tiles, ", timing});
     end
 
     // long boxes one tile left and one tile down
@@ -1110,6 +1114,38 @@ module kaituna_tce_tb;
         board.set_code(source, 3, 1, 4'd4);
       run_one(descriptor, $sformatf("after error case %0d", kind));
     end
+    reverse_walk_without_reads();
+  endtask
+
+  // Reverse walk on one surface, source columns 0 to 3 and destination columns
+  // 4 to 7. Cleared and reserved source tiles take no read burst, so writes that
+  // wait on the reads ahead of them must not wait for these.
+  task automatic reverse_walk_without_reads();
+    surface_t surface;
+    descriptor_t descriptor;
+    surface = make_surface(40'h5F_8000_0000, 8, 4, 1'b1);
+    for (int shape = 0; shape < 2; shape++) begin
+      string label;
+      label = shape == 0 ? "reverse walk with cleared and reserved source tiles"
+                         : "reverse walk with cleared and reserved source tiles, edge tiles";
+      board.fill_surface(surface, KIND_MIXED, 1'b1);
+      board.store_tile(surface, 0, 3, '0);
+      board.store_tile(surface, 2, 2, '0);
+      board.store_tile(surface, 3, 1, '0);
+      board.store_tile(surface, 2, 1, '0);
+      board.store_tile(surface, 0, 0, '0);
+      board.set_code(surface, 1, 1, 4'd9);
+      if (shape == 0)
+        descriptor = make_descriptor(surface, surface, 0, 0, 32, 0, 32, 32);
+      else
+        descriptor = make_descriptor(surface, surface, 3, 2, 35, 2, 26, 29);
+      push_and_apply(descriptor);
+      if (descriptor.status != TILE_ERROR)
+        fail($sformatf("%s: model status %b", label, descriptor.status));
+      expect_completion(descriptor);
+      board.check_surface(surface, label);
+      ahb_write(REG_IRQ_STATUS, 32'h7);
+    end
   endtask
 
   task automatic test_metadata();
@@ -1184,6 +1220,7 @@ module kaituna_tce_tb;
     if (axi_check.fence_violations != 0)
       fail("descriptor order");
     surface_end();
+    surface_start();
   endtask
 
   // The metadata of one surface ends where the memory's mapped range ends, so
@@ -1215,6 +1252,29 @@ module kaituna_tce_tb;
                          axi_memory.reads_beyond, {axi_memory.mapped_end, 5'd0}, axi_memory.first_beyond));
       end
     axi_memory.mapped_end = '1;
+  endtask
+
+  // The metadata of one surface starts where the memory's mapped range starts,
+  // and a copy one tile to the right walks back to the surface origin.
+  task automatic surface_start();
+    surface_t surface;
+    surface = make_surface(40'h66_0001_0000, 8, 4, 1'b1);
+    surface.meta = 40'h66_0000_0000;
+    axi_memory.mapped_start = surface.meta[39:5];
+    for (int shape = 0; shape < 2; shape++) begin
+      string label;
+      label = shape == 0 ? "metadata at the start of memory, 5 x 3 tiles" : "metadata at the start of memory, 7 x 4 tiles";
+      board.fill_surface(surface, KIND_MIXED, 1'b1);
+      axi_memory.reads_below = 0;
+      if (shape == 0)
+        one_surface_copy(surface, 0, 0, 8, 0, 40, 24, label);
+      else
+        one_surface_copy(surface, 0, 0, 8, 0, 56, 32, label);
+      if (axi_memory.reads_below != 0)
+        fail($sformatf("%s: %0d reads below the mapped start 0x%010h, the first at 0x%010h", label,
+                       axi_memory.reads_below, {axi_memory.mapped_start, 5'd0}, axi_memory.first_below));
+    end
+    axi_memory.mapped_start = '0;
   endtask
 
   // Cleared tiles take no read, so with W held back a run of them piles up in
@@ -1743,16 +1803,16 @@ module kaituna_tce_tb;
       fail($sformatf("test mode: first access after hresetn took %0d wait states, later ones %0d",
                      first.waits, later.waits));
 
-    // reset in test mode
+    // reset in test mode, the minimum of five scan_clk cycles
     @(posedge hclk);
     #0.1;
     hresetn = 1'b0;
-    @(posedge hclk);
+    repeat (5) @(posedge hclk);
     #0.1;
     hresetn = 1'b1;
     ahb_read(REG_CTRL, value);
     if (value != 32'd0)
-      fail($sformatf("test mode: CTRL reads %h after one cycle of hresetn", value));
+      fail($sformatf("test mode: CTRL reads %h after five scan_clk cycles of hresetn", value));
 
     // back to functional clocks under reset
     hresetn = 1'b0;
@@ -1836,12 +1896,156 @@ module kaituna_tce_tb;
     restart_fence();
   endtask
 
+  // hresetn alone falls fall_ns after the hclk edge that starts the first cycle
+  // of an ERROR response, so the next edge samples it low with that response
+  // half done. The second cycle must follow, and then OKAY.
+  task automatic error_cut_by_reset(bit refused_doorbell, real fall_ns);
+    string label;
+    bit cut;
+    int waits;
+    label = $sformatf("%s, hresetn %0.1f ns into the first ERROR cycle",
+                      refused_doorbell ? "refused doorbell" : "halfword write", fall_ns);
+    cut = 1'b0;
+    fork
+      if (refused_doorbell) begin
+        descriptor_t invalid;
+        invalid = make_descriptor(make_surface(40'hE1_0000_0000, 4, 4, 1'b1), make_surface(40'hE2_0000_0000, 4, 4, 1'b1),
+                                  0, 0, 0, 0, 0, 8);
+        push(invalid, waits, 1'b1);
+      end else begin
+        ahb_list = {transfer(1'b1, REG_CTRL, 32'd3, 3'd1)};
+        ahb_run();
+        if (!ahb_list[0].error)
+          fail($sformatf("%s: no ERROR response", label));
+      end
+      begin
+        for (int edge_number = 0; edge_number < 100 && !cut; edge_number++) begin
+          @(posedge hclk);
+          #0.05;
+          if (hreadyout === 1'b0 && hresp === 1'b1)
+            cut = 1'b1;
+        end
+        if (!cut)
+          fail($sformatf("%s: no ERROR response seen", label));
+        #(fall_ns - 0.05);
+        hresetn = 1'b0;
+
+        // second cycle, then OKAY
+        @(posedge hclk);
+        #0.05;
+        if (hreadyout !== 1'b1 || hresp !== 1'b1)
+          fail($sformatf("%s: hreadyout %b hresp %b after the edge that samples hresetn low, expected the second ERROR cycle",
+                         label, hreadyout, hresp));
+        @(posedge hclk);
+        #0.05;
+        if (hreadyout !== 1'b1 || hresp !== 1'b0)
+          fail($sformatf("%s: hreadyout %b hresp %b one edge later, expected OKAY", label, hreadyout, hresp));
+      end
+    join
+
+    repeat (4) @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    wait_idle(20000.0);
+    restart_fence();
+    expect_register(REG_CTRL, 32'd0);
+    expect_register(REG_IRQ_STATUS, 32'd0);
+  endtask
+
+  // ID and STATUS read with the address phase at the first or the second hclk
+  // edge after hresetn alone rises. Only the first may take one wait state more
+  // than the same read later.
+  task automatic reads_after_release(int edge_number);
+    logic [11:0] addresses[2];
+    addresses = '{REG_ID, REG_STATUS};
+    foreach (addresses[i]) begin
+      ahb_transfer_t first;
+      @(posedge hclk);
+      #0.1;
+      hresetn = 1'b0;
+      repeat (4) @(posedge hclk);
+      #0.1;
+      hresetn = 1'b1;
+      ahb_list = {transfer(1'b0, addresses[i])};
+      ahb_run(edge_number == 1);
+      first = ahb_list[0];
+      if (first.error)
+        fail($sformatf("read 0x%03h at edge %0d after hresetn got ERROR", addresses[i], edge_number));
+      if (addresses[i] == REG_ID && first.read_data != 32'h5443_4501)
+        fail($sformatf("ID reads %h at edge %0d after hresetn", first.read_data, edge_number));
+      if (addresses[i] == REG_STATUS && (first.read_data & ~(32'd1 << STATUS_ENGINE_RESET)) != 32'd0)
+        fail($sformatf("STATUS reads %h at edge %0d after hresetn with the engine idle", first.read_data,
+                       edge_number));
+      wait_idle(20000.0);
+      ahb_list = {transfer(1'b0, addresses[i])};
+      ahb_run();
+      if (first.waits > ahb_list[0].waits + (edge_number == 1 ? 1 : 0))
+        fail($sformatf("read 0x%03h at edge %0d after hresetn took %0d wait states, later ones %0d", addresses[i],
+                       edge_number, first.waits, ahb_list[0].waits));
+    end
+    restart_fence();
+  endtask
+
+  // A slow memory keeps the first of five descriptors running and four waiting,
+  // so the sixth doorbell is held in wait states when mresetn alone falls.
+  task automatic doorbell_waiting_at_reset();
+    surface_t source;
+    surface_t destination;
+    descriptor_t descriptor;
+    source = make_surface(40'hA3_0000_0000, 16, 8, 1'b1);
+    destination = make_surface(40'hA4_0000_0000, 16, 8, 1'b1);
+    board.fill_surface(source, KIND_MIXED, 1'b1);
+    board.fill_surface(destination, KIND_MIXED, 1'b1);
+    configure_memory(300, 400, 60, 60, 60, 20, 20);
+    for (int n = 0; n < 5; n++) begin
+      int waits;
+      descriptor = make_descriptor(source, destination, 3 + 8 * n, 5, 3 + 8 * n, 5 + 8 * (n % 3), 48, 21);
+      push(descriptor, waits);
+      void'(board.apply_descriptor(descriptor, 1'b1));
+      board.mark_box(descriptor);
+    end
+    descriptor = make_descriptor(source, destination, 0, 0, 0, 0, 16, 8);
+    fork
+      guarded_push(descriptor, 4000, 1'b1);
+      begin
+        int held;
+        held = 0;
+        for (int edge_number = 0; edge_number < 2000 && held < 3; edge_number++) begin
+          @(posedge hclk);
+          #0.05;
+          if (hreadyout === 1'b0 && hresp === 1'b0 && haddr == REG_DOORBELL && htrans == 2'b00)
+            held++;
+          else
+            held = 0;
+        end
+        if (held < 3)
+          fail("sixth doorbell not in wait states behind four waiting descriptors");
+        #(0.1 * random_range(0, 39));
+        mresetn = 1'b0;
+        #(RESET_NS);
+        mresetn = 1'b1;
+      end
+    join
+    after_reset_checks(1'b0);
+    configure_memory(100, 160, 100, 100, 100, 0, 0);
+    board.check_surface(destination, "doorbell in wait states at mresetn");
+    descriptor = make_descriptor(source, destination, 0, 0, 0, 0, 100, 40);
+    run_one(descriptor, "first copy after the refused doorbell");
+  endtask
+
   task automatic test_reset(bit memory_side, bit configuration_side);
     if (configuration_side && !memory_side) begin
       transfers_in_reset(2, 4);
       transfers_in_reset(1, 5);
+      reads_after_release(1);
+      reads_after_release(2);
+      error_cut_by_reset(1'b0, 0.2);
+      error_cut_by_reset(1'b0, 3.8);
+      error_cut_by_reset(1'b1, 2.0);
       test_mode_reset();
     end
+    if (memory_side && !configuration_side)
+      doorbell_waiting_at_reset();
     mid_traffic(memory_side, configuration_side, 1'b0);
 
     // mresetn falling on a rising mclk edge

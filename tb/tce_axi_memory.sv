@@ -52,7 +52,8 @@ module tce_axi_memory (
   bit read_at_accept = 1'b0;
   bit write_at_accept = 1'b0;
 
-  // Beats from mapped_end up are not mapped: reads and writes there get DECERR.
+  // Beats below mapped_start and from mapped_end up are not mapped: reads and writes there get DECERR.
+  logic [34:0] mapped_start = '0;
   logic [34:0] mapped_end = '1;
 
   // counters for the testbench
@@ -62,6 +63,8 @@ module tce_axi_memory (
   longint data_writes = 0;
   longint reads_beyond = 0;
   logic [39:0] first_beyond = '0;
+  longint reads_below = 0;
+  logic [39:0] first_below = '0;
 
   typedef struct {
     logic [3:0]        id;
@@ -106,7 +109,7 @@ module tce_axi_memory (
   endfunction
 
   function automatic logic [1:0] read_response(logic [34:0] beat);
-    if (beat >= mapped_end)
+    if (beat < mapped_start || beat >= mapped_end)
       return 2'b11;
     if (image.read_error.exists(beat))
       return image.read_error[beat];
@@ -185,6 +188,11 @@ module tce_axi_memory (
             first_beyond <= araddr;
           reads_beyond <= reads_beyond + 1;
         end
+        if (burst.beat < mapped_start) begin
+          if (reads_below == 0)
+            first_below <= araddr;
+          reads_below <= reads_below + 1;
+        end
       end
       arready <= chance(ar_ready_percent);
 
@@ -244,7 +252,7 @@ module tce_axi_memory (
         response.beat = address_queue[0].beat;
         response.data = data_queue[0].data;
         response.strobe = data_queue[0].strobe;
-        if (response.beat >= mapped_end)
+        if (response.beat < mapped_start || response.beat >= mapped_end)
           response.response = 2'b11;
         else if (image.write_error.exists(response.beat))
           response.response = image.write_error[response.beat];

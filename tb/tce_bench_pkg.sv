@@ -365,14 +365,22 @@ package tce_bench_pkg;
     endfunction
 
     // Applies a descriptor to the expected image and returns TILE_ERROR when a
-    // tile is dropped. With uncertain set, every tile may also keep its old
-    // value, as after an error stop or an abort.
+    // tile is dropped. The walk stops once the engine sees that error, so every
+    // tile after it in processing order may keep its old value. With uncertain
+    // set, every tile may, as after an error stop or an abort.
     function logic [3:0] apply_descriptor(descriptor_t descriptor, bit uncertain = 1'b0);
       logic [3:0] status;
       int first_x;
       int first_y;
       int last_x;
       int last_y;
+      int columns;
+      int tiles;
+      bit reverse;
+      logic [39:0] source_first;
+      logic [39:0] source_last;
+      logic [39:0] destination_first;
+      logic [39:0] destination_last;
       tile_t source_sectors [int];
       logic [3:0] source_codes [int];
       status = '0;
@@ -380,6 +388,18 @@ package tce_bench_pkg;
       first_y = descriptor.destination_y / 8;
       last_x = (descriptor.destination_x + descriptor.width - 1) / 8;
       last_y = (descriptor.destination_y + descriptor.height - 1) / 8;
+      columns = last_x - first_x + 1;
+      tiles = columns * (last_y - first_y + 1);
+
+      // reverse raster order when the tile ranges meet and the destination starts higher
+      source_first = tile_address(descriptor.source.base, descriptor.source.pitch, descriptor.source_x / 8,
+                                  descriptor.source_y / 8);
+      source_last = tile_address(descriptor.source.base, descriptor.source.pitch, descriptor.source_x / 8 + last_x - first_x,
+                                 descriptor.source_y / 8 + last_y - first_y);
+      destination_first = tile_address(descriptor.destination.base, descriptor.destination.pitch, first_x, first_y);
+      destination_last = tile_address(descriptor.destination.base, descriptor.destination.pitch, last_x, last_y);
+      reverse = destination_first <= source_last && source_first <= destination_last
+                && destination_first > source_first;
 
       // Every source tile is taken before the first write, as memmove does, so
       // that a box overlapping its source on one surface copies the old pixels.
@@ -396,47 +416,50 @@ package tce_bench_pkg;
           source_codes[key] = code_read(1'b0, descriptor.source, source_x, source_y);
         end
 
-      for (int ty = first_y; ty <= last_y; ty++)
-        for (int tx = first_x; tx <= last_x; tx++) begin
-          int source_x;
-          int source_y;
-          int key;
-          logic [39:0] source_address;
-          logic [39:0] address;
-          logic [3:0] source_code;
-          logic [3:0] old_code;
-          logic [3:0] new_code;
-          logic [7:0] column_mask;
-          logic [7:0] row_mask;
-          tile_t old_sectors;
-          tile_t new_sectors;
-          source_x = descriptor.source_x / 8 + (tx - first_x);
-          source_y = descriptor.source_y / 8 + (ty - first_y);
-          key = (ty - first_y) * (last_x - first_x + 1) + (tx - first_x);
-          source_address = tile_address(descriptor.source.base, descriptor.source.pitch, source_x, source_y);
-          address = tile_address(descriptor.destination.base, descriptor.destination.pitch, tx, ty);
-          source_code = source_codes[key];
-          old_code = code_read(1'b0, descriptor.destination, tx, ty);
-          old_sectors = tile_read(1'b0, address);
-          column_mask = edge_mask(descriptor.destination_x, descriptor.width, tx);
-          row_mask = edge_mask(descriptor.destination_y, descriptor.height, ty);
-          if (uncertain && !alternative_code.exists(address[39:8])) begin
-            alternative_sectors[address[39:8]] = old_sectors;
-            alternative_code[address[39:8]] = old_code;
-          end
-          if (!copy_tile(source_sectors[key], source_code,
-                         read_error_on(source_address, source_code),
-                         old_sectors, old_code, read_error_on(address, old_code),
-                         column_mask, row_mask, descriptor.destination.compressed,
-                         new_sectors, new_code)) begin
-            status |= TILE_ERROR;
-            continue;
-          end
-          for (int k = 0; k < code_sectors(new_code); k++)
-            image_write(1'b0, address[39:5] + 35'(k), new_sectors[256*k +: 256]);
-          if (descriptor.destination.compressed)
-            code_write(1'b0, descriptor.destination, tx, ty, new_code);
+      for (int step = 0; step < tiles; step++) begin
+        int tx;
+        int ty;
+        int source_x;
+        int source_y;
+        int key;
+        logic [39:0] source_address;
+        logic [39:0] address;
+        logic [3:0] source_code;
+        logic [3:0] old_code;
+        logic [3:0] new_code;
+        logic [7:0] column_mask;
+        logic [7:0] row_mask;
+        tile_t old_sectors;
+        tile_t new_sectors;
+        key = reverse ? tiles - 1 - step : step;
+        tx = first_x + key % columns;
+        ty = first_y + key / columns;
+        source_x = descriptor.source_x / 8 + (tx - first_x);
+        source_y = descriptor.source_y / 8 + (ty - first_y);
+        source_address = tile_address(descriptor.source.base, descriptor.source.pitch, source_x, source_y);
+        address = tile_address(descriptor.destination.base, descriptor.destination.pitch, tx, ty);
+        source_code = source_codes[key];
+        old_code = code_read(1'b0, descriptor.destination, tx, ty);
+        old_sectors = tile_read(1'b0, address);
+        column_mask = edge_mask(descriptor.destination_x, descriptor.width, tx);
+        row_mask = edge_mask(descriptor.destination_y, descriptor.height, ty);
+        if ((uncertain || status != '0) && !alternative_code.exists(address[39:8])) begin
+          alternative_sectors[address[39:8]] = old_sectors;
+          alternative_code[address[39:8]] = old_code;
         end
+        if (!copy_tile(source_sectors[key], source_code,
+                       read_error_on(source_address, source_code),
+                       old_sectors, old_code, read_error_on(address, old_code),
+                       column_mask, row_mask, descriptor.destination.compressed,
+                       new_sectors, new_code)) begin
+          status |= TILE_ERROR;
+          continue;
+        end
+        for (int k = 0; k < code_sectors(new_code); k++)
+          image_write(1'b0, address[39:5] + 35'(k), new_sectors[256*k +: 256]);
+        if (descriptor.destination.compressed)
+          code_write(1'b0, descriptor.destination, tx, ty, new_code);
+      end
       return status;
     endfunction
 
@@ -472,7 +495,8 @@ package tce_bench_pkg;
           if (!tile_matches(code, sectors, expected_code, expected_sectors)) begin
             if (alternative_code.exists(key)
                 && tile_matches(code, sectors, alternative_code[key], alternative_sectors[key])) begin
-              for (int k = 0; k < code_sectors(code); k++)
+              // every sector, since the expected image may hold new sectors past the old code
+              for (int k = 0; k < 8; k++)
                 image_write(1'b0, address[39:5] + 35'(k), sectors[256*k +: 256]);
               if (surface.compressed)
                 code_write(1'b0, surface, tx, ty, code);
