@@ -172,22 +172,22 @@ The transfer-state reset from ``hresetn``, the doorbell count and the memory-mov
      - Reverse walk on one surface, source tiles 4 to 27 and destination tiles 8 to 31 of one row: the source lookup of line 16 to 31 misses, the destination then allocates that line without a fill, and later source tiles of the line would take its unset codes.
      - high (as planned)
      - None needed in the design. The walker takes the 16 codes of a source line once, from the lookup that enters the line, and the cache answers a lookup of a line with unset codes as a miss that one fill completes. The plan now states that the source line is looked up before the destination line at each tile.
-     - ``make model`` (meta_cache rules 11 and 12)
+     - ``make model`` (meta_cache rules 11 and 12), ``test=edges`` (source tiles 4 to 27 and destination tiles 8 to 31 of one row)
    * - O-2
      - A read sampled at the first or second ``hclk`` edge after the release of ``hresetn`` would return zero if ``hrdata`` were loaded while the synchronized reset is still asserted.
      - high (as planned)
      - None needed. A phase sampled after the release executes only once the synchronized reset has ended, so ``hrdata`` is loaded from released registers.
-     - ``test=reset_h`` (a transfer in the first cycle after the release is performed)
+     - ``test=reset_h`` (``ID`` and ``STATUS`` read at the first and second edge after the release)
    * - O-3
      - A tile without a read burst (cleared or reserved code) would never count as landed and would stop the write wait for good.
      - high (as planned)
      - None needed. A queue entry with no beats is complete as soon as it reaches the head of its pipe's flight queue. The plan states it.
-     - ``test=edges`` (overlapping copies of mixed tiles, cleared ones among them, at two pipes)
+     - ``test=edges`` (overlapping copies of mixed tiles, cleared ones among them, at two pipes), ``test=errors`` (a reverse walk with cleared source tiles and a reserved code)
    * - O-4
      - ``hresetn`` falling between the two cycles of an ERROR response turned the response into OKAY.
      - medium
      - A reset edge in the first cycle of an ERROR response gives that response its second cycle (commit 91330c3).
-     - not yet covered by a bench case
+     - ``test=reset_h`` (fails on the RTL of af10fd4)
    * - O-5
      - A transfer sampled while ``hresetn`` is low completes with OKAY and no effect, which software may take for an accepted write.
      - medium
@@ -207,12 +207,12 @@ The transfer-state reset from ``hresetn``, the doorbell count and the memory-mov
      - A reverse walk prefetching the sector before the current one could read below a surface's metadata that starts at the start of mapped memory.
      - medium (as planned)
      - None needed. The prefetch stops at the sector of the box's last tile in walk order, which in a reverse walk is the box's first tile.
-     - not yet covered by a bench case
+     - ``test=metadata`` (reverse walks from a surface whose metadata starts at a mapped start, no read below it)
    * - O-9
      - A doorbell in wait states when ``mresetn`` falls had no stated outcome.
      - low
      - The specification states that it gets ERROR once ``ENGINE_RESET`` is set.
-     - not yet covered by a bench case
+     - ``test=reset_m``
    * - O-10
      - Whether the pipe rotation and the landed and taken counts restart at each descriptor was not stated. If one restarted and the other did not, a descriptor after one with an odd tile count would wait for good.
      - low

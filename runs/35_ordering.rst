@@ -32,7 +32,11 @@ them, and their databases were not kept.
    * - c
      - 91330c3
      - global route, crashed in setup repair
-     - this record
+     - the sections below
+   * - d
+     - 23ca3cb (RTL of dadcce3)
+     - tree
+     - started after the crash to have the tree of the current RTL; stopped there by ``make cts``
 
 Stages to the tree
 ------------------
@@ -86,6 +90,23 @@ Fix that followed
 The count of landed tiles now follows ``advance`` a cycle later (commit dadcce3, ``rtl/read_ctrl.sv``), which takes it off the flight queue's slowest path and only lengthens the write
 wait. That change restarts the build from synthesis. Whether the resizer's crash comes back on the new
 netlist was not known when this record was written, since no later global route had run.
+
+Start d, on the RTL of dadcce3, was built to the tree only:
+
+.. code-block:: text
+
+   synth: 133625 cells, 11846 SLVT (8.9%)
+   floorplan: cells 17707.0 um2, scan growth 1985.1 um2, macros 12780.8 um2, core of the L 59240.1 um2, utilization 54.8%
+   worst slack max -57.4, worst slack min 34.5 (placement; worst path u_meta_cache.lookup_line[25] to entry_set)
+   [INFO RSZ-0032] Inserted 1672 hold buffers.
+   cts: mclk nominal latency ss 296.5 ps, ff 199.8 ps
+   cts ss: setup wns -0.9 tns -3.2, hold wns 14.4
+   cts ff: setup wns 193.5 tns 0.0, hold wns 10.0
+
+The landed-tile count no longer appears among the worst paths of the tree stage. Synthesis mapped the
+new netlist differently (180 fewer cells, 519 fewer SLVT cells), and the placement's worst path moved
+to the metadata cache's lookup line into its entry table, a path that no change of this run touched;
+the tree's repair brought it to -0.9 ps. Its global route has not run.
 
 Not run
 -------

@@ -89,6 +89,7 @@ These are not sign-off items, and each stays until a run or a test removes it.
 
 | Weakness | Seen in |
 |---|---|
+| Mutant 111 (the condition `fill_returned` in the idle state of `meta_cache`, inverted in the logic of `release_drops`) survives the draw of commits e146ac8 and dadcce3. By reading of `meta_cache`, it leaves a stale `release_drops` and so matters only for a line that must not be written back, which follows a failed metadata fill while a destination line allocated without a fill still has unset codes; no bench run has reached that with this mutant. It stays until a case does | mutants group of `signoff run --only ...mutants` at e146ac8 and dadcce3 |
 | Mutant 17 (staging bank read enable with `scan_en` high, earlier drawn as 18 on the write enable) changes outputs only when `scan_en` is raised in `func`, which the integration notes forbid, so no valid bench run reaches it; mutant 104 (`install_partial` captured one state earlier) changes no output, since nothing that it reads is written between the two states, but the command's proof does not finish; mutant 4 (a width code compare in decode pipe 0) survived earlier draws when its proof ran out of time | mutants draw of the CI runs of commits a0d1431 and 8d0c1d7 |
 | Clock gate enables were the worst setup endpoints up to run 18, and `m_axi_wready` feeds a gate enable | runs 10 to 18 |
 | Synthesis keeps every RTL register, so the write strobes of `meta_cache` and `write_ctrl` take one flop a byte where run 21 merged them (112 flops) | synthesized netlist of `make ci-flow` with registers kept, against run 21 |
@@ -104,7 +105,7 @@ These are not sign-off items, and each stays until a run or a test removes it.
 | A doorbell performed at the very `hclk` edge at which `ENGINE_RESET` is set after `mresetn` falls gets OKAY, and its descriptor is lost without `ERROR` when `BUSY` was clear (interface specification, Resets; design review, O-7) | reading of the RTL and a scratch simulation sweeping `mresetn` across a doorbell |
 | In a reverse walk the metadata prefetch probes line 0 of the sector before the current one, while the walk enters that sector at line 3, so a prefetch can be dropped and the lookup then waits for its fill. Only time is lost | reading of `tile_walker` (model check document, findings) |
 | The range test that selects the memory-move order also takes boxes on one surface whose rows interleave without sharing a tile, so such copies are ordered and lose a few percent of rate (2.3 to 3.8% on overlapping 1,024-tile copies at two pipes) | design review, O-11; a directed simulation of the RTL of af10fd4 |
-| The bench's scoreboard expects every tile after a tile error to be written, while the specification lets the walk stop, so the one-pipe build fails `test=stress` with seed 6 (20 errors) for an engine that follows the specification; the two-pipe bench draws no such case. The AXI checker allows read IDs 0 and 1 only, so a three-pipe build fails every run on that check alone | Verilator builds of the bench at `CODEC_PIPES` 1 and 3 |
+| The AXI checker allows read IDs 0 and 1 only, so a build at three pipes fails every bench run on that check alone. The bench cannot set `CODEC_PIPES`, so one and three pipes are run only from a copy of the RTL with another default. After a tile error the scoreboard accepts old data in every later tile of the processing order, so a tile that was issued before the stop and then not written would pass | Verilator builds of the bench at `CODEC_PIPES` 1 and 3 |
 | The four-state check's netlist is a generic Yosys netlist (no abc, no scan, no clock gates), not the flow's netlist | `make check-reset-x` |
 | Removing the synthesis buffers before placement made placement timing much worse (-247.6 and -361.7 ps against -2.5 ps), so abc's buffer trees stay on nets other than the read-control select | run 28 |
 
