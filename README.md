@@ -6,7 +6,7 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copi
 
 *Run 34 (release 1.0), final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
 
-The design is **not signed off**, and no routed block of the current RTL exists yet. The RTL changed at commits af10fd4, 91330c3 and dadcce3 (RTL freeze, below): the AHB transfer state takes its reset from `hresetn`, a doorbell is refused when nine descriptors are held, copies whose tile ranges meet are walked as a memory move with a write-after-read wait, and `hresetn` is timed as an AHB input (38d0f19). Run 35 (`runs/35_ordering.rst`) rebuilt the block from the RTL of 91330c3 to the global route, with no overflow and setup at -53.2 ps at SS, where the resizer's setup repair crashed; its worst path ended in the new landed-tile count, which commit dadcce3 registers. No detailed route, final stage or sign-off of the current RTL has run. Every layout figure below is of run 34, whose RTL is that of commit 9227947, before these changes.
+The design is **not signed off**, and no routed block of the current RTL exists yet. The RTL changed at commits af10fd4, 91330c3 and dadcce3 (RTL freeze, below): the AHB transfer state takes its reset from `hresetn`, a doorbell is refused when nine descriptors are held, copies whose tile ranges meet are walked as a memory move with a write-after-read wait, and `hresetn` is timed as an AHB input (38d0f19). Run 35 (`runs/35_ordering.rst`) rebuilt the block from the RTL of 91330c3 to the global route, with no overflow and setup at -53.2 ps at SS, where the resizer's setup repair crashed; its worst path ended in the new landed-tile count, which commit dadcce3 registers. A tree of the current RTL exists (run 35, start d), and no detailed route, final stage or sign-off of it has run. Every layout figure below is of run 34, whose RTL is that of commit 9227947, before these changes; the rows that name a later commit are bench figures of the current RTL.
 
 Release 1.0 (below) is run 34: commit 9227947 built from an empty build folder on a new machine to a routed block with no router marker, and `make signoff` ran on it at commit c471a3e, which changes no stage input. The sign-off command's verdict is SIGNOFF OPEN: it passes 24 groups, among them LVS, DRC, routing, IR drop, the gate-level bench and every functional group, and setup in both modes at every corner. What stays open is listed in `signoff/pending` and under Closed and open: hold at FF (-15.0 ps on one scan path) and slew at SS (50 pins) after detailed routing, which only the full ECO could repair and whose reroute has not converged, clock slew at TT (87.9 ps on 95 pins), and the project's own clock report, where the spread among the `mclk` registers (92.6 ps) and the SRAM clock offsets miss.
 
