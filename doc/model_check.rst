@@ -181,8 +181,9 @@ Results
 
 Both models were run with Rumur 2025.02.02 at four threads by ``time make
 model``, into an empty model folder, on a machine with a load average of 3.5 to
-5.5. The raster-only rows are the models as they were before the reverse walk
-was added, run the same way just before at a load average of about 2.
+5.5. The raster-only rows are the models of commit 5bff875, which the current
+models reach state for state when restricted to raster order, run the same way
+at a load average of about 2.
 
 .. list-table::
    :header-rows: 1
