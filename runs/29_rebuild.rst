@@ -6,7 +6,7 @@ control lane address copies, constant flops removed, walker prefetch bounded), t
 run 27 and the flow changes of run 28. Synthesis to placement ran at commit a834d8c, the tree stage
 was restarted at commit 72e95f8 after a fault in it was found (below), and the first global route is
 the stage of that commit; the second ran at commit 6b57a23. Every stage ran at its pinned thread count (placement, tree and global
-route on 8), beside helper work and the CI run of commit a0d1431 on 4 threads. Detailed routing was
+route on 8), beside other simulation work and the CI run of commit a0d1431 on 4 threads. Detailed routing was
 not started in this session.
 
 .. figure:: 29_placement.png

@@ -195,7 +195,7 @@ The command's lines (``signoff-run.log``), in the order the groups ended:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits beside the clone, so nothing was compared)
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  size         2 of 2 items passed, 48 s
