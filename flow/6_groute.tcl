@@ -55,13 +55,26 @@ repair_design_all
 legalize_and_reroute design
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-repair_timing -setup -setup_margin $groute_setup_margin_ps -repair_tns $groute_repair_share -max_passes 3 \
-  -max_iterations $groute_repair_moves -skip_gate_cloning
+# the resizer of OpenROAD 26Q2 aborts (std::stack assertion in dbDatabase::commitEco) when a setup
+# repair reaches its move limit at the end of a pass that improved its endpoint and was that
+# endpoint's last: it has closed the endpoint's journal and closes it again (run 35). The stage
+# target then runs the stage once more with GROUTE_PASS_LIMIT=off, where no endpoint reaches a last
+# pass, so every journal is open at the move limit, and the move limit alone bounds each round
+if {[info exists ::env(GROUTE_PASS_LIMIT)] && $::env(GROUTE_PASS_LIMIT) eq "off"} {
+  puts "groute: setup repair without a pass limit"
+  set first_passes 100000
+  set second_passes 100000
+} else {
+  set first_passes 3
+  set second_passes 10
+}
+repair_timing -setup -setup_margin $groute_setup_margin_ps -repair_tns $groute_repair_share \
+  -max_passes $first_passes -max_iterations $groute_repair_moves -skip_gate_cloning
 legalize_and_reroute setup
 
 # the first round leaves a few hundred endpoints (193 at -26.6 ps in run 29), which a second round
 # takes whole with more passes
-repair_timing -setup -setup_margin $groute_setup_margin_ps -repair_tns 100 -max_passes 10 \
+repair_timing -setup -setup_margin $groute_setup_margin_ps -repair_tns 100 -max_passes $second_passes \
   -max_iterations $groute_repair_moves -skip_gate_cloning
 legalize_and_reroute setup_again
 

@@ -28,8 +28,15 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.stamp
 	$(call run_stage,5_shift)
 	grep -E "^shift" $(LOG_DIR)/5_shift.log
 
+# a resizer abort on its journal (flow/6_groute.tcl) runs the stage once more without the pass limit;
+# the aborted run's log is kept beside the stage's
 $(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/6_groute.stamp
-	$(call run_stage,6_groute)
+	mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/6_groute.tcl > $(LOG_DIR)/6_groute.log 2>&1 || { \
+		grep -q 'std::stack<odb::dbJournal\*>::top()' $(LOG_DIR)/6_groute.log || { tail -n 30 $(LOG_DIR)/6_groute.log; exit 1; }; \
+		mv $(LOG_DIR)/6_groute.log $(LOG_DIR)/6_groute_abort.log; \
+		echo "groute: the resizer aborted on its journal ($(LOG_DIR)/6_groute_abort.log); the stage runs again without the pass limit"; \
+		GROUTE_PASS_LIMIT=off $(OPENROAD) flow/6_groute.tcl > $(LOG_DIR)/6_groute.log 2>&1 || { tail -n 30 $(LOG_DIR)/6_groute.log; exit 1; }; }
 	grep -E "^global route|^groute|overflow" $(LOG_DIR)/6_groute.log | tail -n 14
 	$(call run_stage,6_shift)
 	grep -E "^shift" $(LOG_DIR)/6_shift.log

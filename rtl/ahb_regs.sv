@@ -139,12 +139,15 @@ module ahb_regs
 
   // status
   logic        busy_now;
+  logic        pushed;
   logic        status_busy;
   logic [31:0] status_word;
 
   // hold BUSY for two cycles after it falls, because the queue level and the engine busy flag
   // cross on separate synchronizers and may disagree for a cycle when a descriptor starts.
-  assign busy_now = (queue_level != 3'd0) | engine_busy;
+  // A descriptor pushed at the last edge counts as well: when an engine reset begins at that
+  // same edge, the queue clear hides it from the level, and ERROR must still report it.
+  assign busy_now = (queue_level != 3'd0) | engine_busy | pushed;
   assign status_busy = busy_now | (|busy_history);
 
   assign status_word = {
@@ -263,9 +266,11 @@ module ahb_regs
     if (reset) begin
       head_seen <= 1'b0;
       busy_history <= '0;
+      pushed <= 1'b0;
     end else begin
       head_seen <= cpl_valid & ~cpl_ready;
       busy_history <= {busy_history[0], busy_now};
+      pushed <= push_valid & push_ready;
     end
   end
 

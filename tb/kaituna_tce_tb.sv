@@ -2033,6 +2033,106 @@ module kaituna_tce_tb;
     run_one(descriptor, "first copy after the refused doorbell");
   endtask
 
+  // mresetn alone falls at one of 80 times, 250 ps apart, from 8 ns before the
+  // hclk edge E0 that samples a doorbell's address phase to 12 ns after it, and
+  // is released right after an mclk edge. Whatever the doorbell's response,
+  // software learns the descriptor's fate (interface specification, Reset
+  // outcomes): a refused doorbell sets REFUSED and ERROR, and an accepted one
+  // sets ERROR unless its descriptor completes.
+  task automatic doorbell_at_engine_reset();
+    surface_t source;
+    surface_t destination;
+    descriptor_t descriptor;
+    int refusals;
+    int losses;
+    int completions;
+    source = make_surface(40'hA5_0000_0000, 4, 4, 1'b1);
+    destination = make_surface(40'hA6_0000_0000, 4, 4, 1'b1);
+    board.fill_surface(source, KIND_MIXED, 1'b1);
+    board.fill_surface(destination, KIND_MIXED, 1'b1);
+    configure_memory(100, 160, 100, 100, 100, 0, 0);
+    refusals = 0;
+    losses = 0;
+    completions = 0;
+    for (int point = 0; point < 80; point++) begin
+      real offset;
+      realtime first_edge;
+      realtime period;
+      realtime edge_e0;
+      logic [31:0] irq_status;
+      logic [31:0] value;
+      bit completed;
+      bit refused;
+      offset = -8.0 + 0.25 * point;
+      descriptor = make_descriptor(source, destination, 0, 8 * (point % 4), 8 * (point % 2), 8 * ((point + 1) % 4),
+                                   8 * (1 + point % 2), 8);
+      load_descriptor(descriptor);
+      void'(ahb_list.pop_back());
+      ahb_run();
+      for (int i = 0; i < ahb_list.size(); i++)
+        if (ahb_list[i].error)
+          fail($sformatf("descriptor register 0x%03h write got ERROR", ahb_list[i].address));
+      ahb_write(REG_IRQ_STATUS, 32'h7);
+
+      @(posedge hclk);
+      first_edge = $realtime;
+      @(posedge hclk);
+      period = $realtime - first_edge;
+      edge_e0 = first_edge + 3 * period;
+      fork
+        begin
+          @(posedge hclk);
+          #0.1;
+          ahb_list = {transfer(1'b1, REG_DOORBELL, 32'd1)};
+          ahb_run(1'b1);
+        end
+        begin
+          #(edge_e0 + offset - $realtime);
+          mresetn = 1'b0;
+          #(RESET_NS);
+          @(posedge mclk);
+          #0.05;
+          mresetn = 1'b1;
+        end
+      join
+      refused = ahb_list[0].error;
+      if (!refused) begin
+        register_footprint(descriptor);
+        void'(board.apply_descriptor(descriptor, 1'b1));
+        board.mark_box(descriptor);
+      end
+      wait_idle(20000.0);
+      restart_fence();
+
+      ahb_read(REG_IRQ_STATUS, irq_status);
+      completed = 1'b0;
+      for (int n = 0; n < 5; n++) begin
+        ahb_read(REG_COMPLETION, value);
+        if (value[31] && value[7:0] == descriptor.tag)
+          completed = 1'b1;
+      end
+      if (refused) begin
+        refusals++;
+        if (irq_status[2:1] != 2'b11)
+          fail($sformatf("doorbell refused with mresetn %0.2f ns from its address phase: IRQ_STATUS %h",
+                         offset, irq_status));
+      end else if (completed) begin
+        completions++;
+      end else begin
+        losses++;
+        if (!irq_status[1])
+          fail($sformatf("doorbell accepted with mresetn %0.2f ns from its address phase, descriptor lost without ERROR: IRQ_STATUS %h",
+                         offset, irq_status));
+      end
+      ahb_write(REG_IRQ_STATUS, 32'h7);
+    end
+    $display("doorbell at mresetn: %0d refused, %0d accepted and lost, %0d completed", refusals, losses, completions);
+    if (refusals == 0 || losses == 0)
+      fail("the sweep did not reach both a refused and an accepted doorbell");
+    descriptor = make_descriptor(source, destination, 0, 0, 0, 0, 32, 32);
+    run_one(descriptor, "first copy after the doorbell sweep");
+  endtask
+
   task automatic test_reset(bit memory_side, bit configuration_side);
     if (configuration_side && !memory_side) begin
       transfers_in_reset(2, 4);
@@ -2044,8 +2144,10 @@ module kaituna_tce_tb;
       error_cut_by_reset(1'b1, 2.0);
       test_mode_reset();
     end
-    if (memory_side && !configuration_side)
+    if (memory_side && !configuration_side) begin
       doorbell_waiting_at_reset();
+      doorbell_at_engine_reset();
+    end
     mid_traffic(memory_side, configuration_side, 1'b0);
 
     // mresetn falling on a rising mclk edge
