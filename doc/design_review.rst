@@ -201,8 +201,8 @@ The transfer-state reset from ``hresetn``, the doorbell count and the memory-mov
    * - O-7
      - A doorbell performed at the very ``hclk`` edge at which ``ENGINE_RESET`` is set after ``mresetn`` falls gets OKAY, and its descriptor is lost without ``ERROR`` when ``BUSY`` was clear.
      - medium
-     - Not fixed. The specification states the case. The fix is to set ``ERROR`` whenever the reset releases a held descriptor, counting a doorbell taken at that edge.
-     - none
+     - A descriptor pushed at the last ``hclk`` edge counts toward ``BUSY`` (commit ec92bef), so the engine reset that starts at that edge sets ``ERROR``.
+     - ``test=reset_m`` (``mresetn`` swept across a doorbell; fails on the RTL of 6cd10c0)
    * - O-8
      - A reverse walk prefetching the sector before the current one could read below a surface's metadata that starts at the start of mapped memory.
      - medium (as planned)

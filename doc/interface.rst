@@ -340,7 +340,7 @@ Resets
 
 After either reset the queues restart only once both domains are out of reset, and ``ENGINE_RESET`` reads 1 until then, also for a few ``hclk`` cycles after ``hresetn`` alone. ``hresetn`` must be released synchronously to ``hclk``, with the input timing of the AHB-Lite inputs, because the AHB-Lite port samples it directly. From the first ``hclk`` edge that samples ``hresetn`` low, ``hreadyout`` is high and ``hresp`` is OKAY, except that an ERROR response in its first cycle at that edge gets its second cycle. A transfer in its data phase at that edge is dropped, and a transfer whose address phase is sampled while ``hresetn`` is low completes without wait states and has no effect (a read returns zero). An address phase sampled at the first ``hclk`` edge after ``hresetn`` rises is taken, and its data phase is held until the configuration side is released, one wait state more than the same access at any other time. From the first ``mclk`` edge after ``mresetn`` falls until the memory side is released, every AXI valid output and ``rready`` and ``bready`` are low, since each comes from a register with a synchronous reset.
 
-A doorbell gets ERROR while ``ENGINE_RESET`` or ``DRAINING`` is set, also one that is in wait states when ``ENGINE_RESET`` is set. ``ENGINE_RESET`` is set at the second ``hclk`` edge after ``mresetn`` falls, or at the third when the fall is too close to the first edge to be resolved, so at most 12 ns after the fall. A doorbell performed before then gets OKAY, and its descriptor is lost with the queue. ``ERROR`` is then set as for any descriptor lost while ``BUSY`` was set, except that a doorbell performed at the very edge at which ``ENGINE_RESET`` is set leaves ``ERROR`` clear unless ``BUSY`` was set already.
+A doorbell gets ERROR while ``ENGINE_RESET`` or ``DRAINING`` is set, also one that is in wait states when ``ENGINE_RESET`` is set. ``ENGINE_RESET`` is set at the second ``hclk`` edge after ``mresetn`` falls, or at the third when the fall is too close to the first edge to be resolved, so at most 12 ns after the fall. A doorbell performed before then gets OKAY, and its descriptor is lost with the queue. ``ERROR`` is then set as for any descriptor lost while ``BUSY`` was set, also for a doorbell performed at the very edge at which ``ENGINE_RESET`` is set.
 
 With ``test_mode`` high the reset ports reach the logic without synchronizers. A reset then acts from the next clock edge and must stay low for at least five ``scan_clk`` cycles, and ``hresetn`` is released synchronously to ``scan_clk``, which covers the five flops through which the queue clear reaches the other clock domain and returns. With ``test_mode`` high and ``scan_en`` low only register accesses and resets are specified, and the doorbell must not be written, so no descriptor runs on ``scan_clk``. An access in the first cycle after ``hresetn`` rises takes no more wait states than any other access.
 

@@ -284,6 +284,10 @@ The table maps each required test to the run or check that performs it. The resu
      - ``reset_h``
      - ``hresetn`` alone for 16 to 24 ns, released right after an ``hclk`` edge, with a ``CTRL`` write, a ``SRC_BASE`` write and an ``ID`` read presented back to back from the first cycles of the reset. None may get a wait state or have an effect, and a transfer in the first cycle after the release is performed
      - pass at commit e146ac8; fails on the RTL of 63c7f82
+   * - ``mresetn`` alone across a doorbell
+     - ``reset_m``
+     - ``mresetn`` alone falls at 80 times, 250 ps apart, from 8 ns before the ``hclk`` edge that samples a doorbell's address phase to 12 ns after it, and is released right after an ``mclk`` edge. A refused doorbell must set ``REFUSED`` and ``ERROR``, and an accepted one ``ERROR`` unless its descriptor completes
+     - pass at commit ec92bef (16 refused, 64 accepted and reported); fails on the RTL of 6cd10c0 at the 16 fall times of the ``hclk`` cycle before that edge
    * - ten doorbells without a ``COMPLETION`` read
      - ``registers``
      - ten valid doorbells for boxes of one or two tiles; the tenth must end its wait states (a watchdog of 4,000 ``hclk`` cycles) with ERROR and ``REFUSED``, and the nine others complete correctly once ``COMPLETION`` is read

@@ -80,6 +80,7 @@ Changes since the freeze:
 | af10fd4 | when the tile ranges of the two boxes meet, the walker walks them as a memory move (reverse raster order when the destination starts higher) and the write controller holds a tile's sectors until every earlier tile has all its read beats | copies between boxes that share tiles on one surface read tiles that the descriptor had already written, or wrote a tile while its read was outstanding: wrong pixels outside the overlap and `TILE_ERROR` |
 | 91330c3 | a reset edge in the first cycle of an ERROR response gives that response its second cycle | review of the transfer state change: `hresetn` falling between the two cycles turned an ERROR into OKAY |
 | dadcce3 | the landed-tile count of each read pipe follows `advance` a cycle late | run 35: the count ended the worst setup path after the tree (+0.5 ps) and on the global route (-53.2 ps at SS) |
+| ec92bef | a descriptor pushed at the last `hclk` edge counts toward `BUSY`, so the engine reset that begins at that edge sets `ERROR` | a doorbell performed at the edge at which `ENGINE_RESET` is set after `mresetn` alone was lost without `ERROR` (bench `test=reset_m`, 16 of 80 fall times) |
 
 The routed databases of runs 17 to 26 were built from RTL before commit cd8812b, and run 29 from the RTL of commit f7e7086 onward.
 
@@ -102,7 +103,6 @@ These are not sign-off items, and each stays until a run or a test removes it.
 | The hold repair of the global-route stage reroutes the touched nets in the incremental global route after every buffer, and with its 30 ps margin it had 29,954 endpoints to take, since the tree stage repairs hold only to 10 ps: it ran 2 hours, inserted 6,111 buffers up to its budget and left -12.7 ps at FF. The margin is back at 10 ps (as in runs 29 and 30), so the hold that detailed routing takes (19.5 ps at FF in `func` and 31 ps in `shift` in run 30) is left to a repair after routing, which only the full ECO can do and which has not converged | run 31 |
 | In the global routes of runs 33 and 34 the hold repair (357 buffers) took setup at SS from +29.4 to -64.7 ps, and the slew repair after it restored +21.6 ps; the paths of that state were not read, so the cause is not known | runs 33 and 34 |
 | One net stays over the flow's own fanout limit after every repair: `load_slew4129/Y`, a slew-repair buffer with 66 loads against 32 (the sign-off command notes that neither Liberty nor the SDC limits fanout) | runs 32 to 34 |
-| A doorbell performed at the very `hclk` edge at which `ENGINE_RESET` is set after `mresetn` falls gets OKAY, and its descriptor is lost without `ERROR` when `BUSY` was clear (interface specification, Resets; design review, O-7) | reading of the RTL and a scratch simulation sweeping `mresetn` across a doorbell |
 | In a reverse walk the metadata prefetch probes line 0 of the sector before the current one, while the walk enters that sector at line 3, so a prefetch can be dropped and the lookup then waits for its fill. Only time is lost | reading of `tile_walker` (model check document, findings) |
 | The range test that selects the memory-move order also takes boxes on one surface whose rows interleave without sharing a tile, so such copies are ordered and lose a few percent of rate (2.3 to 3.8% on overlapping 1,024-tile copies at two pipes) | design review, O-11; a directed simulation of the RTL of af10fd4 |
 | The AXI checker allows read IDs 0 and 1 only, so a build at three pipes fails every bench run on that check alone. The bench cannot set `CODEC_PIPES`, so one and three pipes are run only from a copy of the RTL with another default. After a tile error the scoreboard accepts old data in every later tile of the processing order, so a tile that was issued before the stop and then not written would pass | Verilator builds of the bench at `CODEC_PIPES` 1 and 3 |
