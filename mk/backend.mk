@@ -135,6 +135,7 @@ check-bad-views:
 	$(call view_bad_case,spef,VIEW_SPEF=tests/cases/views_unknown_net.spef,unknown_net,read)
 	$(call view_bad_case,sdc_func,VIEW_SDC=tests/cases/views_missing_port.sdc,missing_port,read)
 	$(call view_bad_case,sdc_func,VIEW_SDC=tests/cases/views_sourced.sdc,sourced,plain)
+	$(call view_bad_case,sdc_func,VIEW_SDC=tests/cases/views_module_cell.sdc,module_cell,objects)
 
 # clock targets and the skew schedule, one corner a session
 clock-report: $(BUILD_DIR)/final.spef scripts/clock_report.tcl

@@ -421,12 +421,13 @@ switch $kind {
       set_false_path set_multicycle_path set_disable_timing set_max_transition set_max_capacitance set_max_fanout
       set_sense set_ideal_network
     }
-    set object_commands {get_ports get_pins get_clocks get_lib_cells list}
+    set object_commands {get_ports get_pins get_cells get_clocks get_lib_cells list}
     set sandbox [interp create -safe]
     foreach command [$sandbox eval {info commands}] {
       $sandbox hide $command
     }
     set ::sdc_pins {}
+    set ::sdc_cells {}
     set ::sdc_count 0
     foreach command $sdc_commands {
       interp alias $sandbox $command {} apply {{args} {incr ::sdc_count; return ""}}
@@ -435,6 +436,9 @@ switch $kind {
       interp alias $sandbox $command {} apply {{command args} {
         if {$command eq "get_pins"} {
           lappend ::sdc_pins {*}[lindex $args end]
+        }
+        if {$command eq "get_cells"} {
+          lappend ::sdc_cells {*}[lindex $args end]
         }
         return "$command [join $args]"
       }} $command
@@ -452,7 +456,7 @@ switch $kind {
       }
       if {[catch {$sandbox eval $pending} message]} {
         set plain 0
-        set detail "line $start, [string range [string trim $pending] 0 80]: $message"
+        set detail "line $start, [string range [regsub -all {\\?\n\s*} [string trim $pending] " "] 0 80]: $message"
         break
       }
       set pending ""
@@ -484,9 +488,24 @@ switch $kind {
         lappend inner $name
       }
     }
+    # a named cell must be a leaf instance of the flat netlist, such as a synchronizer flop
+    set modules {}
+    foreach name [lsort -unique $::sdc_cells] {
+      set instance [sta::find_instance $name]
+      if {$instance eq "NULL" || $instance eq "" || ![$instance is_leaf]} {
+        lappend modules $name
+      }
+    }
     set clocks [lmap clock [all_clocks] {get_name $clock}]
-    verdict objects [expr {[llength $inner] == 0 && [llength $clocks] > 0}] \
-      [expr {[llength $inner] ? "[llength $inner] pins that are not leaf pins: [join [lrange $inner 0 2] ", "]" : "clocks [join $clocks ", "], [counted [llength [lsort -unique $::sdc_pins]] "leaf pin"], the rest ports"}]
+    set problems {}
+    if {[llength $inner]} {
+      lappend problems "[llength $inner] pins that are not leaf pins: [join [lrange $inner 0 2] ", "]"
+    }
+    if {[llength $modules]} {
+      lappend problems "[llength $modules] cells that are not leaf cells: [join [lrange $modules 0 2] ", "]"
+    }
+    verdict objects [expr {[llength $problems] == 0 && [llength $clocks] > 0}] \
+      [expr {[llength $problems] ? [join $problems "; "] : "clocks [join $clocks ", "], [counted [llength [lsort -unique $::sdc_pins]] "leaf pin"], [counted [llength [lsort -unique $::sdc_cells]] "leaf cell"], the rest ports"}]
   }
 
   default {
