@@ -3,7 +3,7 @@ Kaituna-TCE integration notes
 
 Kaituna-TCE is delivered as one hard block, ``kaituna_tce``, and the accelerator carries four copies. The block is 327.456 x 246.240 um with its top-right quarter (163.728 x 123.120 um) notched out for the memory-side fabric router. Signals are routed on M1 to M7, and the supply mesh on M8 and M9 carries the only supply pins. This note gives what the chip level must provide around each copy and what the hand-off views contain.
 
-Every figure here comes from run 34, the release 1.0 database built from an empty build folder with the flow of commit 9227947, unless another source is named. That database is not signed off. Its open items are listed in the README under Targets and results and in the release section, and they are carried by every view below.
+The pin tables come from run 36, the routed block of the RTL of commit dadcce3. Every other figure here comes from run 34, the release 1.0 database built from an empty build folder with the flow of commit 9227947, unless another source is named; run 36's clock figures, scan chains and view read-back are given in its run record. Neither database is signed off. Their open items are listed in the README under Targets and results and in ``signoff/pending``, and they are carried by every view below.
 
 Pins
 ----
@@ -14,7 +14,7 @@ Every signal pin is a 0.024 um wide, 0.5 um deep shape at the outline. Pins on a
 - The horizontal edge of the notch holds ``mclk`` and ``mresetn`` next to the inner corner, then the AXI read address and read data channels.
 - The vertical edge of the notch holds the AXI write address, write data and write response channels.
 
-The tables below are generated from the run 34 database by ``scripts/pin_table.tcl`` (``PIN_TABLE_DB=build/kaituna_tce/final.odb openroad -exit -no_init scripts/pin_table.tcl``). Coordinates are pin centres in um from the block origin. Within a stretch the pins are evenly spaced. Bits of a bus whose order is "by name" follow the character order of their names, so ``haddr[1]`` follows ``haddr[11]``. The LEF view holds the exact shapes.
+The tables below are generated from the run 36 database by ``scripts/pin_table.tcl`` (``PIN_TABLE_DB=build/kaituna_tce/final.odb openroad -exit -no_init scripts/pin_table.tcl``). Coordinates are pin centres in um from the block origin. Within a stretch the pins are evenly spaced. Bits of a bus whose order is "by name" follow the character order of their names, so ``haddr[1]`` follows ``haddr[11]``. The LEF view holds the exact shapes.
 
 .. include:: integration_pins.rst
 

@@ -106,11 +106,11 @@ Start d, on the RTL of dadcce3, was built to the tree only:
 The landed-tile count no longer appears among the worst paths of the tree stage. Synthesis mapped the
 new netlist differently (180 fewer cells, 519 fewer SLVT cells), and the placement's worst path moved
 to the metadata cache's lookup line into its entry table, a path that no change of this run touched;
-the tree's repair brought it to -0.9 ps. Its global route has not run.
+the tree's repair brought it to -0.9 ps. Its global route, detailed route, final stage and sign-off followed as run 36 (``36_routed.rst``).
 
 Not run
 -------
 
-Detailed routing, the final stage, extraction, the hand-off views, the own clock report and scan
-checks on a routed database, and the sign-off command on a layout of this RTL. The layout picture
-(``runs/35_tree.png``) is of the tree database.
+Within this run: detailed routing, the final stage, extraction, the hand-off views, the own clock
+report and scan checks on a routed database, and the sign-off command; run 36 did them for start d.
+The layout picture (``runs/35_tree.png``) is of the tree database of start c.

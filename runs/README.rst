@@ -518,6 +518,26 @@ global routes of placements with ideal clocks and no rerouting rounds, to compar
      - not run
      - not measured
      - 35_ordering.rst
+   * - 36
+     - start d of run 35 (RTL of dadcce3) taken from its tree to a detailed route (0 markers at iteration 8), threshold-voltage final stage, full ``make signoff``
+     - 133,625
+     - +11.7 (final, extracted; +33.0 at global route)
+     - 0
+     - -2.7 (FF, final)
+     - 0
+     - 0 router markers; LVS and DRC pass in the sign-off command
+     - 35,000
+     - 36_routed.rst
+   * - 37
+     - rebuild from an empty build folder with the RTL of ec92bef (``ENGINE_RESET`` doorbell reported by ``ERROR``)
+     - 133,351
+     - +3.9 (global route)
+     - 0
+     - +5.1 (FF, global route)
+     - 0
+     - see the record
+     - 35,106 (global route)
+     - 37_final_rtl.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008

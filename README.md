@@ -2,13 +2,13 @@
 
 Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copies a box of 32-bit pixels between two tiled surfaces in memory and keeps either surface lossless-compressed, with a 4-bit code per 8x8 tile in a metadata surface. Descriptors arrive over a 32-bit AHB-Lite port on `hclk` (250 MHz). Tiles move over one AXI4 manager port with 256-bit data and 40-bit addresses on `mclk` (1,066.7 MHz), through a four-way metadata cache, eight staging banks, two decode pipes, four merge buffers and two encode pipes. The block, `kaituna_tce`, is implemented flat in ASAP7 with 20 SRAM macros, on an L-shaped outline whose notch faces the memory-side fabric router.
 
-![layout of run 34](runs/kaituna_tce_layout.png)
+![layout of run 36](runs/kaituna_tce_layout.png)
 
-*Run 34 (release 1.0), final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
+*Run 36, final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
 
-The design is **not signed off**, and no routed block of the current RTL exists yet. The RTL changed at commits af10fd4, 91330c3 and dadcce3 (RTL freeze, below): the AHB transfer state takes its reset from `hresetn`, a doorbell is refused when nine descriptors are held, copies whose tile ranges meet are walked as a memory move with a write-after-read wait, and `hresetn` is timed as an AHB input (38d0f19). Run 35 (`runs/35_ordering.rst`) rebuilt the block from the RTL of 91330c3 to the global route, with no overflow and setup at -53.2 ps at SS, where the resizer's setup repair crashed; its worst path ended in the new landed-tile count, which commit dadcce3 registers. A tree of the current RTL exists (run 35, start d), and no detailed route, final stage or sign-off of it has run. Every layout figure below is of run 34, whose RTL is that of commit 9227947, before these changes; the rows that name a later commit are bench figures of the current RTL.
+The design is **not signed off**. The routed block of the RTL of commit dadcce3 is run 36 (`runs/36_routed.rst`): the AHB transfer state takes its reset from `hresetn`, a doorbell is refused when nine descriptors are held, copies whose tile ranges meet are walked as a memory move with a write-after-read wait, and `hresetn` is timed as an AHB input (RTL freeze, below). It routes to no marker, and the sign-off command's verdict on it is SIGNOFF OPEN: 24 groups pass, among them LVS, DRC, routing, IR drop, the gate-level bench and every functional group, and setup in both modes at every corner (+11.7 ps at SS); what stays open is listed in `signoff/pending` and under Closed and open. One RTL change came after that run: commit ec92bef (`ahb_regs`, a doorbell performed at the edge at which `ENGINE_RESET` is set is reported by `ERROR`) adds one register to the `hclk` side. Run 37 builds the RTL of ec92bef from an empty build folder; it has reached the global route (setup +3.9 ps at SS, no overflow) and its detailed route, final stage and sign-off are the next steps (`runs/37_final_rtl.rst`). The layout figures below are of run 36; the rows that name a commit are bench figures of the current RTL.
 
-Release 1.0 (below) is run 34: commit 9227947 built from an empty build folder on a new machine to a routed block with no router marker, and `make signoff` ran on it at commit c471a3e, which changes no stage input. The sign-off command's verdict is SIGNOFF OPEN: it passes 24 groups, among them LVS, DRC, routing, IR drop, the gate-level bench and every functional group, and setup in both modes at every corner. What stays open is listed in `signoff/pending` and under Closed and open: hold at FF (-15.0 ps on one scan path) and slew at SS (50 pins) after detailed routing, which only the full ECO could repair and whose reroute has not converged, clock slew at TT (87.9 ps on 95 pins), and the project's own clock report, where the spread among the `mclk` registers (92.6 ps) and the SRAM clock offsets miss.
+Release 1.0 (below) is run 34, of the RTL of commit 9227947, before these changes.
 
 Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is implemented flat, with no hardened partition, so the sign-off command times every path in one netlist.
 
@@ -16,39 +16,37 @@ Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is im
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Copy rate, 2:1 data, 64x16-tile box, steady state over the 768 tiles between the last sector writes of the 128th and the 896th of 1,024 (`FIGURE copy_gbps`) | at least 67.0 GB/s | 67.66 GB/s | bench `test=workload`, `signoff run --only bench` at commit e146ac8 (the same figure in run 34) |
-| Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items of the `bench` group) at commit e146ac8, with the checks of the RTL changes; run 34: 12 of 12 on the bench of its day | `signoff run --only bench`, e146ac8 |
-| Metadata hit to `m_axi_arvalid`, no contention | at most 6 `mclk` cycles | 6 cycles at each of 70 line changes (debug build of the bench that read the cache's response, commit 805d482); at the ports the bench checks at most 10 cycles from the previous tile read, the slowest of 8 cycles (`FIGURE line_change_ar_cycles`) | `test=hit_latency`, run 34 |
-| Gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | run 34 |
-| Coverage of RTL lines and branches | at least 90% | 99.53% of lines, 98.82% of branches | run 34 |
-| Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 95%; survivors 17 and 104 are listed below | run 34 |
-| Standard cells after synthesis | about 128,000 (plan) | 130,240 at `CODEC_PIPES` = 2 | run 34 |
-| Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | run 34 |
-| Starting utilization of the L | 54% | 54.1% (`check-utilization`) | run 34 |
-| SLVT share | at most 35% | 12.3% of 143,622 cells after the threshold-voltage final stage (`check-cells`); 8.4% after synthesis | run 34 |
-| Setup at SS, `func` | 0 ps | met in both modes at SS, TT and FF (sign-off `slack` group: +0.6 ps at SS in `func`, on `c_buffer` to `w1_widths[6]` in merge pipe 0, as in the flow's final stage); run 30: -1.8 ps, run 26: -58.5 ps | run 34 |
-| Hold at SS and FF, `func` | 0 ps | **-15.0 ps at FF** (2 of 57,539 endpoints) and **-0.4 ps at TT** (1), met at SS (sign-off `slack` group); the worst is a scan input (`job_q[70]` to `flight_mem[19][24]/SI` in read-control pipe 1) whose capturing register hangs on the late tree branch; run 30: -7.8 ps at FF | run 34 |
-| Hold at SS and FF, `shift` | 0 ps | **-15.0 ps at FF** (33 of 57,523 endpoints, the same scan path) and **-0.4 ps at TT** (1), met at SS (sign-off `slack` group); run 30: -9.7, -13.3 and -24.9 ps at SS, TT and FF on 1, 40 and 163 endpoints | run 34 |
-| Slew at SS, TT and FF | at most 320 ps | **50 pins over at SS** in both modes, worst 389.8 ps at `_155170_/A1`; none over at TT and FF (sign-off `electrical` group); run 30: 522, 162 and 244 | run 34 |
-| Detailed-route markers, LVS, DRC | 0 markers, no LVS error, no DRC class beyond a stock block | 0 router markers at iteration 16; LVS (7 of 7) and DRC (3 of 3) pass in the sign-off command | run 34 |
-| `mclk` insertion delay, unscheduled sinks | at most 350 ps | 339.2 ps at SS, 235.1 ps at FF (`make clock-report`); nominal latency 291.5 and 195.1 ps; run 30: 376.4 ps at SS | run 34 |
-| Skew among unscheduled flops | at most 80 ps | **92.6 ps at SS**, 71.5 ps at FF (run 30: 109.2 and 107.1 ps) | run 34 |
-| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 120 ps; **18 at SS and 6 at FF miss their plan**, the staging clocks by 21.6 to 31.1 ps late at SS (run 30: all within 15 ps) | run 34 |
-| Hold buffers | under 10% of cell area | 2,278 cells, 166.1 um2, 0.77% of standard-cell area | run 34 |
-| Static IR drop per rail | at most 3% | passes in the sign-off `ir` group (2 of 2 items): 1.65% on VDD, 1.60% on VSS in its analysis logs; the flow's analysis read 1.46% on VDD and 1.37% on VSS | run 34 |
-| Port-register skew on `mclk` (sign-off, `clocks` group) | at most 46.9 ps | 44.8, 36.0 and 32.3 ps at SS, TT and FF, 0 of 674 port registers over; run 30: 64.5, 67.3 and 71.8 ps | run 34 |
-| Clock slew at TT (sign-off, `clocks` group) | at most 60 ps | **87.9 ps**, 95 of 27,000 clock pins over (worst `u_read_ctrl.g_pipe[1].flight_mem[9][31]/CLK`), in both modes; run 30: 82.5 ps on 60 | run 34 |
-| Power grid, macros and power (sign-off, `grid`, `macros` and `power` groups) | pass | `grid` 7 of 7, `macros` 19 of 19 and `power` 4 of 4 pass | run 34 |
+| Copy rate, 2:1 data, 64x16-tile box, steady state over the 768 tiles between the last sector writes of the 128th and the 896th of 1,024 (`FIGURE copy_gbps`) | at least 67.0 GB/s | 67.66 GB/s | bench `test=workload`, `signoff run --only bench` at commit ec92bef (the same figure in run 36) |
+| Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items of the `bench` group) at commit ec92bef, with the checks of the RTL changes, and 12 of 12 from a copy of that RTL at `CODEC_PIPES` = 1; run 36: 12 of 12 | `signoff run --only bench`, ec92bef; run 36 |
+| Metadata hit to `m_axi_arvalid`, no contention | at most 6 `mclk` cycles | 6 cycles at each of 70 line changes (debug build of the bench that read the cache's response, commit 805d482); at the ports the bench checks at most 10 cycles from the previous tile read, the slowest of 8 cycles (`FIGURE line_change_ar_cycles`) | `test=hit_latency`, run 36 and commit ec92bef |
+| Gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | run 36 |
+| Coverage of RTL lines and branches | at least 90% | 99.39% of lines, 98.88% of branches | run 36 |
+| Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 90%; survivors 17, 104 and 111 are listed below (the same at commit ec92bef) | run 36 |
+| Standard cells after synthesis | about 128,000 (plan) | 133,625 at `CODEC_PIPES` = 2 (commit ec92bef: 133,351) | run 36; run 37 |
+| Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | run 36 |
+| Starting utilization of the L | 54% | 54.8% (`check-utilization`, within 1 point) | run 36 |
+| SLVT share | at most 35% | 12.3% of 146,453 cells after the threshold-voltage final stage (`check-cells`); 8.9% after synthesis | run 36 |
+| Setup at SS, `func` | 0 ps | met in both modes at SS, TT and FF (sign-off `slack` group: +11.7 ps at SS in `func`, `u_meta_cache.line_index[0]` to `line_q[61]`, as in the flow's final stage); run 34: +0.6 ps | run 36 |
+| Hold at SS and FF, `func` | 0 ps | **-2.7 ps at FF** (3 of 57,980 endpoints), met at SS and TT (sign-off `slack` group); the worst is a scan input (`u_read_ctrl.r_data[123]` to `g_pipe[0].flight_mem[23][3]/SI`); run 34: -15.0 ps at FF | run 36 |
+| Hold at SS and FF, `shift` | 0 ps | **-18.3 ps at FF** (127 of 57,964 endpoints) and **-6.4 ps at TT** (13), met at SS (sign-off `slack` group); the worst run from the descriptor queue's `hclk` registers into the walker's `mclk` copy of the descriptor, which `scan_clk` clocks through both trees; run 34: -15.0 ps at FF on 33 endpoints | run 36 |
+| Slew at SS, TT and FF | at most 320 ps | **38 pins over at SS** in both modes, worst 453.4 ps at `g_decode[0].u_decode_pipe.row_data[138]/D`; none over at TT and FF (sign-off `electrical` group); run 34: 50 pins | run 36 |
+| Detailed-route markers, LVS, DRC | 0 markers, no LVS error, no DRC class beyond a stock block | 0 router markers at iteration 8; LVS (7 of 7) and DRC (3 of 3) pass in the sign-off command | run 36 |
+| `mclk` insertion delay, unscheduled sinks | at most 350 ps | 334.6 ps at SS, 226.5 ps at FF (`make clock-report`); nominal latency 289.9 and 193.8 ps | run 36 |
+| Skew among unscheduled flops | at most 80 ps | **83.9 ps at SS**, 60.0 ps at FF (run 34: 92.6 and 71.5 ps) | run 36 |
+| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 120 ps; **15 at SS and 2 at FF miss their plan**, all late, the staging clocks by 15.1 to 22.6 ps at SS (run 34: 18 and 6) | run 36 |
+| Hold buffers | under 10% of cell area | 2,239 cells, 163.2 um2, 0.75% of standard-cell area | run 36 |
+| Static IR drop per rail | at most 3% | passes in the sign-off `ir` group (2 of 2 items): 1.89% on VDD, 2.04% on VSS, with the supplies at the 30 M9 pin shapes of each net | run 36 |
+| Port-register skew on `mclk` (sign-off, `clocks` group) | at most 46.9 ps | 44.6, 36.3 and 31.4 ps at SS, TT and FF, 0 of 674 port registers over | run 36 |
+| Clock slew at TT (sign-off, `clocks` group) | at most 60 ps | **78.8 ps**, 38 of 27,256 clock pins over (worst `u_read_ctrl.g_pipe[0].flight_mem[13][100]/CLK`), in both modes; run 34: 87.9 ps on 95 | run 36 |
+| Power grid, macros and power (sign-off, `grid`, `macros` and `power` groups) | pass | `grid` 7 of 7, `macros` 19 of 19 and `power` 4 of 4 pass (181.0 mW at TT on the `workload` run) | run 36 |
 
-Run 34's figures come from the flow's logs, the project's own checks in `make signoff`, and the sign-off command's report in `build/signoff/kaituna_tce.full/report.json` (`runs/34_release.rst`). Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
+Run 36's figures come from the flow's logs, the project's own checks in `make signoff`, and the sign-off command's report in `build/signoff/kaituna_tce.full/report.json` (`runs/36_routed.rst`). Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
 
 ## Closed and open
 
-Closed since run 26: router markers, LVS and DRC (runs 30, 32 and 34 route to no marker, and the sign-off command passes LVS and DRC on runs 30 and 34), the scan balance criterion (the longest chain within 5% of the mean, 1.2% on run 34), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers, the constant flops and the unused clock gate wrapper, the unbuffered ports (`buffer_ports`), the `mclk` insertion delay (339.2 ps at SS on run 34 against 376.4 ps on run 30, since clock nets are routed on M6 and M7), the port-register skew of the `clocks` group (44.8 ps at SS against 46.9 ps; run 30: 64.5 ps), and the sign-off `routing` group (6 of 6, first reported on run 34). Setup is met in both modes at every corner in the sign-off command for the first time (run 26: -58.5 ps at SS), and the `shift` hold misses went from -143.5 ps at SS (run 26) to -15.0 ps at FF on 33 endpoints, all on one scan path into the late tree branch; the static IR drop passes at 1.65% on VDD.
+Closed since run 26: router markers, LVS and DRC (runs 30, 32, 34 and 36 route to no marker, and the sign-off command passes LVS and DRC on runs 30, 34 and 36), the scan balance criterion (the longest chain within 5% of the mean, 1.2% on run 36), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers, the constant flops and the unused clock gate wrapper, the unbuffered ports (`buffer_ports`), the `mclk` insertion delay (334.6 ps at SS on run 36, 339.2 ps on run 34, against 376.4 ps on run 30, since clock nets are routed on M6 and M7), the port-register skew of the `clocks` group (44.6 ps at SS against 46.9 ps on run 36; run 30: 64.5 ps), and the sign-off `routing` group (6 of 6 on runs 34 and 36). Setup is met in both modes at every corner in the sign-off command on runs 34 and 36 (run 26: -58.5 ps at SS), and the static IR drop passes (2.04% on VSS on run 36).
 
-Open, in `signoff/pending` with their figures, causes and the attempts that failed: hold at FF and slew after detailed routing (`kaituna_tce:slack`, `kaituna_tce:electrical`), which only the full ECO could repair and whose reroute has not converged; clock slew at TT in the sign-off `clocks` group (`kaituna_tce:clocks`), whose cause was not read on run 34; the own clock report's skew and scheduled SRAM offsets (`clock_report/skew`, `clock_report/offsets_ss`, `clock_report/offsets_ff`).
-
-The own clock report's skew and scheduled offsets fail in run 34. Their rows were added to `signoff/pending` after that run, so its `make signoff` summary counts them as failures.
+Open, in `signoff/pending` with their figures, causes and the attempts that failed: hold at FF in `func` (-2.7 ps on 3 endpoints) and in `shift` (-18.3 ps on 127, between the `hclk` and `mclk` trees that `scan_clk` drives together) and slew at SS (38 pins) after detailed routing (`kaituna_tce:slack`, `kaituna_tce:electrical`), which only the full ECO could repair and whose reroute has not converged; clock slew at TT in the sign-off `clocks` group (`kaituna_tce:clocks`, 78.8 ps on 38 pins), whose pins were not read; the own clock report's skew (83.9 ps at SS) and scheduled SRAM offsets (`clock_report/skew`, `clock_report/offsets_ss`, `clock_report/offsets_ff`). In run 36's `make signoff` summary the build step reads FAIL, because `make views-check` failed on the written `func` SDC, whose `hresetn` bound names the synchronizer flops with `get_cells`, which the view check did not know; the check was mended at commit 4819398, and on the same views every read-back check and every bad case then passed (`runs/36_routed.rst`).
 
 ## Release 1.0
 
@@ -101,12 +99,13 @@ These are not sign-off items, and each stays until a run or a test removes it.
 | The tree stage pads early branches toward the mean but never shortens a late one, and it balances on an M5 estimate of the clock wires (19.3 ohm/um). Routed with the signals on M4 to M7, a level-4 net with 7.1 ps of wire delay on that estimate took 39 ps, and the latest register of the run 31 tree arrived at 365.7 ps at SS on the global route against 326.2 ps estimated. Clock nets are now routed on M6 and M7 from the global route on, which brings that register to 337.0 ps; three other tree changes (the platform estimate after the builder, an own trunk, cloning long-wire buffers) did not shorten the latest branch | runs 29 to 33 |
 | A lookup that misses in a set whose four ways are all pinned issues a fill whose install finds no way, so the line is fetched again (55 metadata reads against 6 in the bench case); the RTL fix, a wait in `LOOKUP_CHECK`, is not applied because it restarts the physical build (design review, F-6) | bench `test=cache` |
 | The hold repair of the global-route stage reroutes the touched nets in the incremental global route after every buffer, and with its 30 ps margin it had 29,954 endpoints to take, since the tree stage repairs hold only to 10 ps: it ran 2 hours, inserted 6,111 buffers up to its budget and left -12.7 ps at FF. The margin is back at 10 ps (as in runs 29 and 30), so the hold that detailed routing takes (19.5 ps at FF in `func` and 31 ps in `shift` in run 30) is left to a repair after routing, which only the full ECO can do and which has not converged | run 31 |
-| In the global routes of runs 33 and 34 the hold repair (357 buffers) took setup at SS from +29.4 to -64.7 ps, and the slew repair after it restored +21.6 ps; the paths of that state were not read, so the cause is not known | runs 33 and 34 |
+| In the global routes of runs 33, 34 and 36 the hold repair (357 and 345 buffers) took setup at SS from +29.4 to -64.7 ps and from +33.5 to -9.1 ps, and the slew repair after it restored +21.6 and +33.0 ps; the paths of that state were not read, so the cause is not known | runs 33, 34 and 36 |
 | One net stays over the flow's own fanout limit after every repair: `load_slew4129/Y`, a slew-repair buffer with 66 loads against 32 (the sign-off command notes that neither Liberty nor the SDC limits fanout) | runs 32 to 34 |
 | In a reverse walk the metadata prefetch probes line 0 of the sector before the current one, while the walk enters that sector at line 3, so a prefetch can be dropped and the lookup then waits for its fill. Only time is lost | reading of `tile_walker` (model check document, findings) |
 | The range test that selects the memory-move order also takes boxes on one surface whose rows interleave without sharing a tile, so such copies are ordered and lose a few percent of rate (2.3 to 3.8% on overlapping 1,024-tile copies at two pipes) | design review, O-11; a directed simulation of the RTL of af10fd4 |
 | The AXI checker allows read IDs 0 and 1 only, so a build at three pipes fails every bench run on that check alone. The bench cannot set `CODEC_PIPES`, so one and three pipes are run only from a copy of the RTL with another default. After a tile error the scoreboard accepts old data in every later tile of the processing order, so a tile that was issued before the stop and then not written would pass | Verilator builds of the bench at `CODEC_PIPES` 1 and 3 |
 | The four-state check's netlist is a generic Yosys netlist (no abc, no scan, no clock gates), not the flow's netlist | `make check-reset-x` |
+| The global-route setup repair of OpenROAD 26Q2 can abort on its journal when its move limit falls on the last pass of an endpoint that improved (run 35, attempt c). The stage then runs again without the pass limit (`flow/6_groute.tcl`, `mk/backend.mk`); that path has run only with a stand-in `openroad` that aborts with the same assertion, since the global routes of runs 36 and 37 did not abort | run 35; reading of the resizer's source |
 | Removing the synthesis buffers before placement made placement timing much worse (-247.6 and -361.7 ps against -2.5 ps), so abc's buffer trees stay on nets other than the read-control select | run 28 |
 
 ## Layout of the repository
