@@ -55,3 +55,117 @@ up to 89.1 ps over (``_189454_/A``, 409.1 ps), followed by two pins of the read 
 skid register at 364.8 and 364.7 ps; run 34 routed after two such misses. Detailed routing started from this
 state, because setup and hold are met and the slew misses are of the kind that the routed slew
 items in ``signoff/pending`` already hold.
+
+Detailed route
+--------------
+
+Once the sign-off run of run 36 had ended, ``make gds THREADS=8`` continued the build on all cores.
+``flow/7_route.tcl`` (12 threads) ran from 22:54 to 23:44: 46 min 10 s in the router, 7 h 57 min of
+CPU, peak 46.8 GB (the 15 GB swap file of run 36 was still in place and unused). It converged to no
+marker, with no antenna violation:
+
+.. code-block:: text
+
+   iteration   0      1     2     3    4   5   6   7   8
+   markers     45933  7569  5677  226  24  5   4   4   0
+
+Final stage, first pass
+-----------------------
+
+The final stage of commit ec92bef (threshold-voltage swaps only) ended at 23:56:
+
+.. code-block:: text
+
+   route ss: setup wns -25.7 tns -104.7, hold wns 17.7
+   route ff: setup wns 232.3 tns 0.0, hold wns -3.1
+   eco: 20 cells swapped to a faster threshold voltage
+   final ss: setup wns -4.2 tns -20.4, hold wns 17.7
+   final ff: setup wns 232.3 tns 0.0, hold wns -3.1
+
+   mclk -4.2 ps  u_meta_cache.entry_sector[2][1] -> u_meta_cache.entry_set[2][36]   (setup, SS)
+
+Detailed routing took 29.6 ps of setup at SS from the global route (+3.9 to -25.7 ps) and 8.2 ps of
+hold at FF (+5.1 to -3.1 ps). The swaps brought setup to -4.2 ps on 9 endpoints. Every cell of the
+worst path but its launching register was already SLVT: the register, an LVT ``SDFHx1`` clocked
+through a gate copy with 67.9 ps of clock slew, takes 131.0 ps from clock to ``QN`` into six loads.
+The resizer swaps no register, since every scan flop is on the dont-use list.
+
+The sign-off command's timing groups alone (``signoff run --only parasitics,slack,electrical,clocks
+-j 10``, its own ``--out``) on this first final database:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 38 pins over; worst _230181_/Y 0.3803 ns (at most 0.32); the same in shift
+   OPEN  slack        35 of 39 items passed
+           fail setup/func/SS: -0.004152 ns, u_meta_cache.entry_sector[2][1]/QN to u_meta_cache.entry_set[2][36]/D; 9 of 58045 endpoints
+           fail hold/func/FF: -0.003062 ns, g_encode[0].u_encode_pipe.e2_bytes[24]/QN to ...e2_bytes[104]/SI; 1 of 58028 endpoints
+           fail hold/shift/TT: -0.010754 ns, u_desc_queue.desc_mem[3][237]/QN to u_tile_walker.d[237]/D; 10 of 58012 endpoints
+           fail hold/shift/FF: -0.023311 ns, the same path; 88 of 58012 endpoints miss, by 0.6898 ns in all
+
+The run was stopped before its ``clocks`` group ended, because the final stage was about to be run
+again on the same build folder.
+
+Register swap in the final stage
+--------------------------------
+
+Commit cfd1922 lets the swap session of the final stage give the launching register of a missing
+path the SLVT twin of its own master (same scan cell, same footprint), worst path first, and keep
+it only where the total negative slack improves, the worst setup slack at SS is no worse, and hold
+at FF is no worse in worst slack and in the number of misses. Run alone on this routed database in
+a scratch build folder it swapped one register:
+
+.. code-block:: text
+
+   swaps: u_meta_cache.entry_sector\[2\]\[1\]$_DFF_P_ to SDFHx1_ASAP7_75t_SL: setup -4.2 to 1.9 ps (TNS -20.4 to 0.0) at SS, hold -3.1 to -3.1 ps at FF, 1 to 1 hold misses, kept
+   swaps with registers ss: setup wns 1.9 tns 0.0, hold wns 17.7
+   swaps with registers ff: setup wns 232.3 tns 0.0, hold wns -3.1
+
+The clone was brought to cfd1922, which changes the final stage's stamp only, and ``make gds`` ran
+the final stage and the GDS again from the routed database.
+
+Final stage, second pass
+------------------------
+
+.. code-block:: text
+
+   swaps: u_meta_cache.entry_sector\[2\]\[1\]$_DFF_P_ to SDFHx1_ASAP7_75t_SL: setup -4.2 to 1.9 ps (TNS -20.4 to 0.0) at SS, hold -3.1 to -3.1 ps at FF, 1 to 1 hold misses, kept
+   eco: 21 cells swapped to a faster threshold voltage
+   final ss: setup wns 1.9 tns 0.0, hold wns 17.7
+   final ff: setup wns 232.3 tns 0.0, hold wns -3.1
+
+Design area 35,107 um2 (44% utilization). The final database and GDS were written by 00:42. The layout picture of this database is
+``runs/37_layout.png``.
+
+Sign-off timing of the final database
+-------------------------------------
+
+``signoff run signoff/kaituna_tce.toml --only parasitics,slack,electrical,clocks -j 10`` (its own
+``--out``), from 00:39, on the database of the second pass:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 1199 s
+           fail slew/func/SS: 38 pins over; worst _230181_/Y 0.3803 ns (at most 0.32), _131894_/A1 0.3778 ns; the same in shift
+   PASS  parasitics   3 of 3 items passed, 1201 s
+   OPEN  slack        36 of 39 items passed, 1202 s
+           fail hold/func/FF: -0.003062 ns, g_encode[0].u_encode_pipe.e2_bytes[24]/QN to ...e2_bytes[104]/SI; 1 of 58028 endpoints
+           fail hold/shift/TT: -0.010754 ns, u_desc_queue.desc_mem[3][237]/QN to u_tile_walker.d[237]/D; 10 of 58012 endpoints
+           fail hold/shift/FF: -0.023311 ns, the same path; 88 of 58012 endpoints miss, by 0.6898 ns in all
+
+Setup now passes in both modes at SS, TT and FF, and every other timing item of the group passes.
+The misses are of the same kinds as in run 36 and are held by the rows of ``signoff/pending``: hold
+at FF on one scan input in ``func``, hold in ``shift`` from the descriptor queue's ``hclk``
+registers into the walker's ``mclk`` copy of the descriptor (88 endpoints at FF against 127 in run
+36, worst -23.3 against -18.3 ps), and 38 slew pins at SS (worst 380.3 against 453.4 ps).
+
+Not run
+-------
+
+The hand-off views and their read-back checks, the own checks of ``make signoff``, and every other
+group of the sign-off command (among them LVS, DRC, routing, IR drop and the gate-level bench) on
+this layout; the full ECO. Run 36 is therefore the layout whose sign-off is recorded.
+
+The ``clocks`` group of the timing run had not ended when this record was written, and the run was
+stopped with the session's other runs; its figures on run 37 are not known.

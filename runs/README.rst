@@ -529,14 +529,14 @@ global routes of placements with ideal clocks and no rerouting rounds, to compar
      - 35,000
      - 36_routed.rst
    * - 37
-     - rebuild from an empty build folder with the RTL of ec92bef (``ENGINE_RESET`` doorbell reported by ``ERROR``)
+     - rebuild from an empty build folder with the RTL of ec92bef (``ENGINE_RESET`` doorbell reported by ``ERROR``), detailed route (0 markers at iteration 8), final stage with the register swap of cfd1922, sign-off timing groups only
      - 133,351
-     - +3.9 (global route)
+     - +1.9 (final, extracted; +3.9 at global route)
      - 0
-     - +5.1 (FF, global route)
+     - -3.1 (FF, final)
      - 0
-     - see the record
-     - 35,106 (global route)
+     - 0 router markers; LVS and DRC not run
+     - 35,107
      - 37_final_rtl.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair

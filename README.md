@@ -6,7 +6,7 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copi
 
 *Run 36, final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
 
-The design is **not signed off**. The routed block of the RTL of commit dadcce3 is run 36 (`runs/36_routed.rst`): the AHB transfer state takes its reset from `hresetn`, a doorbell is refused when nine descriptors are held, copies whose tile ranges meet are walked as a memory move with a write-after-read wait, and `hresetn` is timed as an AHB input (RTL freeze, below). It routes to no marker, and the sign-off command's verdict on it is SIGNOFF OPEN: 24 groups pass, among them LVS, DRC, routing, IR drop, the gate-level bench and every functional group, and setup in both modes at every corner (+11.7 ps at SS); what stays open is listed in `signoff/pending` and under Closed and open. One RTL change came after that run: commit ec92bef (`ahb_regs`, a doorbell performed at the edge at which `ENGINE_RESET` is set is reported by `ERROR`) adds one register to the `hclk` side. Run 37 builds the RTL of ec92bef from an empty build folder; it has reached the global route (setup +3.9 ps at SS, no overflow) and its detailed route, final stage and sign-off are the next steps (`runs/37_final_rtl.rst`). The layout figures below are of run 36; the rows that name a commit are bench figures of the current RTL.
+The design is **not signed off**. The routed block of the RTL of commit dadcce3 is run 36 (`runs/36_routed.rst`): the AHB transfer state takes its reset from `hresetn`, a doorbell is refused when nine descriptors are held, copies whose tile ranges meet are walked as a memory move with a write-after-read wait, and `hresetn` is timed as an AHB input (RTL freeze, below). It routes to no marker, and the sign-off command's verdict on it is SIGNOFF OPEN: 24 groups pass, among them LVS, DRC, routing, IR drop, the gate-level bench and every functional group, and setup in both modes at every corner (+11.7 ps at SS); what stays open is listed in `signoff/pending` and under Closed and open. One RTL change came after that run: commit ec92bef (`ahb_regs`, a doorbell performed at the edge at which `ENGINE_RESET` is set is reported by `ERROR`) adds one register to the `hclk` side. Run 37 builds the RTL of ec92bef from an empty build folder (`runs/37_final_rtl.rst`): it routes to no marker, and its final stage, with the register swap of commit cfd1922, ends at +1.9 ps of setup at SS. The sign-off command's timing groups alone (`--only parasitics,slack,electrical,clocks`) pass setup in both modes at every corner on it and find the same kinds of open items as on run 36 (hold -3.1 ps at FF on one scan input in `func`, -23.3 ps at FF on 88 endpoints in `shift`, 38 slew pins at SS); the full `make signoff` of run 37, with its views, has not run, so run 36 stays the signed-off layout of record. The layout figures below are of run 36; the rows that name a commit are bench figures of the current RTL.
 
 Release 1.0 (below) is run 34, of the RTL of commit 9227947, before these changes.
 
