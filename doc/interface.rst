@@ -247,7 +247,7 @@ A descriptor is held from its doorbell until its completion has been read from `
 
 The engine runs one descriptor at a time, in the order of the doorbells. A descriptor completes when every write response of its tiles has returned and every metadata line that it changed has been written back. The next descriptor issues no read before that. Each descriptor then queues a completion with its tag and status, and sets ``DONE``, and ``ERROR`` as well when the status is not zero. The completion queue holds four entries. When it is full, the engine waits before it completes the next descriptor.
 
-Tiles are processed in raster order of the destination box, except when the tile address ranges of the two boxes meet. The range of a box runs from the address of its first tile (top left) to that of its last tile (bottom right), and two ranges meet when the first tile of each lies at or below the last tile of the other. The tiles of such a descriptor are processed in reverse raster order (last row first, each row from right to left) when the first destination tile lies at a higher address than the first source tile, and in raster order otherwise. On one surface this order reads every source tile before the descriptor writes it. For such a descriptor no sector of a tile is written (``m_axi_awvalid`` high) before every read of the tiles ahead of it in that order has returned its last beat.
+Tiles are processed in raster order of the destination box, except when the two boxes can share a tile. On one surface (same base, metadata base, pitch and format) they can share a tile when their tile rectangles intersect. For any other pair of surfaces it is assumed when the tile address ranges of the two boxes meet. The range of a box runs from the address of its first tile (top left) to that of its last tile (bottom right), and two ranges meet when the first tile of each lies at or below the last tile of the other. The tiles of such a descriptor are processed in reverse raster order (last row first, each row from right to left) when the first destination tile lies at a higher address than the first source tile, and in raster order otherwise. On one surface this order reads every source tile before the descriptor writes it. For such a descriptor no sector of a tile is written (``m_axi_awvalid`` high) before every read of the tiles ahead of it in that order has returned its last beat. Boxes on one surface that share no tile are processed in raster order without this wait, also when their rows interleave in memory.
 
 A destination tile that the box covers completely is replaced. A tile that the box covers in part (an edge tile) is read, merged and written again, and its pixels outside the box keep their values. Tiles outside the box, and their codes, are never changed.
 

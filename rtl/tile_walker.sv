@@ -128,6 +128,15 @@ module tile_walker
   logic [32:0] dst_first_address;
   logic [32:0] dst_last_address;
   logic        reverse;
+
+  // tile rectangles of both boxes, for a copy within one surface
+  logic        one_surface;
+  logic [15:0] src_col_last;
+  logic [15:0] src_row_last;
+  logic        cols_meet;
+  logic        rows_meet;
+  logic        ranges_meet;
+  logic        boxes_meet;
   logic [31:0] src_row_step;
   logic [31:0] dst_row_step;
 
@@ -454,18 +463,37 @@ module tile_walker
     end
   end
 
-  // When the two ranges meet, tiles are walked in the order of a memory move, from the last tile back if
-  // the destination starts higher in memory, so that every tile is read as a source before it is written.
-  // Writes then also wait for the reads of earlier tiles on other pipes.
+  // tile rectangles
+  always_ff @(posedge clk) begin
+    if (state == MULTIPLY && multiply_count == 4'd12) begin
+      one_surface <= d.src_base == d.dst_base && d.src_meta == d.dst_meta && d.src_pitch == d.dst_pitch
+                     && d.src_compressed == d.dst_compressed;
+      src_col_last <= {3'b000, d.src_x[15:3]} + cols_m1;
+      src_row_last <= {3'b000, d.src_y[15:3]} + rows_m1;
+    end
+
+    if (state == MULTIPLY && multiply_count == 4'd11) begin
+      cols_meet <= {3'b000, d.src_x[15:3]} <= {3'b000, x_last[15:3]} && {3'b000, d.dst_x[15:3]} <= src_col_last;
+      rows_meet <= {3'b000, d.src_y[15:3]} <= {3'b000, y_last[15:3]} && {3'b000, d.dst_y[15:3]} <= src_row_last;
+    end
+  end
+
+  // A valid box lies within its pitch, so on one surface the boxes share a tile exactly when their tile
+  // rectangles intersect. Boxes that only interleave by rows need no ordering and keep the raster walk.
+  assign ranges_meet = (src_first_address <= dst_last_address) && (dst_first_address <= src_last_address);
+  assign boxes_meet = one_surface ? cols_meet && rows_meet : ranges_meet;
+
+  // When the two boxes can share a tile, tiles are walked in the order of a memory move, from the last
+  // tile back if the destination starts higher in memory, so that every tile is read as a source before
+  // it is written. Writes then also wait for the reads of earlier tiles on other pipes.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_wait <= 1'b0;
       reverse <= 1'b0;
     end
     else if (state == NEXT_ROW) begin
-      write_wait <= (src_first_address <= dst_last_address) && (dst_first_address <= src_last_address);
-      reverse <= (src_first_address <= dst_last_address) && (dst_first_address <= src_last_address)
-                 && (dst_first_address > src_first_address);
+      write_wait <= boxes_meet;
+      reverse <= boxes_meet && (dst_first_address > src_first_address);
     end
   end
 
