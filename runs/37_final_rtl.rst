@@ -160,12 +160,52 @@ at FF on one scan input in ``func``, hold in ``shift`` from the descriptor queue
 registers into the walker's ``mclk`` copy of the descriptor (88 endpoints at FF against 127 in run
 36, worst -23.3 against -18.3 ps), and 38 slew pins at SS (worst 380.3 against 453.4 ps).
 
-Not run
--------
+Full sign-off
+-------------
 
-The hand-off views and their read-back checks, the own checks of ``make signoff``, and every other
-group of the sign-off command (among them LVS, DRC, routing, IR drop and the gate-level bench) on
-this layout; the full ECO. Run 36 is therefore the layout whose sign-off is recorded.
+In the next session the clone was brought to d3b9b75 (run records and README only, so no stage
+stamp changed and no stage ran again) and ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on
+cores 0 to 7 from 01:43 to 03:46, beside the first stages of run 38. The views were built and read
+back, the sign-off command ran in full (both modes, every corner, 1 h 55 min), and the own checks
+ran with their failing cases. The summary:
 
-The ``clocks`` group of the timing run had not ended when this record was written, and the run was
-stopped with the session's other runs; its figures on run 37 are not known.
+.. code-block:: text
+
+   PASS build: gds and views built
+   OPEN kaituna_tce: SIGNOFF OPEN kaituna_tce (not signed off): 24 passed; open: slack, clocks, electrical;
+        not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS clock_report/insertion: ss insertion delay 339.5 ps, limit 350 ps
+   OPEN clock_report/skew: ss skew among unscheduled sinks 88.0 ps, limit 80 ps
+   OPEN clock_report/offsets_ss: ss offset of g_stage[0].g_bank[0].u_bank.u_macro/rclk -73.8 ps against a plan of -90 ps, tolerance 15 ps, and 8 more
+   PASS clock_report/offsets_ff: 28 scheduled sinks found, 28 expected
+   PASS clock_report/hold_share: hold buffers 2481 cells, 180.9 um2, 0.82% of 21986.7 um2 of standard cells, limit 10%
+   signoff: 16 pass, 3 open, 0 fail
+
+Every other own check and every failing case passed, the view check among them (34 read-back
+checks, with the ``get_cells`` bound of the ``func`` SDC that failed on run 36). The groups of the
+sign-off command:
+
+.. code-block:: text
+
+   PASS  lvs 7 of 7, drc 3 of 3, routing 6 of 6, equiv 6 of 6, crossings 10 of 10, gatesim 24 of 24
+   PASS  bench 16 of 16, coverage 3 of 3 (99.39% of lines, 98.88% of branches), mutants 2 of 2 (96.7%, 90%)
+   PASS  ir 2 of 2: drop/VSS 2.0211 % (at most 3), drop/VDD 1.9231 %
+   PASS  power 4 of 4 (182.3 mW at TT on the workload run), goals 2 of 2 (copy_gbps 67.66)
+   OPEN  slack 36 of 39: the three hold items of the timing run above, unchanged
+   OPEN  electrical 11 of 13: 38 slew pins at SS in each mode, worst _230181_/Y 380.3 ps
+   OPEN  clocks 11 of 13: fail slew/func/TT: 70.887 ps (at most 60), u_read_ctrl.g_pipe[0].flight_mem[22][78]/CLK; 32 of 27257 pins over;
+         the same in shift; port-register skew 41.8 ps at SS (at most 46.9)
+
+The shift-mode hold misses were read from the command's own endpoint table at FF: 87 of the 88
+are ``D`` pins of ``u_tile_walker.d``, and the one ``SI`` pin is the path that misses in ``func``
+(-3.1 ps, ``g_encode[0].u_encode_pipe.e2_bytes[24]`` to ``e2_bytes[104]``). The 10 misses at TT
+are all ``D`` pins of ``u_tile_walker.d``. The shift mode holds ``scan_en`` at 1, and the Liberty
+hold arcs from ``D`` of ``SDFHx1`` carry the conditions ``(!SE * SI)`` and ``(!SE * !SI)``, so in
+shift these checks time a pin that the flop does not sample. Whether the sign-off command should
+drop them was not tested; the misses stay in ``signoff/pending`` as they are reported.
+
+Against run 36, the clock report's skew is worse (88.0 against 83.9 ps) and the scheduled offsets
+are closer to plan (9 misses at SS against 15, none at FF against 2), the clock slew at TT is lower
+(70.9 ps on 32 pins against 78.8 ps on 38), and IR drop, coverage and mutants are unchanged within
+0.02 points. Run 37 replaces run 36 as the layout of record, with this sign-off run. It is not
+signed off.

@@ -529,13 +529,13 @@ global routes of placements with ideal clocks and no rerouting rounds, to compar
      - 35,000
      - 36_routed.rst
    * - 37
-     - rebuild from an empty build folder with the RTL of ec92bef (``ENGINE_RESET`` doorbell reported by ``ERROR``), detailed route (0 markers at iteration 8), final stage with the register swap of cfd1922, sign-off timing groups only
+     - rebuild from an empty build folder with the RTL of ec92bef (``ENGINE_RESET`` doorbell reported by ``ERROR``), detailed route (0 markers at iteration 8), final stage with the register swap of cfd1922, full ``make signoff``
      - 133,351
      - +1.9 (final, extracted; +3.9 at global route)
      - 0
      - -3.1 (FF, final)
      - 0
-     - 0 router markers; LVS and DRC not run
+     - 0 router markers; LVS and DRC pass in the sign-off command
      - 35,107
      - 37_final_rtl.rst
    * - cts 1
