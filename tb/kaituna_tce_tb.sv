@@ -1114,35 +1114,86 @@ module kaituna_tce_tb;
         board.set_code(source, 3, 1, 4'd4);
       run_one(descriptor, $sformatf("after error case %0d", kind));
     end
+
+    // Both boxes on one surface of pitch 32, 16 x 12 tiles, the destination one
+    // tile row down. Reserved source tile (1,6) sits in the middle of either
+    // walk, so the tiles finished before the stop tell raster from reverse order.
+    // The first pair has tile ranges that meet and tile rectangles that do not
+    // intersect, so it walks in raster order. The second shares a tile column
+    // without sharing a pixel, so it walks in reverse.
+    for (int shape = 0; shape < 2; shape++) begin
+      surface_t surface;
+      string label;
+      surface = make_surface(40'h5F_A000_0000 + 40'(shape) * 40'h1000_0000, 32, 13, 1'b1);
+
+      // Raw tiles fill the staging banks soonest, which keeps the tiles issued after
+      // the failing one well short of the 94 or more that follow it in either order.
+      board.fill_surface(surface, KIND_NOISE);
+      board.set_code(surface, 1, 6, 4'd11);
+      if (shape == 0) begin
+        descriptor = make_descriptor(surface, surface, 0, 0, 128, 8, 128, 96);
+        label = "ranges meet without a shared tile, stop on a reserved code";
+      end else begin
+        descriptor = make_descriptor(surface, surface, 4, 0, 124, 8, 124, 96);
+        label = "shared tile column, stop on a reserved code";
+      end
+      push_and_apply(descriptor);
+      if (descriptor.status != TILE_ERROR)
+        fail($sformatf("%s: model status %b", label, descriptor.status));
+      expect_completion(descriptor);
+      ahb_read(REG_IRQ_STATUS, value);
+      if (value[1:0] != 2'b11)
+        fail($sformatf("%s: IRQ_STATUS %h", label, value));
+      ahb_write(REG_IRQ_STATUS, 32'h7);
+      board.check_surface(surface, label);
+    end
+
     reverse_walk_without_reads();
   endtask
 
-  // Reverse walk on one surface, source columns 0 to 3 and destination columns
-  // 4 to 7. Cleared and reserved source tiles take no read burst, so writes that
-  // wait on the reads ahead of them must not wait for these.
+  // Reverse walk on one surface, source tile columns 0 to 3 and destination
+  // columns 2 to 5, so the boxes share columns 2 and 3 and every write waits on
+  // the reads ahead of it. The two bottom rows go first and hold cleared source
+  // tiles, which take no read burst, ahead of tiles that are read and written.
+  // The reserved code in row 29 stops the walk ten tiles in. The box is 32 rows
+  // tall so that most of it is still unissued then, and the upper rows keep
+  // their old tiles where raster order would have copied them.
   task automatic reverse_walk_without_reads();
     surface_t surface;
     descriptor_t descriptor;
-    surface = make_surface(40'h5F_8000_0000, 8, 4, 1'b1);
+    surface = make_surface(40'h5F_8000_0000, 8, 32, 1'b1);
     for (int shape = 0; shape < 2; shape++) begin
       string label;
       label = shape == 0 ? "reverse walk with cleared and reserved source tiles"
                          : "reverse walk with cleared and reserved source tiles, edge tiles";
       board.fill_surface(surface, KIND_MIXED, 1'b1);
-      board.store_tile(surface, 0, 3, '0);
-      board.store_tile(surface, 2, 2, '0);
-      board.store_tile(surface, 3, 1, '0);
-      board.store_tile(surface, 2, 1, '0);
-      board.store_tile(surface, 0, 0, '0);
-      board.set_code(surface, 1, 1, 4'd9);
+      board.store_tile(surface, 3, 31, make_half_tile());
+      board.store_tile(surface, 2, 31, '0);
+      board.store_tile(surface, 1, 31, '0);
+      board.store_tile(surface, 0, 31, make_pixels(KIND_NOISE));
+      board.store_tile(surface, 3, 30, '0);
+      board.store_tile(surface, 2, 30, make_half_tile());
+      board.store_tile(surface, 1, 30, make_pixels(KIND_SMOOTH));
+      board.store_tile(surface, 0, 30, '0);
+      board.store_tile(surface, 3, 29, make_half_tile());
+      board.set_code(surface, 2, 29, 4'd9);
       if (shape == 0)
-        descriptor = make_descriptor(surface, surface, 0, 0, 32, 0, 32, 32);
+        descriptor = make_descriptor(surface, surface, 0, 0, 16, 0, 32, 256);
       else
-        descriptor = make_descriptor(surface, surface, 3, 2, 35, 2, 26, 29);
+        descriptor = make_descriptor(surface, surface, 3, 2, 19, 2, 26, 253);
       push_and_apply(descriptor);
       if (descriptor.status != TILE_ERROR)
         fail($sformatf("%s: model status %b", label, descriptor.status));
       expect_completion(descriptor);
+
+      // Pixels in the overlap of the boxes are undefined, so the shared tiles
+      // are taken as memory holds them.
+      for (int ty = 0; ty < surface.rows; ty++)
+        for (int tx = 2; tx < 4; tx++) begin
+          logic [39:0] address;
+          address = tile_address(surface.base, surface.pitch, tx, ty);
+          board.unchecked[address[39:8]] = 1'b1;
+        end
       board.check_surface(surface, label);
       ahb_write(REG_IRQ_STATUS, 32'h7);
     end
@@ -1365,18 +1416,39 @@ module kaituna_tce_tb;
 
   // Data sector writes are counted on AW. The window runs from the write of
   // the last sector of tile 128 to that of tile 896, which leaves out about
-  // 500 ns at each end of the 1024-tile box.
+  // 500 ns of pipeline fill and drain at the ends of the box.
   realtime sector_times[$];
 
   always @(posedge mclk)
     if (m_axi_awvalid && m_axi_awready && m_axi_awid == 4'd0)
       sector_times.push_back($realtime);
 
+  localparam int ONE_SURFACE_ROUNDS = 3;
+
+  // Both indices count four sectors a tile, so the box must hold 2:1 tiles.
+  function automatic real window_gbps(string label);
+    real rate;
+    rate = (896.0 - 128.0) * 256.0 / (sector_times[896 * 4 - 1] - sector_times[128 * 4 - 1]);
+    $display("copy rate, %s: %0.2f GB/s", label, rate);
+    return rate;
+  endfunction
+
+  // fresh pixels, so that a copy back over an earlier copy changes memory
+  function automatic void refill_box(surface_t surface, int first_x, int width, int height);
+    for (int ty = 0; ty < height; ty++)
+      for (int tx = first_x; tx < first_x + width; tx++)
+        board.store_tile(surface, tx, ty, make_half_tile());
+  endfunction
+
   task automatic test_workload();
     surface_t source;
     surface_t destination;
+    surface_t single;
+    surface_t shared;
     descriptor_t descriptor;
-    real rate;
+    real figure_rates[$];
+    real shared_rates[$];
+    real lowest[$];
     longint reads;
     longint writes;
     source = make_surface(40'h81_0000_0000, 64, 16, 1'b1);
@@ -1395,12 +1467,68 @@ module kaituna_tce_tb;
     writes = axi_check.metadata_writes - writes;
     if (reads != 16 || writes != 16)
       fail($sformatf("workload made %0d metadata reads and %0d write-backs, expected 16 each", reads, writes));
-    if (sector_times.size() != 4096) begin
+    if (sector_times.size() != 4096)
       fail($sformatf("workload wrote %0d data sectors, expected 4096", sector_times.size()));
-    end else begin
-      rate = (896.0 - 128.0) * 256.0 / (sector_times[896 * 4 - 1] - sector_times[128 * 4 - 1]);
-      $display("FIGURE copy_gbps %0.2f", rate);
+    else
+      figure_rates.push_back(window_gbps("two surfaces"));
+
+    // Boxes that share tiles miss the throughput goal at some latencies, since
+    // each tile write waits for the reads ahead of it, so their rate is a figure
+    // of its own. Pixels of the overlap are undefined and so may be coded
+    // in other than four sectors, which leaves the copy untimed. These copies
+    // come before the repeated ones below, because the AXI checker moves its
+    // fence only on a tile that the active descriptor does not own, and looks
+    // at most eight descriptors ahead.
+    shared = make_surface(40'h84_0000_0000, 192, 16, 1'b1);
+    board.fill_surface(shared, KIND_HALF);
+    for (int direction = 0; direction < 2; direction++) begin
+      string label;
+      label = $sformatf("shared tiles, %s", direction == 0 ? "left box to right" : "right box to left");
+      if (direction == 1)
+        refill_box(shared, 64, 128, 16);
+      sector_times.delete();
+      one_surface_copy(shared, 512 * direction, 0, 512 - 512 * direction, 0, 1024, 128, label);
+      if (sector_times.size() == 8192)
+        shared_rates.push_back(window_gbps(label));
+      else
+        $display("copy rate, %s: not timed, %0d data sectors written", label, sector_times.size());
     end
+
+    // one surface with the two boxes side by side
+    single = make_surface(40'h83_0000_0000, 128, 16, 1'b1);
+    board.fill_surface(single, KIND_HALF);
+    for (int round = 0; round < ONE_SURFACE_ROUNDS; round++)
+      for (int direction = 0; direction < 2; direction++) begin
+        string label;
+        label = $sformatf("one surface, %s, round %0d", direction == 0 ? "left box to right" : "right box to left",
+                          round + 1);
+        refill_box(single, 64 * direction, 64, 16);
+        descriptor = make_descriptor(single, single, 512 * direction, 0, 512 - 512 * direction, 0, 512, 128);
+        sector_times.delete();
+        reads = axi_check.metadata_reads;
+        writes = axi_check.metadata_writes;
+        run_one(descriptor, label);
+
+        // Each tile row holds two metadata sectors, the codes of the left box in
+        // the first and those of the right box in the second. The copy fills its
+        // 16 source sectors and writes back its 16 destination sectors, which it
+        // covers whole and so allocates without a fill.
+        reads = axi_check.metadata_reads - reads;
+        writes = axi_check.metadata_writes - writes;
+        if (reads != 16 || writes != 16)
+          fail($sformatf("%s: %0d metadata reads and %0d write-backs, expected 16 each", label, reads, writes));
+        if (sector_times.size() != 4096)
+          fail($sformatf("%s: %0d data sectors written, expected 4096", label, sector_times.size()));
+        else
+          figure_rates.push_back(window_gbps(label));
+      end
+
+    lowest = figure_rates.min();
+    if (lowest.size() != 0)
+      $display("FIGURE copy_gbps %0.2f", lowest[0]);
+    lowest = shared_rates.min();
+    if (lowest.size() != 0)
+      $display("FIGURE shared_copy_gbps %0.2f", lowest[0]);
   endtask
 
   // metadata hit to read address

@@ -376,7 +376,11 @@ package tce_bench_pkg;
       int last_y;
       int columns;
       int tiles;
+      bit one_surface;
+      bit shared;
       bit reverse;
+      int source_first_x;
+      int source_first_y;
       logic [39:0] source_first;
       logic [39:0] source_last;
       logic [39:0] destination_first;
@@ -391,15 +395,27 @@ package tce_bench_pkg;
       columns = last_x - first_x + 1;
       tiles = columns * (last_y - first_y + 1);
 
-      // reverse raster order when the tile ranges meet and the destination starts higher
-      source_first = tile_address(descriptor.source.base, descriptor.source.pitch, descriptor.source_x / 8,
-                                  descriptor.source_y / 8);
-      source_last = tile_address(descriptor.source.base, descriptor.source.pitch, descriptor.source_x / 8 + last_x - first_x,
-                                 descriptor.source_y / 8 + last_y - first_y);
+      // reverse raster order when the boxes can share a tile and the destination starts higher
+      source_first_x = descriptor.source_x / 8;
+      source_first_y = descriptor.source_y / 8;
+      source_first = tile_address(descriptor.source.base, descriptor.source.pitch, source_first_x, source_first_y);
+      source_last = tile_address(descriptor.source.base, descriptor.source.pitch, source_first_x + last_x - first_x,
+                                 source_first_y + last_y - first_y);
       destination_first = tile_address(descriptor.destination.base, descriptor.destination.pitch, first_x, first_y);
       destination_last = tile_address(descriptor.destination.base, descriptor.destination.pitch, last_x, last_y);
-      reverse = destination_first <= source_last && source_first <= destination_last
-                && destination_first > source_first;
+
+      // One surface is judged on the register fields, so an uncompressed pair with
+      // different metadata bases counts as two surfaces and falls back to the ranges.
+      one_surface = descriptor.source.base[39:8] == descriptor.destination.base[39:8]
+                    && descriptor.source.meta[39:8] == descriptor.destination.meta[39:8]
+                    && descriptor.source.pitch == descriptor.destination.pitch
+                    && descriptor.source.compressed == descriptor.destination.compressed;
+      if (one_surface)
+        shared = source_first_x <= last_x && first_x <= source_first_x + last_x - first_x
+                 && source_first_y <= last_y && first_y <= source_first_y + last_y - first_y;
+      else
+        shared = destination_first <= source_last && source_first <= destination_last;
+      reverse = shared && destination_first > source_first;
 
       // Every source tile is taken before the first write, as memmove does, so
       // that a box overlapping its source on one surface copies the old pixels.
