@@ -221,8 +221,8 @@ The transfer-state reset from ``hresetn``, the doorbell count and the memory-mov
    * - O-11
      - The range test also orders boxes on one surface that interleave by rows without sharing a tile.
      - low
-     - None. Only the order and the throughput of such copies change, and the specification sets no throughput goal for descriptors whose ranges meet.
-     - none
+     - On one surface the walker compares the tile rectangles of the two boxes instead of their ranges, which is exact because a valid box lies within its pitch. Such copies are walked in raster order without the write wait.
+     - ``test=workload`` (copies between the two halves of one surface, each way)
    * - O-12
      - A surface that wraps past the top of the 40-bit address space defeats the range test.
      - low
@@ -233,3 +233,33 @@ The transfer-state reset from ``hresetn``, the doorbell count and the memory-mov
      - low
      - Stated in the specification.
      - none
+
+Review of the one-surface walk rule
+-----------------------------------
+
+The rule that orders a copy within one surface only when the tile rectangles of its two boxes intersect was reviewed from the requirements, the plan and the interface specification, and its RTL in ``tile_walker`` was then read against the rule. The review worked geometry cases (boxes at the right edge and at the end of a surface, one-tile boxes, boxes that share a tile column without sharing a pixel, boxes whose rows interleave) and the metadata protocol with lines that the two boxes share, and found the rule exact on one surface. A valid box lies within its pitch, so two tiles of one surface share an address only when they share their tile coordinates. A line allocated without a fill is covered completely by the destination box and so holds no source tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W-1
+     - The bench's reference model still chose the reverse order by the range test. On a surface with a pitch of 16 tiles, 64x40 pixels copied from (0,0) to (64,8) with a reserved source code at tile (1,0): the engine walks in raster order and stops early, while the model expected rows 5 down to 1 written.
+     - medium (bench)
+     - The model takes the order by the specification's rule.
+     - ``test=errors`` (that copy, and a copy whose boxes share a tile column, each stopped by a reserved code)
+   * - W-2
+     - The Throughput section still exempted every descriptor whose tile ranges meet from the goal, which would also exempt the copies that the rule speeds up.
+     - low
+     - The goal covers copies on one surface. Copies between boxes that share tiles miss it at some latencies, and the specification gives by how much.
+     - ``test=workload`` (``FIGURE copy_gbps`` and ``FIGURE shared_copy_gbps``)
+   * - W-3
+     - An uncompressed surface ignores its metadata base register, yet the rule compares the two registers. Two halves of one raw surface given different metadata bases are ordered by the range test, walked in reverse and held by the write wait.
+     - low
+     - None in the RTL, because only the order and the rate change. The specification states that the registers are compared for uncompressed surfaces too.
+     - none, a rule for software

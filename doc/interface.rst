@@ -247,7 +247,7 @@ A descriptor is held from its doorbell until its completion has been read from `
 
 The engine runs one descriptor at a time, in the order of the doorbells. A descriptor completes when every write response of its tiles has returned and every metadata line that it changed has been written back. The next descriptor issues no read before that. Each descriptor then queues a completion with its tag and status, and sets ``DONE``, and ``ERROR`` as well when the status is not zero. The completion queue holds four entries. When it is full, the engine waits before it completes the next descriptor.
 
-Tiles are processed in raster order of the destination box, except when the two boxes can share a tile. On one surface (same base, metadata base, pitch and format) they can share a tile when their tile rectangles intersect. For any other pair of surfaces it is assumed when the tile address ranges of the two boxes meet. The range of a box runs from the address of its first tile (top left) to that of its last tile (bottom right), and two ranges meet when the first tile of each lies at or below the last tile of the other. The tiles of such a descriptor are processed in reverse raster order (last row first, each row from right to left) when the first destination tile lies at a higher address than the first source tile, and in raster order otherwise. On one surface this order reads every source tile before the descriptor writes it. For such a descriptor no sector of a tile is written (``m_axi_awvalid`` high) before every read of the tiles ahead of it in that order has returned its last beat. Boxes on one surface that share no tile are processed in raster order without this wait, also when their rows interleave in memory.
+Tiles are processed in raster order of the destination box, except when the two boxes can share a tile. On one surface (same base, metadata base register, pitch and compressed flag) they can share a tile when their tile rectangles intersect, that is when the tile columns ``x / 8`` to ``(x + width - 1) / 8`` of the two boxes overlap and so do their tile rows. Note that the metadata base registers are compared for uncompressed surfaces too, although the copy ignores them otherwise. For any other pair of surfaces a shared tile is assumed when the tile address ranges of the two boxes meet. The range of a box runs from the address of its first tile (top left) to that of its last tile (bottom right), and two ranges meet when the first tile of each lies at or below the last tile of the other. The tiles of such a descriptor are processed in reverse raster order (last row first, each row from right to left) when the first destination tile lies at a higher address than the first source tile, and in raster order otherwise. On one surface this order reads every source tile before the descriptor writes it. For such a descriptor no sector of a tile is written (``m_axi_awvalid`` high) before every read of the tiles ahead of it in that order has returned its last beat. Boxes on one surface that share no tile are processed in raster order without this wait, also when their rows interleave in memory.
 
 A destination tile that the box covers completely is replaced. A tile that the box covers in part (an edge tile) is read, merged and written again, and its pixels outside the box keep their values. Tiles outside the box, and their codes, are never changed.
 
@@ -296,7 +296,7 @@ Concurrent access
 
    * - Case
      - Outcome
-   * - source and destination boxes on one surface (same base, metadata base, pitch and format) share tiles
+   * - source and destination boxes on one surface (same base, metadata base register, pitch and compressed flag) share tiles
      - pixels inside the overlap of the two boxes are undefined, all others are copied correctly with the status of any other copy, also in tiles that the two boxes share without sharing a pixel
    * - source and destination surfaces share memory without being one surface
      - the pixels and codes of the destination box are undefined, and the completion may report ``TILE_ERROR``
@@ -347,9 +347,11 @@ With ``test_mode`` high the reset ports reach the logic without synchronizers. A
 Throughput
 ----------
 
-Each codec pipe decodes and encodes one row of 32 bytes per cycle. With two pipes, the built configuration, a tile takes four cycles, 68.3 GB/s of pixels at 1,066.7 MHz. A 2:1 compressed tile takes four beats on the read channel and four on the write channel, plus 1/64 of a beat of metadata each, which bounds a compressed-to-compressed copy at 68.0 GB/s. The throughput goal is 67.0 GB/s (``FIGURE copy_gbps`` of the workload run) for a box whose origin and width are multiples of 64 tiles, at least 64x16 tiles, with 2:1 data on both surfaces, 100 to 160 cycles of read latency and no back-pressure on W. The goal applies to the steady state. The workload run copies a box of 64x16 tiles and times the 768 tiles written between the handshake of the write address of the last sector of the 128th tile and that of the 896th, which leaves out the pipeline fill and drain at the ends of the box.
+Each codec pipe decodes and encodes one row of 32 bytes per cycle. With two pipes, the built configuration, a tile takes four cycles, 68.3 GB/s of pixels at 1,066.7 MHz. A 2:1 compressed tile takes four beats on the read channel and four on the write channel, plus 1/64 of a beat of metadata each, which bounds a compressed-to-compressed copy at 68.0 GB/s. The throughput goal is 67.0 GB/s for a box whose origin and width are multiples of 64 tiles, at least 64x16 tiles, with 2:1 data on both surfaces, 100 to 160 cycles of read latency and no back-pressure on W, whether the two boxes lie on two surfaces or on one. The goal applies to the steady state. Each copy is timed over the 768 tiles written between the handshake of the write address of the last sector of the 128th tile and that of the 896th, which leaves out the pipeline fill and drain at the ends of the box. The workload run copies a box of 64x16 tiles between two surfaces, and then three times in each direction between the two halves of one surface with a pitch of 128 tiles, and ``FIGURE copy_gbps`` is the lowest of these seven rates.
 
-The other rates are bounds from the sizes of the design, not goals, and no run measures them. A raw surface takes eight beats a tile on its channel, which bounds a copy from a raw source or to a raw destination at 34.1 GB/s. An edge tile takes 24 cycles of its pipe instead of 8, because its old rows are written into the single-port merge buffer first and every merged row then takes a read and a write. A run of edge tiles is therefore bounded at 12 cycles a tile with two pipes, 22.8 GB/s. A descriptor whose source and destination tile ranges meet (Descriptors) has no throughput goal, because each tile write waits for the reads of the tiles ahead of it.
+A copy between boxes that share tiles on one surface misses the goal at some latencies, because each tile write waits for the reads of the tiles ahead of it (Descriptors). The workload run also times two such copies of 128x16 tiles on a surface with a pitch of 192 tiles, with the boxes 64 tiles apart, one in each direction (``FIGURE shared_copy_gbps``, the lower of the two). In the workload run at seed 11 and at seeds 101 to 120 on the RTL of commit 0dfd5e4, these copies ran at 62.8 to 67.9 GB/s, and 4 of the 42 fell below 67.0 GB/s, the lowest by 4.2 GB/s.
+
+The other rates are bounds from the sizes of the design, not goals, and no run measures them. A raw surface takes eight beats a tile on its channel, which bounds a copy from a raw source or to a raw destination at 34.1 GB/s. An edge tile takes 24 cycles of its pipe instead of 8, because its old rows are written into the single-port merge buffer first and every merged row then takes a read and a write. A run of edge tiles is therefore bounded at 12 cycles a tile with two pipes, 22.8 GB/s.
 
 With one pipe a tile takes eight cycles of the pipe, which bounds any copy at 34.1 GB/s. A raw source is bounded lower, because the pipe's 128 beats of staging must cover the read latency. At 160 cycles of latency it reads at most 128 beats in 160 cycles, 27.3 GB/s.
 

@@ -41,10 +41,10 @@ a message in a state that does not expect it stops the check with an error.
      - replacement by another line of the set
    * - Walk
      - raster order, or backward from the last tile
-     - raster order, or reverse raster order when the tile ranges meet
+     - raster order, or reverse raster order when the boxes can share a tile
    * - Overlapping source
      - one surface, up to 2 tiles above or below the destination
-     - one surface, any offset at which the tile ranges meet
+     - one surface, any offset at which the boxes share a tile
 
 Both lines share one set in the model so that a fill that installs a line
 already present would make a second copy. Replacement by lines of other sectors
@@ -55,7 +55,7 @@ Each descriptor picks a box at random, and each of the four tiles is in the
 destination box or not. Its source is of one of two kinds.
 
 - A source elsewhere stands for another surface, or for a box on the same
-  surface whose tile range does not meet the destination's. Each line that the
+  surface that shares no tile with the destination box. Each line that the
   box does not cover completely may hold source tiles, the walker may look up
   such a line at any time during the walk, and the tiles are issued in raster
   order.
@@ -65,8 +65,8 @@ destination box or not. Its source is of one of two kinds.
   tiles of the sector out in address order without rows. The walk visits each
   box position, a destination tile with its source tile, in raster order, or
   backward from the last position when the source lies below, as the tile
-  walker does when the ranges meet. Positions outside the sector whose source
-  tiles lie inside it are either all in the box or all out.
+  walker does when the boxes can share a tile. Positions outside the sector
+  whose source tiles lie inside it are either all in the box or all out.
 
 At each position the walker looks up the source line when it differs from the
 one it holds, then the destination line when it differs from the one it holds,
@@ -161,8 +161,8 @@ walker.
 10. A descriptor ends only when the walk has flushed, the count is zero, no
     lookup, fill or write-back is in flight, and no line is dirty or pinned.
     An aborted descriptor drains by the same rules and reports no completion.
-11. When the tile ranges of a descriptor meet, its tiles are walked in the
-    order that reaches the source position of every tile before the tile's own
+11. When the boxes of a descriptor can share a tile, its tiles are walked in
+    the order that reaches the source position of every tile before the tile's own
     position. On one surface this is reverse raster order for a destination
     above its source, and raster order otherwise. A source line is then looked
     up at or before the first destination tile of that line, so a source

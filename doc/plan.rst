@@ -53,7 +53,7 @@ A miss fetches the aligned 32-byte sector (four lines) in one AXI beat, and the 
 
 Every destination tile issued by the walker counts one outstanding code against its metadata sector. Lines of a sector with outstanding codes are pinned and never replaced. When the walk has left a sector and its count has returned to zero, the dirty lines of the sector are written back as one beat with byte strobes. Dirty lines therefore exist only in pinned sectors, and a replacement never has to write a line back. The walker stalls when the table of sectors is full or when every way of a set is pinned. The walker holds at most three destination sectors that it has not yet left (the issued tile's and the two queued tiles'), against four ways, so a lookup can always take a way in the end; a deeper tile queue or fewer ways would let the walker wait on a way that only its own held line occupies, which the tag pipeline model shows as a deadlock with one way (model check document, tag pipeline model). Note that the RTL does not stall a lookup that misses in a fully pinned set: it issues the fill, whose install finds no way and drops the line, and the lookup fetches again, which costs metadata reads but no data (design review, F-6).
 
-A descriptor's own reads and writes of one tile meet when its source and destination tile ranges meet, which on one surface is the case whenever the two boxes share a tile, and also when their rows only interleave. AXI does not order a write against a read that is still outstanding, and raster order would read source tiles that the descriptor has already written. The walker therefore computes the address of the first and last tile of each box during setup, and when the two ranges meet it walks the box like a memory move: in reverse raster order (last row first, each row from right to left) when the first destination tile lies at a higher address than the first source tile, and in raster order otherwise. Every source tile is then read before the descriptor writes it, and the code of a source tile is looked up before the code update of the same tile. For the same descriptors the write controller holds the sectors of each tile until every tile ahead of it in walk order has all its read beats. Tiles are handed to the pipes in turn and each pipe lands its bursts in order, so a count of landed tiles per pipe, compared with the count of results taken from the writing pipe, gives that condition without an address compare. A tile without a read burst (a cleared or reserved code) lands as soon as it reaches its pipe's queue. The pipe rotation and both counts run on across descriptors and restart only at reset, so they stay in step whatever the tile count of each descriptor. With one pipe the pipe's own order covers it. At each tile the source line is looked up before the destination line. The reverse walk also runs the metadata prefetch toward the sector before the current one. Descriptors whose ranges do not meet take neither measure.
+A descriptor's own reads and writes of one tile meet when its two boxes share a tile. AXI does not order a write against a read that is still outstanding, and raster order would read source tiles that the descriptor has already written. The walker therefore decides during setup whether the boxes can share a tile. On one surface (same base, metadata base register, pitch and compressed flag) it compares the tile rectangles of the two boxes, which is exact because a valid box lies within its pitch. For any other pair of surfaces it computes the address of the first and last tile of each box and takes the boxes as sharing when the two ranges meet. When the boxes can share a tile, the walker walks the box like a memory move: in reverse raster order (last row first, each row from right to left) when the first destination tile lies at a higher address than the first source tile, and in raster order otherwise. Every source tile is then read before the descriptor writes it, and the code of a source tile is looked up before the code update of the same tile. For the same descriptors the write controller holds the sectors of each tile until every tile ahead of it in walk order has all its read beats. Tiles are handed to the pipes in turn and each pipe lands its bursts in order, so a count of landed tiles per pipe, compared with the count of results taken from the writing pipe, gives that condition without an address compare. A tile without a read burst (a cleared or reserved code) lands as soon as it reaches its pipe's queue. The pipe rotation and both counts run on across descriptors and restart only at reset, so they stay in step whatever the tile count of each descriptor. With one pipe the pipe's own order covers it. At each tile the source line is looked up before the destination line. The reverse walk also runs the metadata prefetch toward the sector before the current one. Descriptors whose boxes cannot share a tile take neither measure, also boxes on one surface whose rows interleave in memory, such as the two halves of a surface.
 
 The fill, write-back and epoch protocol was model-checked in Murphi before its RTL was written (``doc/model_check.rst``).
 

@@ -2,13 +2,13 @@
 
 Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copies a box of 32-bit pixels between two tiled surfaces in memory and keeps either surface lossless-compressed, with a 4-bit code per 8x8 tile in a metadata surface. Descriptors arrive over a 32-bit AHB-Lite port on `hclk` (250 MHz). Tiles move over one AXI4 manager port with 256-bit data and 40-bit addresses on `mclk` (1,066.7 MHz), through a four-way metadata cache, eight staging banks, two decode pipes, four merge buffers and two encode pipes. The block, `kaituna_tce`, is implemented flat in ASAP7 with 20 SRAM macros, on an L-shaped outline whose notch faces the memory-side fabric router.
 
-![layout of run 36](runs/kaituna_tce_layout.png)
+![layout of run 37](runs/kaituna_tce_layout.png)
 
-*Run 36, final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
+*Run 37, final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
 
-The design is **not signed off**. The routed block of the RTL of commit dadcce3 is run 36 (`runs/36_routed.rst`): the AHB transfer state takes its reset from `hresetn`, a doorbell is refused when nine descriptors are held, copies whose tile ranges meet are walked as a memory move with a write-after-read wait, and `hresetn` is timed as an AHB input (RTL freeze, below). It routes to no marker, and the sign-off command's verdict on it is SIGNOFF OPEN: 24 groups pass, among them LVS, DRC, routing, IR drop, the gate-level bench and every functional group, and setup in both modes at every corner (+11.7 ps at SS); what stays open is listed in `signoff/pending` and under Closed and open. One RTL change came after that run: commit ec92bef (`ahb_regs`, a doorbell performed at the edge at which `ENGINE_RESET` is set is reported by `ERROR`) adds one register to the `hclk` side. Run 37 builds the RTL of ec92bef from an empty build folder (`runs/37_final_rtl.rst`): it routes to no marker, and its final stage, with the register swap of commit cfd1922, ends at +1.9 ps of setup at SS. The sign-off command's timing groups alone (`--only parasitics,slack,electrical,clocks`) pass setup in both modes at every corner on it and find the same kinds of open items as on run 36 (hold -3.1 ps at FF on one scan input in `func`, -23.3 ps at FF on 88 endpoints in `shift`, 38 slew pins at SS); the full `make signoff` of run 37, with its views, has not run, so run 36 stays the signed-off layout of record. The layout figures below are of run 36; the rows that name a commit are bench figures of the current RTL.
+The design is **not signed off**. The routed block of record is run 37 (`runs/37_final_rtl.rst`), built from an empty build folder with the RTL of commit ec92bef: it routes to no marker, its final stage ends at +1.9 ps of setup at SS, and `make signoff` on it gives the sign-off command's verdict SIGNOFF OPEN. 24 groups pass, among them LVS, DRC, routing, IR drop, the gate-level bench and every functional group, and setup in both modes at every corner. What stays open is listed in `signoff/pending` and under Closed and open. One RTL change came after that run: commit 0dfd5e4 (`tile_walker`) orders the walk and holds writes for a copy within one surface only when the tile rectangles of the two boxes intersect, so that boxes whose rows interleave without sharing a tile copy at the full rate (RTL freeze, below). Run 38 builds that RTL (`runs/38_one_surface.rst`). The layout figures below are of run 37, and the rows that name a commit are bench figures of the current RTL.
 
-Release 1.0 (below) is run 34, of the RTL of commit 9227947, before these changes.
+Release 1.0 (below) is run 34, of the RTL of commit 9227947, before the changes of runs 36 to 38.
 
 Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is implemented flat, with no hardened partition, so the sign-off command times every path in one netlist.
 
@@ -16,37 +16,38 @@ Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is im
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Copy rate, 2:1 data, 64x16-tile box, steady state over the 768 tiles between the last sector writes of the 128th and the 896th of 1,024 (`FIGURE copy_gbps`) | at least 67.0 GB/s | 67.66 GB/s | bench `test=workload`, `signoff run --only bench` at commit ec92bef (the same figure in run 36) |
-| Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items of the `bench` group) at commit ec92bef, with the checks of the RTL changes, and 12 of 12 from a copy of that RTL at `CODEC_PIPES` = 1; run 36: 12 of 12 | `signoff run --only bench`, ec92bef; run 36 |
+| Copy rate, 2:1 data, 64x16-tile boxes, steady state over the 768 tiles between the last sector writes of the 128th and the 896th of 1,024; the lowest of one copy between two surfaces and six between the two halves of one surface (`FIGURE copy_gbps`) | at least 67.0 GB/s | 67.33 GB/s; over seeds 11 and 101 to 120 the one-surface copies ran at 67.09 to 67.81 GB/s, none below the goal, against 64.43 to 67.81 GB/s with 21 of 126 below on the RTL of d3b9b75 | bench `test=workload`, `signoff run --only design,bench` on the tree of commit e4da94b (seed 11); own Verilator builds of the same bench (other seeds) |
+| Copy rate, 2:1 data, 128x16-tile boxes that share tiles on one surface, 64 tiles apart, one copy each way (`FIGURE shared_copy_gbps`) | at least 67.0 GB/s | **65.22 GB/s, misses the goal**; over seeds 11 and 101 to 120 these copies ran at 62.8 to 67.9 GB/s, 4 of 42 below the goal, because each tile write waits for the reads ahead of it | bench `test=workload`, as above |
+| Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items of the `bench` group) at commit e4da94b, with the checks of the RTL changes; run 37: 12 of 12 | `signoff run --only design,bench`, e4da94b; run 37 |
 | Metadata hit to `m_axi_arvalid`, no contention | at most 6 `mclk` cycles | 6 cycles at each of 70 line changes (debug build of the bench that read the cache's response, commit 805d482); at the ports the bench checks at most 10 cycles from the previous tile read, the slowest of 8 cycles (`FIGURE line_change_ar_cycles`) | `test=hit_latency`, run 36 and commit ec92bef |
-| Gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | run 36 |
-| Coverage of RTL lines and branches | at least 90% | 99.39% of lines, 98.88% of branches | run 36 |
-| Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 90%; survivors 17, 104 and 111 are listed below (the same at commit ec92bef) | run 36 |
-| Standard cells after synthesis | about 128,000 (plan) | 133,625 at `CODEC_PIPES` = 2 (commit ec92bef: 133,351) | run 36; run 37 |
-| Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | run 36 |
-| Starting utilization of the L | 54% | 54.8% (`check-utilization`, within 1 point) | run 36 |
-| SLVT share | at most 35% | 12.3% of 146,453 cells after the threshold-voltage final stage (`check-cells`); 8.9% after synthesis | run 36 |
-| Setup at SS, `func` | 0 ps | met in both modes at SS, TT and FF (sign-off `slack` group: +11.7 ps at SS in `func`, `u_meta_cache.line_index[0]` to `line_q[61]`, as in the flow's final stage); run 34: +0.6 ps | run 36 |
-| Hold at SS and FF, `func` | 0 ps | **-2.7 ps at FF** (3 of 57,980 endpoints), met at SS and TT (sign-off `slack` group); the worst is a scan input (`u_read_ctrl.r_data[123]` to `g_pipe[0].flight_mem[23][3]/SI`); run 34: -15.0 ps at FF | run 36 |
-| Hold at SS and FF, `shift` | 0 ps | **-18.3 ps at FF** (127 of 57,964 endpoints) and **-6.4 ps at TT** (13), met at SS (sign-off `slack` group); the worst run from the descriptor queue's `hclk` registers into the walker's `mclk` copy of the descriptor, which `scan_clk` clocks through both trees; run 34: -15.0 ps at FF on 33 endpoints | run 36 |
-| Slew at SS, TT and FF | at most 320 ps | **38 pins over at SS** in both modes, worst 453.4 ps at `g_decode[0].u_decode_pipe.row_data[138]/D`; none over at TT and FF (sign-off `electrical` group); run 34: 50 pins | run 36 |
-| Detailed-route markers, LVS, DRC | 0 markers, no LVS error, no DRC class beyond a stock block | 0 router markers at iteration 8; LVS (7 of 7) and DRC (3 of 3) pass in the sign-off command | run 36 |
-| `mclk` insertion delay, unscheduled sinks | at most 350 ps | 334.6 ps at SS, 226.5 ps at FF (`make clock-report`); nominal latency 289.9 and 193.8 ps | run 36 |
-| Skew among unscheduled flops | at most 80 ps | **83.9 ps at SS**, 60.0 ps at FF (run 34: 92.6 and 71.5 ps) | run 36 |
-| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 120 ps; **15 at SS and 2 at FF miss their plan**, all late, the staging clocks by 15.1 to 22.6 ps at SS (run 34: 18 and 6) | run 36 |
-| Hold buffers | under 10% of cell area | 2,239 cells, 163.2 um2, 0.75% of standard-cell area | run 36 |
-| Static IR drop per rail | at most 3% | passes in the sign-off `ir` group (2 of 2 items): 1.89% on VDD, 2.04% on VSS, with the supplies at the 30 M9 pin shapes of each net | run 36 |
-| Port-register skew on `mclk` (sign-off, `clocks` group) | at most 46.9 ps | 44.6, 36.3 and 31.4 ps at SS, TT and FF, 0 of 674 port registers over | run 36 |
-| Clock slew at TT (sign-off, `clocks` group) | at most 60 ps | **78.8 ps**, 38 of 27,256 clock pins over (worst `u_read_ctrl.g_pipe[0].flight_mem[13][100]/CLK`), in both modes; run 34: 87.9 ps on 95 | run 36 |
-| Power grid, macros and power (sign-off, `grid`, `macros` and `power` groups) | pass | `grid` 7 of 7, `macros` 19 of 19 and `power` 4 of 4 pass (181.0 mW at TT on the `workload` run) | run 36 |
+| Gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | run 37 |
+| Coverage of RTL lines and branches | at least 90% | 99.39% of lines, 98.88% of branches | run 37 |
+| Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 90%; survivors 17, 104 and 111 are listed below | run 37 |
+| Standard cells after synthesis | about 128,000 (plan) | 133,351 at `CODEC_PIPES` = 2 (commit 0dfd5e4: 134,043) | run 37; run 38 |
+| Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | run 37 |
+| Starting utilization of the L | 54% | 54.8% (`check-utilization`, within 1 point) | run 37 |
+| SLVT share | at most 35% | 12.3% of 147,051 cells after the threshold-voltage final stage (`check-cells`); 8.9% after synthesis | run 37 |
+| Setup at SS, `func` | 0 ps | met in both modes at SS, TT and FF (sign-off `slack` group: +1.9 ps at SS in `func`, `g_decode[0].u_decode_pipe.u_row.term[9]` to `row_data[207]`); run 36: +11.7 ps | run 37 |
+| Hold at SS and FF, `func` | 0 ps | **-3.1 ps at FF** (1 of 58,028 endpoints), met at SS and TT (sign-off `slack` group); the miss is a scan input (`g_encode[0].u_encode_pipe.e2_bytes[24]` to `e2_bytes[104]/SI`); run 36: -2.7 ps at FF on 3 | run 37 |
+| Hold at SS and FF, `shift` | 0 ps | **-23.3 ps at FF** (88 of 58,012 endpoints) and **-10.8 ps at TT** (10), met at SS (sign-off `slack` group). All but one are `D` pins of the walker's `mclk` copy of the descriptor, fed from the descriptor queue's `hclk` registers, which `scan_clk` clocks through both trees; their Liberty hold arcs are conditioned on `scan_en` low, which the shift mode holds high. The other is the `func` miss above; run 36: -18.3 ps at FF on 127 | run 37 |
+| Slew at SS, TT and FF | at most 320 ps | **38 pins over at SS** in both modes, worst 380.3 ps at `_230181_/Y`; none over at TT and FF (sign-off `electrical` group); run 36: 38 pins, worst 453.4 ps | run 37 |
+| Detailed-route markers, LVS, DRC | 0 markers, no LVS error, no DRC class beyond a stock block | 0 router markers at iteration 8; LVS (7 of 7) and DRC (3 of 3) pass in the sign-off command | run 37 |
+| `mclk` insertion delay, unscheduled sinks | at most 350 ps | 339.5 ps at SS, 238.0 ps at FF (`make clock-report`); nominal latency 298.2 and 200.1 ps | run 37 |
+| Skew among unscheduled flops | at most 80 ps | **88.0 ps at SS**, 69.3 ps at FF (run 36: 83.9 and 60.0 ps) | run 37 |
+| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 120 ps; **9 at SS miss their plan**, all staging clocks, late by 15.1 to 20.7 ps; none at FF (run 36: 15 and 2) | run 37 |
+| Hold buffers | under 10% of cell area | 2,481 cells, 180.9 um2, 0.82% of standard-cell area | run 37 |
+| Static IR drop per rail | at most 3% | passes in the sign-off `ir` group (2 of 2 items): 1.92% on VDD, 2.02% on VSS, with the supplies at the 30 M9 pin shapes of each net | run 37 |
+| Port-register skew on `mclk` (sign-off, `clocks` group) | at most 46.9 ps | 41.8, 37.6 and 37.1 ps at SS, TT and FF, 0 of 674 port registers over | run 37 |
+| Clock slew at TT (sign-off, `clocks` group) | at most 60 ps | **70.9 ps**, 32 of 27,257 clock pins over (worst `u_read_ctrl.g_pipe[0].flight_mem[22][78]/CLK`), in both modes; run 36: 78.8 ps on 38 | run 37 |
+| Power grid, macros and power (sign-off, `grid`, `macros` and `power` groups) | pass | `grid` 7 of 7, `macros` 19 of 19 and `power` 4 of 4 pass (182.3 mW at TT on the `workload` run) | run 37 |
 
-Run 36's figures come from the flow's logs, the project's own checks in `make signoff`, and the sign-off command's report in `build/signoff/kaituna_tce.full/report.json` (`runs/36_routed.rst`). Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
+Run 37's figures come from the flow's logs, the project's own checks in `make signoff`, and the sign-off command's report in `build/signoff/kaituna_tce.full/report.json` (`runs/37_final_rtl.rst`). Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
 
 ## Closed and open
 
-Closed since run 26: router markers, LVS and DRC (runs 30, 32, 34 and 36 route to no marker, and the sign-off command passes LVS and DRC on runs 30, 34 and 36), the scan balance criterion (the longest chain within 5% of the mean, 1.2% on run 36), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers, the constant flops and the unused clock gate wrapper, the unbuffered ports (`buffer_ports`), the `mclk` insertion delay (334.6 ps at SS on run 36, 339.2 ps on run 34, against 376.4 ps on run 30, since clock nets are routed on M6 and M7), the port-register skew of the `clocks` group (44.6 ps at SS against 46.9 ps on run 36; run 30: 64.5 ps), and the sign-off `routing` group (6 of 6 on runs 34 and 36). Setup is met in both modes at every corner in the sign-off command on runs 34 and 36 (run 26: -58.5 ps at SS), and the static IR drop passes (2.04% on VSS on run 36).
+Closed since run 26: router markers, LVS and DRC (runs 30, 32, 34, 36 and 37 route to no marker, and the sign-off command passes LVS and DRC on runs 30, 34, 36 and 37), the scan balance criterion (the longest chain within 5% of the mean, 1.2% on run 37), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers, the constant flops and the unused clock gate wrapper, the unbuffered ports (`buffer_ports`), the `mclk` insertion delay (339.5 ps at SS on run 37, against 376.4 ps on run 30, since clock nets are routed on M6 and M7), the port-register skew of the `clocks` group (41.8 ps at SS against 46.9 ps on run 37; run 30: 64.5 ps), the scheduled SRAM offsets at FF (none off plan on run 37) and the sign-off `routing` group (6 of 6 on runs 34, 36 and 37). Setup is met in both modes at every corner in the sign-off command on runs 34, 36 and 37 (run 26: -58.5 ps at SS), and the static IR drop passes (2.02% on VSS on run 37).
 
-Open, in `signoff/pending` with their figures, causes and the attempts that failed: hold at FF in `func` (-2.7 ps on 3 endpoints) and in `shift` (-18.3 ps on 127, between the `hclk` and `mclk` trees that `scan_clk` drives together) and slew at SS (38 pins) after detailed routing (`kaituna_tce:slack`, `kaituna_tce:electrical`), which only the full ECO could repair and whose reroute has not converged; clock slew at TT in the sign-off `clocks` group (`kaituna_tce:clocks`, 78.8 ps on 38 pins), whose pins were not read; the own clock report's skew (83.9 ps at SS) and scheduled SRAM offsets (`clock_report/skew`, `clock_report/offsets_ss`, `clock_report/offsets_ff`). In run 36's `make signoff` summary the build step reads FAIL, because `make views-check` failed on the written `func` SDC, whose `hresetn` bound names the synchronizer flops with `get_cells`, which the view check did not know; the check was mended at commit 4819398, and on the same views every read-back check and every bad case then passed (`runs/36_routed.rst`).
+Open, in `signoff/pending` with their figures, causes and the attempts that failed: hold at FF in `func` (-3.1 ps on one scan input) and in `shift` (-23.3 ps on 88 endpoints, all but one of them `D` pins between the `hclk` and `mclk` trees that `scan_clk` drives together) and slew at SS (38 pins) after detailed routing (`kaituna_tce:slack`, `kaituna_tce:electrical`), which only the full ECO could repair and whose reroute has not converged; clock slew at TT in the sign-off `clocks` group (`kaituna_tce:clocks`, 70.9 ps on 32 pins), whose pins were not read; the own clock report's skew (88.0 ps at SS) and scheduled SRAM offsets at SS (`clock_report/skew`, `clock_report/offsets_ss`).
 
 ## Release 1.0
 
@@ -79,6 +80,7 @@ Changes since the freeze:
 | 91330c3 | a reset edge in the first cycle of an ERROR response gives that response its second cycle | review of the transfer state change: `hresetn` falling between the two cycles turned an ERROR into OKAY |
 | dadcce3 | the landed-tile count of each read pipe follows `advance` a cycle late | run 35: the count ended the worst setup path after the tree (+0.5 ps) and on the global route (-53.2 ps at SS) |
 | ec92bef | a descriptor pushed at the last `hclk` edge counts toward `BUSY`, so the engine reset that begins at that edge sets `ERROR` | a doorbell performed at the edge at which `ENGINE_RESET` is set after `mresetn` alone was lost without `ERROR` (bench `test=reset_m`, 16 of 80 fall times) |
+| 0dfd5e4 | on one surface (same base, metadata base register, pitch and compressed flag) the walker takes the memory-move order and the write wait only when the tile rectangles of the two boxes intersect; any other pair of surfaces keeps the range test | a copy between the two halves of one surface (pitch 128 tiles, 64x16-tile boxes) took the write wait although the boxes share no tile, and ran below the 67.0 GB/s goal in 21 of 126 draws of latency (bench `test=workload`, 64.43 GB/s at worst) |
 
 The routed databases of runs 17 to 26 were built from RTL before commit cd8812b, and run 29 from the RTL of commit f7e7086 onward.
 
@@ -102,8 +104,10 @@ These are not sign-off items, and each stays until a run or a test removes it.
 | In the global routes of runs 33, 34 and 36 the hold repair (357 and 345 buffers) took setup at SS from +29.4 to -64.7 ps and from +33.5 to -9.1 ps, and the slew repair after it restored +21.6 and +33.0 ps; the paths of that state were not read, so the cause is not known | runs 33, 34 and 36 |
 | One net stays over the flow's own fanout limit after every repair: `load_slew4129/Y`, a slew-repair buffer with 66 loads against 32 (the sign-off command notes that neither Liberty nor the SDC limits fanout) | runs 32 to 34 |
 | In a reverse walk the metadata prefetch probes line 0 of the sector before the current one, while the walk enters that sector at line 3, so a prefetch can be dropped and the lookup then waits for its fill. Only time is lost | reading of `tile_walker` (model check document, findings) |
-| The range test that selects the memory-move order also takes boxes on one surface whose rows interleave without sharing a tile, so such copies are ordered and lose a few percent of rate (2.3 to 3.8% on overlapping 1,024-tile copies at two pipes) | design review, O-11; a directed simulation of the RTL of af10fd4 |
 | The AXI checker allows read IDs 0 and 1 only, so a build at three pipes fails every bench run on that check alone. The bench cannot set `CODEC_PIPES`, so one and three pipes are run only from a copy of the RTL with another default. After a tile error the scoreboard accepts old data in every later tile of the processing order, so a tile that was issued before the stop and then not written would pass | Verilator builds of the bench at `CODEC_PIPES` 1 and 3 |
+| The case `reverse_walk_without_reads` of `test=errors` was moved to boxes that share two tile columns, so that it takes the reverse walk and the write wait again; it passes, but it has not been seen to fail with the model's order forced to raster for it | own Verilator builds of the bench at commit e4da94b |
+| The AXI checker moves its fence only on a tile that the running descriptor does not own and looks at most eight descriptors ahead, so many copies in a row over the same tiles raise false ordering errors. The workload run therefore times its copies between boxes that share tiles before the repeated one-surface copies | own Verilator builds of the workload run with 20 rounds of one-surface copies |
+| The bench's memory returns the due read bursts in random order, not the longest-overdue first, and the order of its random draws changes with the Verilator build, so the copy rates of one seed differ by a few hundredths of a GB/s between builds (67.33 and 67.37 GB/s at seed 11) | own Verilator builds at -O0 and at the default |
 | The four-state check's netlist is a generic Yosys netlist (no abc, no scan, no clock gates), not the flow's netlist | `make check-reset-x` |
 | The global-route setup repair of OpenROAD 26Q2 can abort on its journal when its move limit falls on the last pass of an endpoint that improved (run 35, attempt c). The stage then runs again without the pass limit (`flow/6_groute.tcl`, `mk/backend.mk`); that path has run only with a stand-in `openroad` that aborts with the same assertion, since the global routes of runs 36 and 37 did not abort | run 35; reading of the resizer's source |
 | Removing the synthesis buffers before placement made placement timing much worse (-247.6 and -361.7 ps against -2.5 ps), so abc's buffer trees stay on nets other than the read-control select | run 28 |
