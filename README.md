@@ -21,8 +21,8 @@ Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is im
 | Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items of the `bench` group) at commit e4da94b, with the checks of the RTL changes; run 37: 12 of 12 | `signoff run --only design,bench`, e4da94b; run 37 |
 | Metadata hit to `m_axi_arvalid`, no contention | at most 6 `mclk` cycles | 6 cycles at each of 70 line changes (debug build of the bench that read the cache's response, commit 805d482); at the ports the bench checks at most 10 cycles from the previous tile read, the slowest of 8 cycles (`FIGURE line_change_ar_cycles`) | `test=hit_latency`, run 36 and commit ec92bef |
 | Gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | run 37 |
-| Coverage of RTL lines and branches | at least 90% | 99.39% of lines, 98.88% of branches | run 37 |
-| Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 90%; survivors 17, 104 and 111 are listed below | run 37 |
+| Coverage of RTL lines and branches | at least 90% | 99.54% of lines, 99.11% of branches (run 37: 99.39% and 98.88%) | CI command at commit e4da94b |
+| Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 95%; survivors 17 and 104 are listed below (run 37: 96.7% and 90%, with 111 surviving as well) | `signoff run --only ...mutants,coverage` at commit e4da94b (CI command) |
 | Standard cells after synthesis | about 128,000 (plan) | 133,351 at `CODEC_PIPES` = 2 (commit 0dfd5e4: 134,043) | run 37; run 38 |
 | Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | run 37 |
 | Starting utilization of the L | 54% | 54.8% (`check-utilization`, within 1 point) | run 37 |
@@ -90,7 +90,6 @@ These are not sign-off items, and each stays until a run or a test removes it.
 
 | Weakness | Seen in |
 |---|---|
-| Mutant 111 (the condition `fill_returned` in the idle state of `meta_cache`, inverted in the logic of `release_drops`) survives the draw of commits e146ac8 and dadcce3. By reading of `meta_cache`, it leaves a stale `release_drops` and so matters only for a line that must not be written back, which follows a failed metadata fill while a destination line allocated without a fill still has unset codes; no bench run has reached that with this mutant. It stays until a case does | mutants group of `signoff run --only ...mutants` at e146ac8 and dadcce3 |
 | Mutant 17 (staging bank read enable with `scan_en` high, earlier drawn as 18 on the write enable) changes outputs only when `scan_en` is raised in `func`, which the integration notes forbid, so no valid bench run reaches it; mutant 104 (`install_partial` captured one state earlier) changes no output, since nothing that it reads is written between the two states, but the command's proof does not finish; mutant 4 (a width code compare in decode pipe 0) survived earlier draws when its proof ran out of time | mutants draw of the CI runs of commits a0d1431 and 8d0c1d7 |
 | Clock gate enables were the worst setup endpoints up to run 18, and `m_axi_wready` feeds a gate enable | runs 10 to 18 |
 | Synthesis keeps every RTL register, so the write strobes of `meta_cache` and `write_ctrl` take one flop a byte where run 21 merged them (112 flops) | synthesized netlist of `make ci-flow` with registers kept, against run 21 |
@@ -136,7 +135,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/kaituna_tce.toml --only lock,design,bench,mutants,coverage`, then synthesis through global placement, the floorplan check with its failing cases, and `signoff run --early` on the placed database. On a clean clone with an empty HOME and `THREADS=4` it passed on the tree of commit 8d0c1d7 in 1,307 s (ci-flow 966 s); `.ci/run` with an empty environment and HOME passed on commit 9227947 in 994 s (ci-flow 667 s, default `THREADS` of 8) beside the first stages of run 34.
+It runs `signoff run signoff/kaituna_tce.toml --only lock,design,bench,mutants,coverage`, then synthesis through global placement, the floorplan check with its failing cases, and `signoff run --early` on the placed database. On a clean clone with an empty HOME and `THREADS=4` it passed on the tree of commit 8d0c1d7 in 1,307 s (ci-flow 966 s); `.ci/run` with an empty environment and HOME passed on a clean clone of commit e4da94b in 1,396 s (ci-flow 384 s, default `THREADS` of 8, on 15 cores with nothing else running).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/kaituna_tce.toml` in full (both modes, every corner) and the project's own checks with their failing cases, and prints one line per item. It takes hours and runs outside CI. The own checks are:
 
