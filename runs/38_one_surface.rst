@@ -71,3 +71,35 @@ The router held about 45 GB, and four Verilator compilations of the testbench (a
 had started beside it at 05:02, against 47 GB of memory and a 15 GB swap file. The route is only
 safe with nothing else of that size on the machine, as ``README.md`` already says of its peak. No
 routed database was written.
+
+Detailed route, second attempt, and final stage
+-----------------------------------------------
+
+The route was started again at 06:08 with nothing else running (the CI command had ended), and
+``make gds THREADS=12`` ran on through the final stage and the GDS, which was written at 07:09:
+
+.. code-block:: text
+
+   iteration   0      1     2     3    4   5   6   7
+   markers     44755  7134  5732  267  29  18  18  0
+   route: 0 violations after detailed routing
+   route ss: setup wns -59.4 tns -145.9, hold wns -0.2
+   route ff: setup wns 243.1 tns 0.0, hold wns -20.5
+   swaps: u_merge_ctrl.g_pipe\[0\].u_merge_pipe.c_buffer$_DFF_P_ to SDFHx1_ASAP7_75t_SL: setup -20.3 to -17.1 ps at SS, kept
+   swaps: u_merge_ctrl.g_pipe\[0\].u_merge_pipe.c_valid$_SDFFE_PP0P_ to SDFHx1_ASAP7_75t_SL: setup -17.1 to -1.7 ps at SS, kept
+   eco: 16 cells swapped to a faster threshold voltage
+   final ss: setup wns -1.7 tns -1.7, hold wns -0.2
+   final ff: setup wns 243.1 tns 0.0, hold wns -20.5
+   Design area 35038 um^2 44% utilization.
+
+Detailed routing took 71.8 ps of setup at SS from the global route (+12.4 to -59.4 ps) and 28.4 ps
+of hold at FF (+7.9 to -20.5 ps), against 29.6 and 8.2 ps in run 37. The swaps of the final stage
+brought setup to -1.7 ps on one endpoint; hold at FF stays at -20.5 ps on 24 endpoints, since the
+threshold-voltage stage adds no buffer. The paths of the routed database were not read before the
+session ended.
+
+Not run
+-------
+
+The hand-off views, ``make signoff`` and the sign-off command on this database, the layout
+picture, and any ECO. Run 37 stays the layout of record.

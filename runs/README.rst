@@ -539,14 +539,14 @@ global routes of placements with ideal clocks and no rerouting rounds, to compar
      - 35,107
      - 37_final_rtl.rst
    * - 38
-     - rebuild from an empty build folder with the RTL of 0dfd5e4 (one-surface walk rule); global route without overflow or slew miss; detailed route killed for memory in iteration 5 (29 markers) beside four testbench compilations
+     - rebuild from an empty build folder with the RTL of 0dfd5e4 (one-surface walk rule); first detailed route killed for memory beside four testbench compilations, second to 0 markers at iteration 7; threshold-voltage final stage with two register swaps; sign-off not run
      - 134,043
-     - +12.4 (global route)
+     - -1.7 (final; +12.4 at global route)
+     - -1.7
+     - -20.5 (FF, final)
      - 0
-     - +7.9 (FF, global route)
-     - 0
-     - not reached
-     - 35,037 (global route)
+     - 0 router markers; LVS and DRC not run
+     - 35,038
      - 38_one_surface.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair

@@ -6,7 +6,7 @@ Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copi
 
 *Run 37, final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
 
-The design is **not signed off**. The routed block of record is run 37 (`runs/37_final_rtl.rst`), built from an empty build folder with the RTL of commit ec92bef: it routes to no marker, its final stage ends at +1.9 ps of setup at SS, and `make signoff` on it gives the sign-off command's verdict SIGNOFF OPEN. 24 groups pass, among them LVS, DRC, routing, IR drop, the gate-level bench and every functional group, and setup in both modes at every corner. What stays open is listed in `signoff/pending` and under Closed and open. One RTL change came after that run: commit 0dfd5e4 (`tile_walker`) orders the walk and holds writes for a copy within one surface only when the tile rectangles of the two boxes intersect, so that boxes whose rows interleave without sharing a tile copy at the full rate (RTL freeze, below). Run 38 builds that RTL (`runs/38_one_surface.rst`). The layout figures below are of run 37, and the rows that name a commit are bench figures of the current RTL.
+The design is **not signed off**. The routed block of record is run 37 (`runs/37_final_rtl.rst`), built from an empty build folder with the RTL of commit ec92bef: it routes to no marker, its final stage ends at +1.9 ps of setup at SS, and `make signoff` on it gives the sign-off command's verdict SIGNOFF OPEN. 24 groups pass, among them LVS, DRC, routing, IR drop, the gate-level bench and every functional group, and setup in both modes at every corner. What stays open is listed in `signoff/pending` and under Closed and open. One RTL change came after that run: commit 0dfd5e4 (`tile_walker`) orders the walk and holds writes for a copy within one surface only when the tile rectangles of the two boxes intersect, so that boxes whose rows interleave without sharing a tile copy at the full rate (RTL freeze, below). Run 38 builds that RTL from an empty build folder (`runs/38_one_surface.rst`): it routes to no marker, and its final stage ends at -1.7 ps of setup at SS and -20.5 ps of hold at FF, worse in hold than run 37; its sign-off has not run, so run 37 stays the layout of record. The layout figures below are of run 37, and the rows that name a commit are bench figures of the current RTL.
 
 Release 1.0 (below) is run 34, of the RTL of commit 9227947, before the changes of runs 36 to 38.
 
