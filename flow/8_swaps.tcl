@@ -32,83 +32,131 @@ repair_timing -setup -setup_margin 0 -sequence vt_swap -max_passes 4 -max_iterat
   -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 report_corners "swaps"
 
-# register swaps for the setup misses that are left
+# register swaps
 # every scan flop is on the dont-use list, so that no repair can put a plain flop in its place, and
-# the repair above therefore swaps no register; the launching register of a missing path may take
-# the SLVT twin of its own master, the same scan cell on the same footprint. A swap stays only where
-# the total negative setup slack gets better, the worst setup slack at SS no worse, and hold at FF
-# no worse, neither its worst slack nor the count of endpoints that miss (run 37: the repair left -4.2 ps on a path launched by an LVT scan
-# flop with 131 ps from clock to QN)
+# the repair above therefore swaps no register. A register at the end of a missing path may take
+# the twin of its own master in another threshold voltage, the same scan cell on the same footprint
+# (SDFHx1 at SS: clock to QN 43.5 / 53.1 / 70.9 ps and setup 21.4 / 25.8 / 36.5 ps in SLVT / LVT /
+# RVT at the smallest load and slew): for setup the launching or capturing register takes SLVT
+# (run 37: -4.2 ps left on a path launched by an LVT flop; run 38: -1.7 ps on a path captured by an
+# LVT flop), and for hold at FF the launching or capturing register takes the next slower flavour
+# (run 38: 24 hold misses at FF after routing, worst -20.5 ps, on D and SI pins of flops whose
+# data path is a wire or one gate). Each swap is timed at both corners and stays only where it
+# makes the misses that it aims at better and every other figure no worse; the rules are in
+# try_register_swap
 proc scene_slack {corner min_max} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
 }
-set register_swaps 0
-set register_kept {}
-set register_tried {}
-set skipped [dict create tried 0 cell 0 vt 0 twin 0]
-while {[scene_slack ss max] < 0.0 && [llength $register_tried] < 200} {
-  # the names are taken before any other timing query, which would free the path ends
-  set starts {}
-  foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene ss] -group_path_count 200 \
-                      -slack_max 0 -sort_by_slack] {
-    set pin [get_full_name [get_property $path_end startpoint]]
-    set sta_inst [sta::find_instance [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    # odb escapes the brackets of a name that STA gives plain, so the instance is mapped, not looked up
-    lappend starts [expr {$sta_inst eq "NULL" || $sta_inst eq "" ? "" : [[sta::sta_to_db_inst $sta_inst] getName]}]
+proc swap_figures {} {
+  return [dict create \
+    setup [scene_slack ss max] setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    hold_ss [scene_slack ss min] hold [scene_slack ff min] \
+    hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    hold_misses [sta::endpoint_violation_count min]]
+}
+
+# the register instance of a path's start or end pin; odb escapes the brackets of a name that STA
+# gives plain, so the instance is mapped, not looked up
+proc register_of {pin} {
+  set sta_inst [sta::find_instance [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$sta_inst eq "NULL" || $sta_inst eq ""} {
+    return ""
   }
-  set candidate ""
-  foreach name $starts {
-    if {$name in $register_tried} {
-      dict incr skipped tried
-      continue
-    }
-    set inst [expr {$name eq "" ? "NULL" : [$block findInst $name]}]
-    if {$inst eq "NULL"} {
-      dict incr skipped cell
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
-      dict incr skipped vt
-      continue
-    }
-    set twin [[ord::get_db] findMaster ${stem}SL]
-    if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} {
-      dict incr skipped twin
-      continue
-    }
-    set candidate $name
-    break
+  set inst [sta::sta_to_db_inst $sta_inst]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    return ""
   }
-  if {$candidate eq ""} {
-    break
+  return [$inst getName]
+}
+
+# the twin of a register's master one flavour faster (setup) or slower (hold), or ""
+proc register_twin {name aim} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem vt]} {
+    return ""
   }
-  lappend register_tried $candidate
-  set inst [$block findInst $candidate]
+  set next [dict get [expr {$aim eq "setup" ? {R L L SL SL {}} : {SL L L R R {}}}] $vt]
+  if {$next eq ""} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${stem}$next]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return $twin
+}
+
+# a setup swap must raise the total negative setup slack and leave the worst setup slack at SS, the
+# worst hold slack at SS and at FF and the count of hold misses no worse; a hold swap must raise the
+# total negative hold slack and leave the worst hold slack at SS and at FF and the count of hold
+# misses no worse, and the worst setup slack at SS no worse where it misses and not below zero where
+# it meets
+proc try_register_swap {name twin aim} {
+  set inst [[ord::get_db_block] findInst $name]
   set old [$inst getMaster]
-  set setup_before [scene_slack ss max]
-  set tns_before [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  set hold_before [scene_slack ff min]
-  set misses_before [sta::endpoint_violation_count min]
+  set a [swap_figures]
   $inst swapMaster $twin
-  set setup_after [scene_slack ss max]
-  set tns_after [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  set hold_after [scene_slack ff min]
-  set misses_after [sta::endpoint_violation_count min]
-  if {$setup_after >= $setup_before && $tns_after > $tns_before && $hold_after >= $hold_before
-      && $misses_after <= $misses_before} {
-    incr register_swaps
-    lappend register_kept $candidate
+  set b [swap_figures]
+  set no_worse [expr {[dict get $b hold] >= [dict get $a hold] && [dict get $b hold_ss] >= min(0.0, [dict get $a hold_ss])
+                      && [dict get $b hold_misses] <= [dict get $a hold_misses]}]
+  if {$aim eq "setup"} {
+    set keep [expr {$no_worse && [dict get $b setup_tns] > [dict get $a setup_tns] && [dict get $b setup] >= [dict get $a setup]}]
   } else {
+    set keep [expr {$no_worse && [dict get $b hold_tns] > [dict get $a hold_tns]
+                    && [dict get $b setup] >= min(0.0, [dict get $a setup]) && [dict get $b setup_tns] >= [dict get $a setup_tns]}]
+  }
+  if {!$keep} {
     $inst swapMaster $old
   }
-  puts [format "swaps: %s to %s: setup %.1f to %.1f ps (TNS %.1f to %.1f) at SS, hold %.1f to %.1f ps at FF, %d to %d hold misses, %s" \
-        $candidate [$twin getName] $setup_before $setup_after $tns_before $tns_after $hold_before $hold_after \
-        $misses_before $misses_after \
-        [expr {$candidate in $register_kept ? "kept" : "undone"}]]
+  puts [format "swaps: %s %s to %s: setup %.1f to %.1f ps (TNS %.1f to %.1f) at SS, hold %.1f to %.1f ps at FF (TNS %.1f to %.1f, %d to %d misses), %.1f to %.1f ps at SS, %s" \
+        $aim $name [$twin getName] [dict get $a setup] [dict get $b setup] [dict get $a setup_tns] [dict get $b setup_tns] \
+        [dict get $a hold] [dict get $b hold] [dict get $a hold_tns] [dict get $b hold_tns] \
+        [dict get $a hold_misses] [dict get $b hold_misses] [dict get $a hold_ss] [dict get $b hold_ss] \
+        [expr {$keep ? "kept" : "undone"}]]
+  return $keep
 }
-puts "swaps: $register_swaps of [llength $register_tried] launching registers swapped to SLVT (passed over: $skipped)"
-report_corners "swaps with registers"
+
+# registers of the missing paths, launching ones first, then capturing ones, worst path first; a
+# register is tried once for each aim and flavour
+proc swap_registers {aim corner limit} {
+  set min_max [expr {$aim eq "setup" ? "max" : "min"}]
+  set kept 0
+  set tried {}
+  while {[scene_slack $corner $min_max] < 0.0 && [llength $tried] < $limit} {
+    # the names are taken before any other timing query, which would free the path ends
+    set starts {}
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay $min_max -scenes [sta::find_scene $corner] -group_path_count 200 \
+                        -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+      lappend starts [get_full_name [get_property $path_end startpoint]]
+      lappend ends [get_full_name [get_property $path_end endpoint]]
+    }
+    set candidate ""
+    foreach pin [concat $starts $ends] {
+      set name [register_of $pin]
+      if {$name eq ""} {
+        continue
+      }
+      set twin [register_twin $name $aim]
+      if {$twin eq "" || [list $name [$twin getName]] in $tried} {
+        continue
+      }
+      set candidate $name
+      break
+    }
+    if {$candidate eq ""} {
+      break
+    }
+    lappend tried [list $candidate [$twin getName]]
+    incr kept [try_register_swap $candidate $twin $aim]
+  }
+  puts "swaps: $kept of [llength $tried] registers swapped for $aim"
+}
+
+swap_registers setup ss 200
+report_corners "swaps with setup registers"
+swap_registers hold ff 150
+report_corners "swaps with hold registers"
 
 set swaps [open $build_dir/8_swaps.txt w]
 foreach inst [$block getInsts] {
