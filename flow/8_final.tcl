@@ -341,7 +341,7 @@ if {$final_eco eq "vt"} {
     incr swapped
   }
   close $swaps
-  puts "eco: $swapped cells swapped to a faster threshold voltage"
+  puts "eco: $swapped cells swapped to another threshold voltage"
 }
 
 # filler
