@@ -2,11 +2,11 @@
 
 Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copies a box of 32-bit pixels between two tiled surfaces in memory and keeps either surface lossless-compressed, with a 4-bit code per 8x8 tile in a metadata surface. Descriptors arrive over a 32-bit AHB-Lite port on `hclk` (250 MHz). Tiles move over one AXI4 manager port with 256-bit data and 40-bit addresses on `mclk` (1,066.7 MHz), through a four-way metadata cache, eight staging banks, two decode pipes, four merge buffers and two encode pipes. The block, `kaituna_tce`, is implemented flat in ASAP7 with 20 SRAM macros, on an L-shaped outline whose notch faces the memory-side fabric router.
 
-![layout of run 37](runs/kaituna_tce_layout.png)
+![layout of run 39](runs/kaituna_tce_layout.png)
 
-*Run 37, final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
+*Run 39, final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
 
-The design is **not signed off**. The routed block of record is run 37 (`runs/37_final_rtl.rst`), built from an empty build folder with the RTL of commit ec92bef: it routes to no marker, its final stage ends at +1.9 ps of setup at SS, and `make signoff` on it gives the sign-off command's verdict SIGNOFF OPEN. 24 groups pass, among them LVS, DRC, routing, IR drop, the gate-level bench and every functional group, and setup in both modes at every corner. What stays open is listed in `signoff/pending` and under Closed and open. One RTL change came after that run: commit 0dfd5e4 (`tile_walker`) orders the walk and holds writes for a copy within one surface only when the tile rectangles of the two boxes intersect, so that boxes whose rows interleave without sharing a tile copy at the full rate (RTL freeze, below). Run 38 builds that RTL from an empty build folder (`runs/38_one_surface.rst`): it routes to no marker, and its final stage ends at -1.7 ps of setup at SS and -20.5 ps of hold at FF, worse in hold than run 37; its sign-off has not run, so run 37 stays the layout of record. The layout figures below are of run 37, and the rows that name a commit are bench figures of the current RTL.
+The design is **not signed off**. The routed block of record is run 39 (`runs/39_signoff.rst`), of the current RTL (last RTL change: commit 0dfd5e4). Its database is the route of run 38 (`runs/38_one_surface.rst`: the RTL of commit 0dfd5e4 from an empty build folder, 0 router markers) through the final stage of commit 75b705d, which swaps cells and registers between threshold voltages and moves no cell or wire. `make signoff` on it gives the sign-off command's verdict SIGNOFF OPEN: 24 groups pass, among them LVS, DRC, routing, IR drop, the gate-level bench, equivalence and every functional group, and setup in both modes at every corner. What stays open is listed in `signoff/pending` and under Closed and open; the hold miss in `func`, the slew at SS, the clock slew at TT, the own skew figure and the SRAM offsets at FF end worse than on run 37, and the hold in `shift` better. The layout figures below are of run 39.
 
 Release 1.0 (below) is run 34, of the RTL of commit 9227947, before the changes of runs 36 to 38.
 
@@ -18,36 +18,38 @@ Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is im
 |---|---|---|---|
 | Copy rate, 2:1 data, 64x16-tile boxes, steady state over the 768 tiles between the last sector writes of the 128th and the 896th of 1,024; the lowest of one copy between two surfaces and six between the two halves of one surface (`FIGURE copy_gbps`) | at least 67.0 GB/s | 67.33 GB/s; over seeds 11 and 101 to 120 the one-surface copies ran at 67.09 to 67.81 GB/s, none below the goal, against 64.43 to 67.81 GB/s with 21 of 126 below on the RTL of d3b9b75 | bench `test=workload`, `signoff run --only design,bench` on the tree of commit e4da94b (seed 11); own Verilator builds of the same bench (other seeds) |
 | Copy rate, 2:1 data, 128x16-tile boxes that share tiles on one surface, 64 tiles apart, one copy each way (`FIGURE shared_copy_gbps`) | at least 67.0 GB/s | **65.22 GB/s, misses the goal**; over seeds 11 and 101 to 120 these copies ran at 62.8 to 67.9 GB/s, 4 of 42 below the goal, because each tile write waits for the reads ahead of it | bench `test=workload`, as above |
-| Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items of the `bench` group) at commit e4da94b, with the checks of the RTL changes; run 37: 12 of 12 | `signoff run --only design,bench`, e4da94b; run 37 |
+| Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items of the `bench` group) | run 39 (and `signoff run --only design,bench` at commit e4da94b) |
 | Metadata hit to `m_axi_arvalid`, no contention | at most 6 `mclk` cycles | 6 cycles at each of 70 line changes (debug build of the bench that read the cache's response, commit 805d482); at the ports the bench checks at most 10 cycles from the previous tile read, the slowest of 8 cycles (`FIGURE line_change_ar_cycles`) | `test=hit_latency`, run 36 and commit ec92bef |
-| Gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | run 37 |
+| Gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | run 39 |
 | Coverage of RTL lines and branches | at least 90% | 99.54% of lines, 99.11% of branches (run 37: 99.39% and 98.88%) | CI command at commit e4da94b |
 | Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 95%; survivors 17 and 104 are listed below (run 37: 96.7% and 90%, with 111 surviving as well) | `signoff run --only ...mutants,coverage` at commit e4da94b (CI command) |
-| Standard cells after synthesis | about 128,000 (plan) | 133,351 at `CODEC_PIPES` = 2 (commit 0dfd5e4: 134,043) | run 37; run 38 |
-| Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | run 37 |
-| Starting utilization of the L | 54% | 54.8% (`check-utilization`, within 1 point) | run 37 |
-| SLVT share | at most 35% | 12.3% of 147,051 cells after the threshold-voltage final stage (`check-cells`); 8.9% after synthesis | run 37 |
-| Setup at SS, `func` | 0 ps | met in both modes at SS, TT and FF (sign-off `slack` group: +1.9 ps at SS in `func`, `g_decode[0].u_decode_pipe.u_row.term[9]` to `row_data[207]`); run 36: +11.7 ps | run 37 |
-| Hold at SS and FF, `func` | 0 ps | **-3.1 ps at FF** (1 of 58,028 endpoints), met at SS and TT (sign-off `slack` group); the miss is a scan input (`g_encode[0].u_encode_pipe.e2_bytes[24]` to `e2_bytes[104]/SI`); run 36: -2.7 ps at FF on 3 | run 37 |
-| Hold at SS and FF, `shift` | 0 ps | **-23.3 ps at FF** (88 of 58,012 endpoints) and **-10.8 ps at TT** (10), met at SS (sign-off `slack` group). All but one are `D` pins of the walker's `mclk` copy of the descriptor, fed from the descriptor queue's `hclk` registers, which `scan_clk` clocks through both trees; their Liberty hold arcs are conditioned on `scan_en` low, which the shift mode holds high. The other is the `func` miss above; run 36: -18.3 ps at FF on 127 | run 37 |
-| Slew at SS, TT and FF | at most 320 ps | **38 pins over at SS** in both modes, worst 380.3 ps at `_230181_/Y`; none over at TT and FF (sign-off `electrical` group); run 36: 38 pins, worst 453.4 ps | run 37 |
-| Detailed-route markers, LVS, DRC | 0 markers, no LVS error, no DRC class beyond a stock block | 0 router markers at iteration 8; LVS (7 of 7) and DRC (3 of 3) pass in the sign-off command | run 37 |
-| `mclk` insertion delay, unscheduled sinks | at most 350 ps | 339.5 ps at SS, 238.0 ps at FF (`make clock-report`); nominal latency 298.2 and 200.1 ps | run 37 |
-| Skew among unscheduled flops | at most 80 ps | **88.0 ps at SS**, 69.3 ps at FF (run 36: 83.9 and 60.0 ps) | run 37 |
-| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 120 ps; **9 at SS miss their plan**, all staging clocks, late by 15.1 to 20.7 ps; none at FF (run 36: 15 and 2) | run 37 |
-| Hold buffers | under 10% of cell area | 2,481 cells, 180.9 um2, 0.82% of standard-cell area | run 37 |
-| Static IR drop per rail | at most 3% | passes in the sign-off `ir` group (2 of 2 items): 1.92% on VDD, 2.02% on VSS, with the supplies at the 30 M9 pin shapes of each net | run 37 |
-| Port-register skew on `mclk` (sign-off, `clocks` group) | at most 46.9 ps | 41.8, 37.6 and 37.1 ps at SS, TT and FF, 0 of 674 port registers over | run 37 |
-| Clock slew at TT (sign-off, `clocks` group) | at most 60 ps | **70.9 ps**, 32 of 27,257 clock pins over (worst `u_read_ctrl.g_pipe[0].flight_mem[22][78]/CLK`), in both modes; run 36: 78.8 ps on 38 | run 37 |
-| Power grid, macros and power (sign-off, `grid`, `macros` and `power` groups) | pass | `grid` 7 of 7, `macros` 19 of 19 and `power` 4 of 4 pass (182.3 mW at TT on the `workload` run) | run 37 |
+| Standard cells after synthesis | about 128,000 (plan) | 134,043 at `CODEC_PIPES` = 2 | runs 38 and 39 |
+| Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | run 39 |
+| Starting utilization of the L | 54% | 54.9% (`check-utilization`, within 1 point) | run 39 |
+| SLVT share | at most 35% | 12.3% of 146,824 cells after the threshold-voltage final stage (`check-cells`); 9.6% after synthesis | run 39 |
+| Setup at SS, `func` | 0 ps | met in both modes at SS, TT and FF (sign-off `slack` group: +3.8 ps at SS in `func`, `u_meta_cache.epoch[2]` to `line_q[18]`); run 37: +1.9 ps | run 39 |
+| Hold at SS and FF, `func` | 0 ps | **-7.6 ps at FF** (1 of 58,055 endpoints), met at SS and TT (sign-off `slack` group); the miss is a scan input (`g_encode[0].u_encode_pipe.e2_tag[1]` to `result_done[0]/SI`) whose two registers are RVT already; worse than run 37 (-3.1 ps at FF on 1) | run 39 |
+| Hold at SS and FF, `shift` | 0 ps | **-9.0 ps at FF** (95 of 58,039 endpoints), met at SS and TT (sign-off `slack` group). All are `D` pins of the walker's `mclk` copy of the descriptor, fed from the descriptor queue's `hclk` registers, which `scan_clk` clocks through both trees; both ends are behind clock gates, which OpenSTA's shift sessions of the flow leave unclocked (`signoff/pending`); run 37: -23.3 ps at FF on 88 and -10.8 ps at TT on 10 | run 39 |
+| Slew at SS, TT and FF | at most 320 ps | **38 pins over at SS** in both modes, worst 422.9 ps at `g_decode[0].u_decode_pipe.row_data[74]/D`; none over at TT and FF (sign-off `electrical` group); worse than run 37 (38 pins, worst 380.3 ps) | run 39 |
+| Detailed-route markers, LVS, DRC | 0 markers, no LVS error, no DRC class beyond a stock block | 0 router markers at iteration 7 (run 38); LVS (7 of 7) and DRC (3 of 3) pass in the sign-off command | run 39 |
+| `mclk` insertion delay, unscheduled sinks | at most 350 ps | 344.8 ps at SS, 240.8 ps at FF (`make clock-report`); nominal latency 293.1 and 195.9 ps | run 39 |
+| Skew among unscheduled flops | at most 80 ps | **89.1 ps at SS**, 68.3 ps at FF; run 37: 88.0 and 69.3 ps | run 39 |
+| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 120 ps; **4 at SS and 5 at FF miss their plan**, all metadata data and tag macros, late by 16.7 to 23.5 ps; run 37: 9 at SS (staging clocks), none at FF | run 39 |
+| Hold buffers | under 10% of cell area | 2,377 cells, 173.3 um2, 0.79% of standard-cell area | run 39 |
+| Static IR drop per rail | at most 3% | passes in the sign-off `ir` group (2 of 2 items): 2.02% on VDD, 1.97% on VSS, with the supplies at the 30 M9 pin shapes of each net | run 39 |
+| Port-register skew on `mclk` (sign-off, `clocks` group) | at most 46.9 ps | 33.1, 26.9 and 23.6 ps at SS, TT and FF, 0 of 674 port registers over | run 39 |
+| Clock slew at TT (sign-off, `clocks` group) | at most 60 ps | **79.8 ps**, 19 of 27,292 clock pins over (worst `u_read_ctrl.g_pipe[0].flight_mem[17][21]/CLK`), in both modes; worse in its worst pin than run 37 (70.9 ps on 32) | run 39 |
+| Power grid, macros and power (sign-off, `grid`, `macros` and `power` groups) | pass | `grid` 7 of 7, `macros` 19 of 19 and `power` 4 of 4 pass (183.1 mW at TT on the `workload` run) | run 39 |
 
-Run 37's figures come from the flow's logs, the project's own checks in `make signoff`, and the sign-off command's report in `build/signoff/kaituna_tce.full/report.json` (`runs/37_final_rtl.rst`). Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
+Run 39's figures come from the flow's logs, the project's own checks in `make signoff`, and the sign-off command's report in `build/signoff/kaituna_tce.full/report.json` (`runs/39_signoff.rst`). Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
 
 ## Closed and open
 
-Closed since run 26: router markers, LVS and DRC (runs 30, 32, 34, 36 and 37 route to no marker, and the sign-off command passes LVS and DRC on runs 30, 34, 36 and 37), the scan balance criterion (the longest chain within 5% of the mean, 1.2% on run 37), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers, the constant flops and the unused clock gate wrapper, the unbuffered ports (`buffer_ports`), the `mclk` insertion delay (339.5 ps at SS on run 37, against 376.4 ps on run 30, since clock nets are routed on M6 and M7), the port-register skew of the `clocks` group (41.8 ps at SS against 46.9 ps on run 37; run 30: 64.5 ps), the scheduled SRAM offsets at FF (none off plan on run 37) and the sign-off `routing` group (6 of 6 on runs 34, 36 and 37). Setup is met in both modes at every corner in the sign-off command on runs 34, 36 and 37 (run 26: -58.5 ps at SS), and the static IR drop passes (2.02% on VSS on run 37).
+Closed since run 26: router markers, LVS and DRC (runs 30, 32, 34, 36, 37 and 38 route to no marker, and the sign-off command passes LVS and DRC on runs 30, 34, 36, 37 and 39), the scan balance criterion (the longest chain within 5% of the mean, 1.3% on run 39), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers, the constant flops and the unused clock gate wrapper, the unbuffered ports (`buffer_ports`), the `mclk` insertion delay (344.8 ps at SS on run 39, since clock nets are routed on M6 and M7), the port-register skew of the `clocks` group (33.1 ps at SS against 46.9 ps on run 39) and the sign-off `routing` group (6 of 6 on runs 34, 36, 37 and 39). Setup is met in both modes at every corner in the sign-off command on runs 34, 36, 37 and 39, and the static IR drop passes (2.02% on VDD on run 39).
 
-Open, in `signoff/pending` with their figures, causes and the attempts that failed: hold at FF in `func` (-3.1 ps on one scan input) and in `shift` (-23.3 ps on 88 endpoints, all but one of them `D` pins between the `hclk` and `mclk` trees that `scan_clk` drives together) and slew at SS (38 pins) after detailed routing (`kaituna_tce:slack`, `kaituna_tce:electrical`), which only the full ECO could repair and whose reroute has not converged; clock slew at TT in the sign-off `clocks` group (`kaituna_tce:clocks`, 70.9 ps on 32 pins), whose pins were not read; the own clock report's skew (88.0 ps at SS) and scheduled SRAM offsets at SS (`clock_report/skew`, `clock_report/offsets_ss`).
+Open, in `signoff/pending` with their figures, causes and the attempts that failed, all on run 39: hold at FF in `func` (-7.6 ps on one scan input whose registers are RVT already) and in `shift` (-9.0 ps on 95 `D` pins between the `hclk` and `mclk` trees that `scan_clk` drives together, which the flow's shift sessions do not time because they hold `scan_en` at 1 and so leave every register behind a clock gate unclocked) and slew at SS (38 pins, worst 422.9 ps) after detailed routing (`kaituna_tce:slack`, `kaituna_tce:electrical`), which only an ECO with new cells could repair and whose reroute has not converged; clock slew at TT in the sign-off `clocks` group (`kaituna_tce:clocks`, 79.8 ps on 19 pins), whose pins were not read; the own clock report's skew (89.1 ps at SS) and scheduled SRAM offsets at SS and FF (`clock_report/skew`, `clock_report/offsets_ss`, `clock_report/offsets_ff`). Against run 37, the `func` hold, the slew, the clock slew, the skew and the offsets at FF are worse, and the `shift` hold and the offsets at SS better.
+
+No ECO script or metal patch stands outside the flow: the layouts of runs 37 and 39 are each made by `make` at a commit that their records name. Run 37, the previous layout of record, is rebuilt at commit d3b9b75, whose final stage swaps only launching registers for setup; this tree's final stage would swap more on that route.
 
 ## Release 1.0
 
@@ -148,6 +150,6 @@ It runs `signoff run signoff/kaituna_tce.toml --only lock,design,bench,mutants,c
 | `check-reset-x` | four-state Icarus simulation of the RTL and of a generic Yosys netlist with every register unknown at the start: `hreadyout` high from the first `hclk` edge of `hresetn`, AXI valid outputs low from the first `mclk` edge of `mresetn`, and no control output unknown after reset | `check-bad-reset` (a skid buffer's valid without reset, and the AHB transfer state without reset, which only the netlist run shows) |
 | `views-check` (inside `make views`) | each hand-off view read back: LEF and Liberty in a fresh session, the netlist linked, the SPEF read onto it, each SDC read with no unmatched object and no procedure | `check-bad-views` |
 
-The final stage repairs setup on the routed database by swapping cells between LVT, RVT and SLVT, which moves no cell and no wire (`FINAL_ECO=vt`, the default). `FINAL_ECO=1` runs the ECO that also resizes, buffers (slew with `scan_en` and `test_mode` lifted, and hold), splits tie cells that drive more than one pin, removes buffers that drive nothing and reroutes the touched nets; its reroute has not converged at this size (runs 24 and 30). `FINAL_ECO=0` leaves the ECO out, to judge a route before its repair. `DROUTE_END_ITER=N` stops detailed routing after iteration N (the router counts from 0), for a dirty routed database; run 17 used 0. `make views` writes the GDS, the LEF, Liberty views at SS, TT and FF (each in a session with only that corner loaded), the netlist, the SPEF and resolved SDCs for `func` and `shift` that name only ports, clocks and leaf pins, and reads each back, and `make route-image` draws M2 to M7 of the GDS for the run records.
+The final stage repairs setup on the routed database by swapping cells between LVT, RVT and SLVT, which moves no cell and no wire (`FINAL_ECO=vt`, the default): the resizer swaps logic cells, and a register of a missing path may take its own scan cell in another flavour, SLVT at either end of a setup miss and one flavour slower at either end of a hold miss at FF, each kept only where no other figure gets worse (`flow/8_swaps.tcl`). It times the `func` mode only. `FINAL_ECO=1` runs the ECO that also resizes, buffers (slew with `scan_en` and `test_mode` lifted, and hold), splits tie cells that drive more than one pin, removes buffers that drive nothing and reroutes the touched nets; its reroute has not converged at this size (runs 24 and 30). `FINAL_ECO=0` leaves the ECO out, to judge a route before its repair. `DROUTE_END_ITER=N` stops detailed routing after iteration N (the router counts from 0), for a dirty routed database; run 17 used 0. `make views` writes the GDS, the LEF, Liberty views at SS, TT and FF (each in a session with only that corner loaded), the netlist, the SPEF and resolved SDCs for `func` and `shift` that name only ports, clocks and leaf pins, and reads each back, and `make route-image` draws M2 to M7 of the GDS for the run records.
 
 Other targets: `make place` (synthesis to detailed placement), `make cts`, `make groute`, `make route`, `make final`, `make gds` and `make views` (the back end and the hand-off views), `make pipes` (synthesis at one, two and three pipes), `make readme-image` (the picture above, from the final database) and `make model` (Murphi).
