@@ -324,9 +324,15 @@ if {$final_eco eq "1"} {
 # wiring; the ECO above adds and moves cells, and its reroute did not converge (run 24)
 if {$final_eco eq "vt"} {
   exec openroad -no_init -exit -threads [dict get $stage_threads swaps] flow/8_swaps.tcl >@ stdout 2>@ stderr
+  # hold in the shift mode: register swaps proposed in that mode, then kept where the func mode allows
+  exec openroad -no_init -exit -threads [dict get $stage_threads swaps] flow/8_shift_swaps.tcl >@ stdout 2>@ stderr
+  exec env SWAPS_PASS=shift openroad -no_init -exit -threads [dict get $stage_threads swaps] flow/8_swaps.tcl >@ stdout 2>@ stderr
   set swaps [open $build_dir/8_swaps.txt]
   set swapped 0
   foreach line [split [string trim [read $swaps]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
     lassign $line name old_name new_name
     set inst [$block findInst $name]
     set old [$inst getMaster]

@@ -10,27 +10,17 @@ set_routing_layers -signal $min_layer-$max_layer -clock $groute_clock_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# routed timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/8_swaps.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/8_swaps.spef
+# the final stage runs this session twice: first (SWAPS_PASS=func) for the func mode's own swaps,
+# then, once flow/8_shift_swaps.tcl has proposed swaps for hold in the shift mode, (SWAPS_PASS=shift)
+# to keep the proposals where the func mode allows them
+set pass [expr {[info exists ::env(SWAPS_PASS)] ? $::env(SWAPS_PASS) : "func"}]
+if {$pass ni {func shift}} {
+  error "swaps: SWAPS_PASS is $pass, not func or shift"
 }
-report_corners "route"
-
-# threshold-voltage swaps for setup
-# the resizer's swap goes through the global router's callback, which crashes unless the router is
-# open (run 25), and with it open the swapped cells' nets lost their wires, so this session only
-# finds the swaps and the final stage makes them on a fresh copy of the database
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -sequence vt_swap -max_passes 4 -max_iterations $eco_iterations \
-  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
-report_corners "swaps"
 
 # register swaps
 # every scan flop is on the dont-use list, so that no repair can put a plain flop in its place, and
@@ -153,10 +143,84 @@ proc swap_registers {aim corner limit} {
   puts "swaps: $kept of [llength $tried] registers swapped for $aim"
 }
 
-swap_registers setup ss 200
-report_corners "swaps with setup registers"
-swap_registers hold ff 150
-report_corners "swaps with hold registers"
+if {$pass eq "func"} {
+  # routed timing
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/8_swaps.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/8_swaps.spef
+  }
+  report_corners "route"
+
+  # threshold-voltage swaps for setup
+  # the resizer's swap goes through the global router's callback, which crashes unless the router is
+  # open (run 25), and with it open the swapped cells' nets lost their wires, so this session only
+  # finds the swaps and the final stage makes them on a fresh copy of the database
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -sequence vt_swap -max_passes 4 -max_iterations $eco_iterations \
+    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+  report_corners "swaps"
+
+  swap_registers setup ss 200
+  report_corners "swaps with setup registers"
+  swap_registers hold ff 150
+  report_corners "swaps with hold registers"
+} else {
+  # the func pass's parasitics and swaps
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/8_swaps.spef
+  }
+  set swaps [open $build_dir/8_swaps.txt]
+  foreach line [split [string trim [read $swaps]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name old_name new_name
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $new_name]
+  }
+  close $swaps
+  report_corners "func swaps"
+  # the proposals are tried together, and kept only where the func mode's worst setup slack at SS
+  # stays no worse where it misses and not below zero where it meets, its total negative setup
+  # slack no worse, and its hold at SS and FF no worse
+  set proposals [open $build_dir/8_shift_swaps.txt]
+  set batch {}
+  foreach line [split [string trim [read $proposals]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name old_name new_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old_name} {
+      error "swaps: the shift proposal for $name does not match the database"
+    }
+    lappend batch [list $inst [$inst getMaster] [[ord::get_db] findMaster $new_name]]
+  }
+  close $proposals
+  if {[llength $batch] > 0} {
+    set a [swap_figures]
+    foreach entry $batch {
+      lassign $entry inst old new
+      $inst swapMaster $new
+    }
+    set b [swap_figures]
+    set keep [expr {[dict get $b hold] >= [dict get $a hold] && [dict get $b hold_ss] >= min(0.0, [dict get $a hold_ss])
+                    && [dict get $b hold_misses] <= [dict get $a hold_misses]
+                    && [dict get $b setup] >= min(0.0, [dict get $a setup]) && [dict get $b setup_tns] >= [dict get $a setup_tns]}]
+    if {!$keep} {
+      foreach entry $batch {
+        lassign $entry inst old new
+        $inst swapMaster $old
+      }
+    }
+    puts [format "swaps: %d shift proposals: setup %.1f to %.1f ps (TNS %.1f to %.1f) at SS, hold %.1f to %.1f ps at FF (%d to %d misses), %.1f to %.1f ps at SS, %s" \
+          [llength $batch] [dict get $a setup] [dict get $b setup] [dict get $a setup_tns] [dict get $b setup_tns] \
+          [dict get $a hold] [dict get $b hold] [dict get $a hold_misses] [dict get $b hold_misses] \
+          [dict get $a hold_ss] [dict get $b hold_ss] [expr {$keep ? "kept" : "undone"}]]
+  }
+  report_corners "swaps with shift registers"
+}
 
 set swaps [open $build_dir/8_swaps.txt w]
 foreach inst [$block getInsts] {

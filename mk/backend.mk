@@ -19,7 +19,7 @@ $(BUILD_DIR)/6_groute.stamp: FORCE $(BUILD_DIR)/5_cts.odb flow/6_groute.tcl flow
 $(BUILD_DIR)/7_route.stamp: FORCE $(BUILD_DIR)/6_groute.odb flow/7_route.tcl flow/backend.tcl
 	$(call stamp,libraries|placement)
 
-$(BUILD_DIR)/final.stamp: FORCE $(BUILD_DIR)/7_route.odb flow/8_final.tcl flow/8_extract.tcl flow/8_swaps.tcl flow/backend.tcl constraints/func.sdc
+$(BUILD_DIR)/final.stamp: FORCE $(BUILD_DIR)/7_route.odb flow/8_final.tcl flow/8_extract.tcl flow/8_swaps.tcl flow/8_shift_swaps.tcl flow/backend.tcl constraints/func.sdc constraints/shift.sdc
 	$(call stamp,libraries|synthesis|power grid|placement|final,FINAL_ECO=$(FINAL_ECO))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.stamp
