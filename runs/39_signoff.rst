@@ -6,8 +6,8 @@ markers) through the final stage of commit 75b705d and then through ``make signo
 SIGNOFF_FLAGS=--record``. The clone of run 38 was brought from 0dfd5e4 to 75b705d; the commits
 between them change the bench, documents, run records and ``flow/8_swaps.tcl``, and no RTL, so by
 the content stamps only the final stage and what follows it ran again. ``make signoff`` ran on
-cores 0 to 13 (``taskset``) with nothing else heavy on the machine, from 08:18 to 10:15. The layout
-of record in ``README.md`` is this run.
+cores 0 to 13 (``taskset``) with nothing else heavy on the machine, from 08:18 to 10:15. Run 40 takes the same route through a
+later final stage and is the layout of record in ``README.md``.
 
 Commit 75b705d extends the register swaps of the final stage, which change no footprint and so need
 no new placement or wiring: a capturing register of a missing setup path may now take its SLVT twin

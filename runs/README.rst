@@ -549,7 +549,7 @@ global routes of placements with ideal clocks and no rerouting rounds, to compar
      - 35,038
      - 38_one_surface.rst
    * - 39
-     - the routed database of run 38 (RTL of 0dfd5e4) through the final stage of 75b705d (register swaps for setup on capturing registers and for hold at FF), full ``make signoff``; layout of record
+     - the routed database of run 38 (RTL of 0dfd5e4) through the final stage of 75b705d (register swaps for setup on capturing registers and for hold at FF), full ``make signoff``
      - 134,043
      - +3.8 (final, extracted, and in the sign-off command)
      - 0
@@ -558,6 +558,16 @@ global routes of placements with ideal clocks and no rerouting rounds, to compar
      - 0 router markers; LVS and DRC pass in the sign-off command
      - 35,038
      - 39_signoff.rst
+   * - 40
+     - the routed database of run 38 through the final stage of e6c1fd8 (as run 39, plus 199 register swaps for hold in ``shift``), full ``make signoff``; layout of record
+     - 134,043
+     - +3.8 (final, extracted, and in the sign-off command)
+     - 0
+     - -7.6 (FF, func and shift, final and sign-off)
+     - 0
+     - 0 router markers; LVS and DRC pass in the sign-off command
+     - 35,038
+     - 40_shift_swaps.rst
    * - cts 1
      - clock tree on the placement of run 01, LVT tree, propagated clocks, no repair
      - 159,008

@@ -7,10 +7,10 @@ kaituna_tce,core_area_um2,79398.2
 kaituna_tce,die_area_um2,80632.8
 kaituna_tce,excepted_endpoints,638
 kaituna_tce,exceptions,13
-kaituna_tce,hold_slack_ns,-0.008978
+kaituna_tce,hold_slack_ns,-0.007554
 kaituna_tce,max_delays_ns,3.875
 kaituna_tce,period_ns,0.9375
-kaituna_tce,power_mw,183.13
+kaituna_tce,power_mw,183.129
 kaituna_tce,setup_slack_ns,0.003838
 kaituna_tce,synth_cells,134043
 kaituna_tce,timed_endpoints,116981

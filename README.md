@@ -2,11 +2,11 @@
 
 Kaituna-TCE is the tile copy engine of an LPDDR5X inference accelerator. It copies a box of 32-bit pixels between two tiled surfaces in memory and keeps either surface lossless-compressed, with a 4-bit code per 8x8 tile in a metadata surface. Descriptors arrive over a 32-bit AHB-Lite port on `hclk` (250 MHz). Tiles move over one AXI4 manager port with 256-bit data and 40-bit addresses on `mclk` (1,066.7 MHz), through a four-way metadata cache, eight staging banks, two decode pipes, four merge buffers and two encode pipes. The block, `kaituna_tce`, is implemented flat in ASAP7 with 20 SRAM macros, on an L-shaped outline whose notch faces the memory-side fabric router.
 
-![layout of run 39](runs/kaituna_tce_layout.png)
+![layout of run 40](runs/kaituna_tce_layout.png)
 
-*Run 39, final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
+*Run 40, final database: the macros by group, the areas where each unit's registers are placed, and the pin edges of each interface (`make readme-image`).*
 
-The design is **not signed off**. The routed block of record is run 39 (`runs/39_signoff.rst`), of the current RTL (last RTL change: commit 0dfd5e4). Its database is the route of run 38 (`runs/38_one_surface.rst`: the RTL of commit 0dfd5e4 from an empty build folder, 0 router markers) through the final stage of commit 75b705d, which swaps cells and registers between threshold voltages and moves no cell or wire. `make signoff` on it gives the sign-off command's verdict SIGNOFF OPEN: 24 groups pass, among them LVS, DRC, routing, IR drop, the gate-level bench, equivalence and every functional group, and setup in both modes at every corner. What stays open is listed in `signoff/pending` and under Closed and open; the hold miss in `func`, the slew at SS, the clock slew at TT, the own skew figure and the SRAM offsets at FF end worse than on run 37, and the hold in `shift` better. The layout figures below are of run 39.
+The design is **not signed off**. The routed block of record is run 40 (`runs/40_shift_swaps.rst`), of the current RTL (last RTL change: commit 0dfd5e4). Its database is the route of run 38 (`runs/38_one_surface.rst`: the RTL of commit 0dfd5e4 from an empty build folder, 0 router markers) through the final stage of commit e6c1fd8, which swaps cells and registers between threshold voltages and moves no cell or wire. `make signoff` on it gives the sign-off command's verdict SIGNOFF OPEN: 24 groups pass, among them LVS, DRC, routing, IR drop, the gate-level bench, equivalence and every functional group, and setup in both modes at every corner. What stays open is listed in `signoff/pending` and under Closed and open; the hold miss in `func`, the slew at SS, the clock slew at TT, the own skew figure and the SRAM offsets at FF end worse than on run 37, and the hold in `shift` better. The layout figures below are of run 40, which differs from run 39 (`runs/39_signoff.rst`, the same route through the final stage of 75b705d) only in 199 register swaps for the `shift` hold.
 
 Release 1.0 (below) is run 34, of the RTL of commit 9227947, before the changes of runs 36 to 38.
 
@@ -20,34 +20,34 @@ Flat timing across a hierarchy does not apply to this block: `kaituna_tce` is im
 | Copy rate, 2:1 data, 128x16-tile boxes that share tiles on one surface, 64 tiles apart, one copy each way (`FIGURE shared_copy_gbps`) | at least 67.0 GB/s | **65.22 GB/s, misses the goal**; over seeds 11 and 101 to 120 these copies ran at 62.8 to 67.9 GB/s, 4 of 42 below the goal, because each tile write waits for the reads ahead of it | bench `test=workload`, as above |
 | Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items of the `bench` group) | run 39 (and `signoff run --only design,bench` at commit e4da94b) |
 | Metadata hit to `m_axi_arvalid`, no contention | at most 6 `mclk` cycles | 6 cycles at each of 70 line changes (debug build of the bench that read the cache's response, commit 805d482); at the ports the bench checks at most 10 cycles from the previous tile read, the slowest of 8 cycles (`FIGURE line_change_ar_cycles`) | `test=hit_latency`, run 36 and commit ec92bef |
-| Gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | run 39 |
+| Gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | runs 39 and 40 |
 | Coverage of RTL lines and branches | at least 90% | 99.54% of lines, 99.11% of branches (run 37: 99.39% and 98.88%) | CI command at commit e4da94b |
 | Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 95%; survivors 17 and 104 are listed below (run 37: 96.7% and 90%, with 111 surviving as well) | `signoff run --only ...mutants,coverage` at commit e4da94b (CI command) |
 | Standard cells after synthesis | about 128,000 (plan) | 134,043 at `CODEC_PIPES` = 2 | runs 38 and 39 |
-| Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | run 39 |
-| Starting utilization of the L | 54% | 54.9% (`check-utilization`, within 1 point) | run 39 |
-| SLVT share | at most 35% | 12.3% of 146,824 cells after the threshold-voltage final stage (`check-cells`); 9.6% after synthesis | run 39 |
-| Setup at SS, `func` | 0 ps | met in both modes at SS, TT and FF (sign-off `slack` group: +3.8 ps at SS in `func`, `u_meta_cache.epoch[2]` to `line_q[18]`); run 37: +1.9 ps | run 39 |
-| Hold at SS and FF, `func` | 0 ps | **-7.6 ps at FF** (1 of 58,055 endpoints), met at SS and TT (sign-off `slack` group); the miss is a scan input (`g_encode[0].u_encode_pipe.e2_tag[1]` to `result_done[0]/SI`) whose two registers are RVT already; worse than run 37 (-3.1 ps at FF on 1) | run 39 |
-| Hold at SS and FF, `shift` | 0 ps | **-9.0 ps at FF** (95 of 58,039 endpoints), met at SS and TT (sign-off `slack` group). All are `D` pins of the walker's `mclk` copy of the descriptor, fed from the descriptor queue's `hclk` registers, which `scan_clk` clocks through both trees; both ends are behind clock gates, which OpenSTA's shift sessions of the flow leave unclocked (`signoff/pending`); run 37: -23.3 ps at FF on 88 and -10.8 ps at TT on 10 | run 39 |
-| Slew at SS, TT and FF | at most 320 ps | **38 pins over at SS** in both modes, worst 422.9 ps at `g_decode[0].u_decode_pipe.row_data[74]/D`; none over at TT and FF (sign-off `electrical` group); worse than run 37 (38 pins, worst 380.3 ps) | run 39 |
-| Detailed-route markers, LVS, DRC | 0 markers, no LVS error, no DRC class beyond a stock block | 0 router markers at iteration 7 (run 38); LVS (7 of 7) and DRC (3 of 3) pass in the sign-off command | run 39 |
-| `mclk` insertion delay, unscheduled sinks | at most 350 ps | 344.8 ps at SS, 240.8 ps at FF (`make clock-report`); nominal latency 293.1 and 195.9 ps | run 39 |
-| Skew among unscheduled flops | at most 80 ps | **89.1 ps at SS**, 68.3 ps at FF; run 37: 88.0 and 69.3 ps | run 39 |
-| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 120 ps; **4 at SS and 5 at FF miss their plan**, all metadata data and tag macros, late by 16.7 to 23.5 ps; run 37: 9 at SS (staging clocks), none at FF | run 39 |
-| Hold buffers | under 10% of cell area | 2,377 cells, 173.3 um2, 0.79% of standard-cell area | run 39 |
-| Static IR drop per rail | at most 3% | passes in the sign-off `ir` group (2 of 2 items): 2.02% on VDD, 1.97% on VSS, with the supplies at the 30 M9 pin shapes of each net | run 39 |
-| Port-register skew on `mclk` (sign-off, `clocks` group) | at most 46.9 ps | 33.1, 26.9 and 23.6 ps at SS, TT and FF, 0 of 674 port registers over | run 39 |
-| Clock slew at TT (sign-off, `clocks` group) | at most 60 ps | **79.8 ps**, 19 of 27,292 clock pins over (worst `u_read_ctrl.g_pipe[0].flight_mem[17][21]/CLK`), in both modes; worse in its worst pin than run 37 (70.9 ps on 32) | run 39 |
-| Power grid, macros and power (sign-off, `grid`, `macros` and `power` groups) | pass | `grid` 7 of 7, `macros` 19 of 19 and `power` 4 of 4 pass (183.1 mW at TT on the `workload` run) | run 39 |
+| Die area (bounding box of the L) | at most 80,633 um2 | 80,632.8 um2 (327.456 x 246.240 um, fixed) | runs 39 and 40 |
+| Starting utilization of the L | 54% | 54.9% (`check-utilization`, within 1 point) | runs 39 and 40 |
+| SLVT share | at most 35% | 12.3% of 146,824 cells after the threshold-voltage final stage (`check-cells`); 9.6% after synthesis | runs 39 and 40 |
+| Setup at SS, `func` | 0 ps | met in both modes at SS, TT and FF (sign-off `slack` group: +3.8 ps at SS in `func`, `u_meta_cache.epoch[2]` to `line_q[18]`); run 37: +1.9 ps | runs 39 and 40 |
+| Hold at SS and FF, `func` | 0 ps | **-7.6 ps at FF** (1 of 58,055 endpoints), met at SS and TT (sign-off `slack` group); the miss is a scan input (`g_encode[0].u_encode_pipe.e2_tag[1]` to `result_done[0]/SI`) whose two registers are RVT already; worse than run 37 (-3.1 ps at FF on 1) | runs 39 and 40 |
+| Hold at SS and FF, `shift` | 0 ps | **-7.6 ps at FF** (6 of 58,039 endpoints, 9.6 ps in all), met at SS and TT (sign-off `slack` group); the worst is the `func` scan-input miss above, the others `D` pins of the walker's `mclk` copy of the descriptor fed from the descriptor queue's `hclk` registers (`signoff/pending`); run 39: -9.0 ps on 95; run 37: -23.3 ps at FF on 88 and -10.8 ps at TT on 10 | run 40 |
+| Slew at SS, TT and FF | at most 320 ps | **38 pins over at SS** in both modes, worst 422.9 ps at `g_decode[0].u_decode_pipe.row_data[74]/D`; none over at TT and FF (sign-off `electrical` group); worse than run 37 (38 pins, worst 380.3 ps) | runs 39 and 40 |
+| Detailed-route markers, LVS, DRC | 0 markers, no LVS error, no DRC class beyond a stock block | 0 router markers at iteration 7 (run 38); LVS (7 of 7) and DRC (3 of 3) pass in the sign-off command | runs 39 and 40 |
+| `mclk` insertion delay, unscheduled sinks | at most 350 ps | 344.8 ps at SS, 240.8 ps at FF (`make clock-report`); nominal latency 293.1 and 195.9 ps | runs 39 and 40 |
+| Skew among unscheduled flops | at most 80 ps | **89.1 ps at SS**, 68.3 ps at FF; run 37: 88.0 and 69.3 ps | runs 39 and 40 |
+| Scheduled SRAM offsets | within 120 ps of nominal, 15 ps of plan | all 28 within 120 ps; **4 at SS and 5 at FF miss their plan**, all metadata data and tag macros, late by 16.7 to 23.5 ps; run 37: 9 at SS (staging clocks), none at FF | runs 39 and 40 |
+| Hold buffers | under 10% of cell area | 2,377 cells, 173.3 um2, 0.79% of standard-cell area | runs 39 and 40 |
+| Static IR drop per rail | at most 3% | passes in the sign-off `ir` group (2 of 2 items): 2.02% on VDD, 1.97% on VSS, with the supplies at the 30 M9 pin shapes of each net | runs 39 and 40 |
+| Port-register skew on `mclk` (sign-off, `clocks` group) | at most 46.9 ps | 33.1, 26.9 and 23.6 ps at SS, TT and FF, 0 of 674 port registers over | runs 39 and 40 |
+| Clock slew at TT (sign-off, `clocks` group) | at most 60 ps | **79.8 ps**, 19 of 27,292 clock pins over (worst `u_read_ctrl.g_pipe[0].flight_mem[17][21]/CLK`), in both modes; worse in its worst pin than run 37 (70.9 ps on 32) | runs 39 and 40 |
+| Power grid, macros and power (sign-off, `grid`, `macros` and `power` groups) | pass | `grid` 7 of 7, `macros` 19 of 19 and `power` 4 of 4 pass (183.1 mW at TT on the `workload` run) | runs 39 and 40 |
 
-Run 39's figures come from the flow's logs, the project's own checks in `make signoff`, and the sign-off command's report in `build/signoff/kaituna_tce.full/report.json` (`runs/39_signoff.rst`). Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
+Run 40's figures come from the flow's logs, the project's own checks in `make signoff`, and the sign-off command's report in `build/signoff/kaituna_tce.full/report.json` (`runs/40_shift_swaps.rst`; every figure other than the `shift` hold is the same as in run 39, `runs/39_signoff.rst`). Figures that rest on the fakeram and fakeregfile timing views are estimates, since those views are typical only and carry a 10% derate.
 
 ## Closed and open
 
 Closed since run 26: router markers, LVS and DRC (runs 30, 32, 34, 36, 37 and 38 route to no marker, and the sign-off command passes LVS and DRC on runs 30, 34, 36, 37 and 39), the scan balance criterion (the longest chain within 5% of the mean, 1.3% on run 39), the planned size, the walker's read past a surface's metadata (bench `test=metadata`, fixed in the RTL), the metadata hit bound (bench `test=hit_latency`), the fanout of the read-control select registers, the constant flops and the unused clock gate wrapper, the unbuffered ports (`buffer_ports`), the `mclk` insertion delay (344.8 ps at SS on run 39, since clock nets are routed on M6 and M7), the port-register skew of the `clocks` group (33.1 ps at SS against 46.9 ps on run 39) and the sign-off `routing` group (6 of 6 on runs 34, 36, 37 and 39). Setup is met in both modes at every corner in the sign-off command on runs 34, 36, 37 and 39, and the static IR drop passes (2.02% on VDD on run 39).
 
-Open, in `signoff/pending` with their figures, causes and the attempts that failed, all on run 39: hold at FF in `func` (-7.6 ps on one scan input whose registers are RVT already) and in `shift` (-9.0 ps on 95 `D` pins between the `hclk` and `mclk` trees that `scan_clk` drives together, which the flow's shift sessions do not time because they hold `scan_en` at 1 and so leave every register behind a clock gate unclocked) and slew at SS (38 pins, worst 422.9 ps) after detailed routing (`kaituna_tce:slack`, `kaituna_tce:electrical`), which only an ECO with new cells could repair and whose reroute has not converged; clock slew at TT in the sign-off `clocks` group (`kaituna_tce:clocks`, 79.8 ps on 19 pins), whose pins were not read; the own clock report's skew (89.1 ps at SS) and scheduled SRAM offsets at SS and FF (`clock_report/skew`, `clock_report/offsets_ss`, `clock_report/offsets_ff`). Against run 37, the `func` hold, the slew, the clock slew, the skew and the offsets at FF are worse, and the `shift` hold and the offsets at SS better.
+Open, in `signoff/pending` with their figures, causes and the attempts that failed, all on run 40: hold at FF in `func` (-7.6 ps on one scan input whose registers are RVT already) and in `shift` (-7.6 ps on 6 endpoints: that scan input and 5 `D` pins between the `hclk` and `mclk` trees that `scan_clk` drives together, left after the final stage's shift-mode register swaps) and slew at SS (38 pins, worst 422.9 ps) after detailed routing (`kaituna_tce:slack`, `kaituna_tce:electrical`), which only an ECO with new cells could repair and whose reroute has not converged; clock slew at TT in the sign-off `clocks` group (`kaituna_tce:clocks`, 79.8 ps on 19 pins), whose pins were not read; the own clock report's skew (89.1 ps at SS) and scheduled SRAM offsets at SS and FF (`clock_report/skew`, `clock_report/offsets_ss`, `clock_report/offsets_ff`). Against run 37, the `func` hold, the slew, the clock slew, the skew and the offsets at FF are worse, and the `shift` hold and the offsets at SS better.
 
 No ECO script or metal patch stands outside the flow: the layouts of runs 37 and 39 are each made by `make` at a commit that their records name. Run 37, the previous layout of record, is rebuilt at commit d3b9b75, whose final stage swaps only launching registers for setup; this tree's final stage would swap more on that route.
 
@@ -150,6 +150,6 @@ It runs `signoff run signoff/kaituna_tce.toml --only lock,design,bench,mutants,c
 | `check-reset-x` | four-state Icarus simulation of the RTL and of a generic Yosys netlist with every register unknown at the start: `hreadyout` high from the first `hclk` edge of `hresetn`, AXI valid outputs low from the first `mclk` edge of `mresetn`, and no control output unknown after reset | `check-bad-reset` (a skid buffer's valid without reset, and the AHB transfer state without reset, which only the netlist run shows) |
 | `views-check` (inside `make views`) | each hand-off view read back: LEF and Liberty in a fresh session, the netlist linked, the SPEF read onto it, each SDC read with no unmatched object and no procedure | `check-bad-views` |
 
-The final stage repairs setup on the routed database by swapping cells between LVT, RVT and SLVT, which moves no cell and no wire (`FINAL_ECO=vt`, the default): the resizer swaps logic cells, and a register of a missing path may take its own scan cell in another flavour, SLVT at either end of a setup miss and one flavour slower at either end of a hold miss at FF, each kept only where no other figure gets worse (`flow/8_swaps.tcl`). It times the `func` mode only. `FINAL_ECO=1` runs the ECO that also resizes, buffers (slew with `scan_en` and `test_mode` lifted, and hold), splits tie cells that drive more than one pin, removes buffers that drive nothing and reroutes the touched nets; its reroute has not converged at this size (runs 24 and 30). `FINAL_ECO=0` leaves the ECO out, to judge a route before its repair. `DROUTE_END_ITER=N` stops detailed routing after iteration N (the router counts from 0), for a dirty routed database; run 17 used 0. `make views` writes the GDS, the LEF, Liberty views at SS, TT and FF (each in a session with only that corner loaded), the netlist, the SPEF and resolved SDCs for `func` and `shift` that name only ports, clocks and leaf pins, and reads each back, and `make route-image` draws M2 to M7 of the GDS for the run records.
+The final stage repairs setup on the routed database by swapping cells between LVT, RVT and SLVT, which moves no cell and no wire (`FINAL_ECO=vt`, the default): the resizer swaps logic cells, and a register of a missing path may take its own scan cell in another flavour, SLVT at either end of a setup miss and one flavour slower at either end of a hold miss at FF, each kept only where no other figure gets worse (`flow/8_swaps.tcl`). A second session times the `shift` mode with `scan_en` free, since OpenSTA gives a register behind a clock gate whose SE pin is held at 1 no clock, and swaps the launching registers of its hold misses one flavour slower in rounds; the `func` session keeps those swaps only where `func` setup and hold stay no worse (`flow/8_shift_swaps.tcl`). `FINAL_ECO=1` runs the ECO that also resizes, buffers (slew with `scan_en` and `test_mode` lifted, and hold), splits tie cells that drive more than one pin, removes buffers that drive nothing and reroutes the touched nets; its reroute has not converged at this size (runs 24 and 30). `FINAL_ECO=0` leaves the ECO out, to judge a route before its repair. `DROUTE_END_ITER=N` stops detailed routing after iteration N (the router counts from 0), for a dirty routed database; run 17 used 0. `make views` writes the GDS, the LEF, Liberty views at SS, TT and FF (each in a session with only that corner loaded), the netlist, the SPEF and resolved SDCs for `func` and `shift` that name only ports, clocks and leaf pins, and reads each back, and `make route-image` draws M2 to M7 of the GDS for the run records.
 
 Other targets: `make place` (synthesis to detailed placement), `make cts`, `make groute`, `make route`, `make final`, `make gds` and `make views` (the back end and the hand-off views), `make pipes` (synthesis at one, two and three pipes), `make readme-image` (the picture above, from the final database) and `make model` (Murphi).
